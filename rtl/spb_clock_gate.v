@@ -1,0 +1,16 @@
+// Integrated clock gate with a scan override, one kit cell.
+module spb_clock_gate (
+  input  wire clk,
+  input  wire enable,
+  input  wire test_enable,   // scan_en forces the gate on
+  output wire gated_clk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
