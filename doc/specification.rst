@@ -121,8 +121,10 @@ address  name            value bits  reset  effect
                                             (value) in a free lane slot
 =======  ==============  ==========  =====  ====================================
 
-Writes to other addresses have no effect. A word whose check cycle (below)
-lies in reset is ignored.
+Writes to other addresses have no effect. Words presented before k0 (see
+the crossing timer) are ignored and not counted. A reserved word is counted
+under counter 0 in a flush too, and configuration words and status requests
+are decoded in a flush as at any other time.
 
 When several configuration words arrive in one cycle they are applied in plane
 order, so the highest plane wins on a shared register or command. A sync and a
@@ -152,7 +154,8 @@ phase advances every cycle, and n increments when the phase wraps from 2 to 0.
   the timer issues the release of crossing r = (n - D) mod 4096. The first
   release after reset is at k0+3. The release strobe is a register, high in
   that cycle, and goes to all partitions together with a snapshot of HW,
-  TOL, MR and MX. The crossing uses that snapshot in every later stage.
+  TOL, MR and MX as they are in effect in cycle R (so a write presented in
+  R-2 is included). The crossing uses that snapshot in every later stage.
 * Sync. A sync word presented in cycle ts sets n to its value with phase 0 in
   cycle ts+2 and starts a flush in ts+2.
 
@@ -168,8 +171,8 @@ o = (c - n + D) mod 4096. It is
 * dropped as a flush drop (counter 3) if the check cycle lies in a flush,
   whatever its offset.
 
-G covers the longest path from the check to the SRAM write, 13 cycles with a
-full write queue. The crossing is released at the earliest 3(G-1)+1 = 16
+G covers the longest path from the check to the SRAM write, 12 cycles after
+the check cycle with a full write queue. The crossing is released at the earliest 3(G-1)+1 = 16
 cycles after the check, and its rows are read from the release plus 2, so a
 write never meets a read of the same row. The upper bound 127 keeps row
 c mod 128 from being reused before crossing c-128 is released.
@@ -194,7 +197,8 @@ cycles from its own ts+2.
   cycles, below the flush length.
 * Every root clock gate is held open in the flush.
 
-So after a flush no hit presented before it ever gives a point.
+So no hit whose check cycle is before f0 gives a point, unless its crossing
+was released before f0.
 
 Hit broadcast and zone filters
 ------------------------------
@@ -214,9 +218,9 @@ go to their own zone only, so every space point comes from exactly one
 partition. Because the band covers every permitted half-width, a write of HW
 needs no flush.
 
-Each filter also sets its partition's wake flop in cycle t+2 when any lane
-selects a hit, so the root gate passes the edge that lands the hit in the
-partition's port register.
+Each filter also loads its partition's wake flop at the end of cycle t+2
+when any lane selects a hit, so the flop is high in t+3 and the root gate
+passes the edge that lands the hit in the partition's port register.
 
 Write queues and hit counts
 ---------------------------
@@ -225,9 +229,10 @@ The two planes of a pair share one SRAM write port. For each pair, in cycle
 t+4, the two port registers (lower plane first) are handled in this order:
 
 1. Queue. Let q be the queue's occupancy at the start of the cycle. A word
-   enters if q plus the number of words of the pair ahead of it in this cycle
-   is below 8. Otherwise it is dropped (counter 4). The higher plane loses a
-   tie.
+   enters if q plus the number of words of the pair that entered earlier in
+   this cycle is below 8. Otherwise it is dropped (counter 4). The higher
+   plane loses a tie. A lower-plane word that got no slot did not enter, so
+   it does not count against the higher plane.
 2. Slot. A word that passes the queue takes a slot of row c mod 128 of its
    pair. The row holds three slots. For the horizontal pairs the count k is
    0 to 3 and the word takes slot k. For the tilted pairs the row keeps an
@@ -294,9 +299,10 @@ crossing's bank. For a horizontal strip h:
   x = floor((eU + eV) / 2), quality = qh + qu + qv and the horizontal hit's
   crossing. A horizontal hit with no agreeing pair gives no point.
 
-Example: h = 8000, U strip 8023, V strip 7971 (a track at x = +1000 strips)
-give hc = 127957, d = 411 and -421, eU = 981, eV = 1005, so the pair agrees
-at TOL 40 and the point has x = 993.
+Example: with HW = 31, h = 8000, U strip 8023 and V strip 7971 (a track at
+x = +1000 strips) give hc = 127957, d = 411 and -421, both inside the window
+of 496, eU = 981 and eV = 1005, so the pair agrees at TOL 40 and the point
+has x = 993. At the reset value HW = 16 both entries are outside the window.
 
 Near-duplicate merge
 --------------------
@@ -355,8 +361,9 @@ index  counts
 A status_request decoded in cycle t+1 is held until a lane is free. The word
 goes to the lowest free lane of the first output cycle j from t+3 on in which
 a lane carries no point, and its count field is the counter's value in cycle
-j-1. Points are never delayed or displaced by it. A request
-that arrives while one is pending replaces it. At sustained full load, when
+j-1. Points are never delayed or displaced by it. A request is pending from
+cycle t+2 until its word is selected in j-1. A request decoded while another
+is pending replaces it, so only the later one is sent. At sustained full load, when
 every slot carries a point, the word waits until a crossing has fewer than 12
 points.
 
@@ -398,16 +405,19 @@ and every valid inside the partition: port registers, queues, write
 registers, non-zero hit counts, read and capture stages, candidate entries,
 pairing and merge stages, ``sp_valid``, and the partition's own flush stage.
 It rises on the edge that lands a hit and falls only when all are clear.
-Candidate entries are cleared by the two releases after their crossing, and
-by a flush, so they are never valid when the branch stops.
+The entries of crossing c are gone once crossings c+2 and c+3 have been
+loaded (the releases keep coming while ``busy`` holds the gate open), and a
+flush clears them, so they are never valid when the branch stops.
 
 Reset
 -----
 
 ``rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer (see k0 above). In reset no plane word is accepted, all lanes are
-idle, all counters and configuration registers hold their reset values, and
-the root gates are open. There is one functional reset domain, so a reset in
+idle, and every register of the block holds its reset value: counters,
+configuration, hit counts, queues, candidate banks, pipeline valids and a
+pending status request. The root gates are open. When ``rst_n`` falls, the
+lanes go to zero at once, without waiting for an edge. There is one functional reset domain, so a reset in
 mid-traffic discards every hit and point in flight, and the first crossing
 released after it, at k0+3, is (1 - D) mod 4096. When ``scan_mode`` is 1
 every flop takes its reset straight from ``rst_n``.

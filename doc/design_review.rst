@@ -1,0 +1,224 @@
+Design review
+=============
+
+The plan was reviewed against the block owner's requirements before any
+design work. Each finding came with a failing case worked through the plan,
+and the plan and the specification were changed wherever a fix is listed. A
+second review of the changed plan found three more cases (S1 to S3).
+
+The bench runs named below are described in the test plan
+(doc/verification.rst). Flow and sign-off runs are recorded in runs/, and a
+cover marked planned has not been run yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - Releases come every three cycles, so the tilted hits of crossing r+1
+       were loaded into the candidate registers while the later horizontal
+       hits of crossing r were still being compared. A track whose partners
+       sat in slot 0 lost them at every release under load.
+     - serious
+     - Two candidate banks, used by alternate releases. Each is loaded with
+       its own crossing's tilted hits and then the previous crossing's
+       entries.
+     - pairing
+   * - R2
+     - One hit into an idle partition. The hit landed in the port register
+       while busy sampled the still empty partition, so the gate closed on
+       the next edge. The hit missed its release and was written much later
+       into a row that by then belonged to crossing c+128.
+     - serious
+     - The busy flop takes the OR of the hit_valid pins with every valid
+       inside, so busy rises on the edge that lands the hit.
+     - gating
+   * - R3
+     - A tilted hit in the band was copied to the neighbouring partition, but
+       the wake decoded from the zone bits opened only its own partition. An
+       idle neighbour never clocked the copy in and lost the track.
+     - serious
+     - Wake is set from the zone filter's full select, own zone or band copy.
+     - gating
+   * - R4
+     - Three tracks around zone 1, one in each band and one in the middle,
+       gave partition 1 four band copies and two own hits for three tilted
+       slots. Band copies that came first pushed out the own hits, so the
+       middle track was lost on an even spread.
+     - serious
+     - Own and band counts are kept apart in the tilted rows. An own hit
+       replaces a band copy in a full row, and band-copy drops have a counter
+       of their own.
+     - capacity
+   * - R5
+     - A sync or a change of D in traffic made the released crossing jump.
+       Rows were then read and paired under the wrong crossing number, and
+       stale counts turned new hits away as fourth hits for up to 128
+       crossings.
+     - serious
+     - A sync or a write of D is a flush. Releases stop, every partition
+       clears its counts and candidates with its gate held open, hits in
+       flight are dropped and counted, and the released crossing restarts at
+       the new counter minus D. Reset sets it by the same rule.
+     - flush, and reset for a hit in the first accepted cycle
+   * - R6
+     - Planes 0 and 1 both hit zone 0 in every cycle, plane 1 two crossings
+       behind. Each crossing stayed within three hits, yet twelve words came
+       in six cycles for six writes, and a four-word queue lost hits that no
+       counter saw.
+     - serious
+     - One write per pair per cycle is part of the stated capacity. The queue
+       holds eight words, a word that finds it full is dropped at its input
+       and counted, the higher plane loses a tie, only a word that enters
+       takes a slot, and G covers the path through a full queue.
+     - capacity
+   * - R7
+     - A plane may carry more than three hits of one crossing, so four
+       partitions could give 24 points in one crossing. The lane merge then
+       needed six cycles and pushed the next crossing's last point past the
+       latency limit.
+     - serious
+     - At most 12 points per crossing leave, in zone and slot order, and the
+       rest are dropped and counted, so every crossing takes three lane
+       cycles.
+     - capacity, and workload for the latency figure
+   * - R8
+     - The taps sit only on the north and south edges and TopMetal2 runs east
+       to west, so current reaches the die centre vertically. A top strap in
+       the centre channel alone dropped about 1.4% against the 0.8% first
+       given to the top, while the partition's own share was mostly unused.
+     - serious
+     - The limit is split as 0.3% in the partition and 1.3% at the top. The
+       partitions' TopMetal1 straps are sized for the through current, the
+       top adds wide edge straps and vertical straps in the channels and
+       margins, and our flat analysis reports the sum at 1.25 times full
+       load.
+     - sign-off IR check at both levels and the flat IR run (planned)
+   * - R9
+     - A spine of 178 um gave about 846 horizontal tracks on Metal3 and
+       Metal5 for about 510 nets crossing its centre, 89% of them used before
+       the top's own cells and clock trunks.
+     - serious
+     - The spine is about 330 um high, from the track count, and the die
+       grows to about 3560 x 2650 um.
+     - global route congestion at the top's first placement (planned)
+   * - R10
+     - The SRAM's clock-to-output at the slow corner left about 0.76 ns for
+       the read path, and an SRAM clock pin 0.7 ns late, which the skew
+       target allows, left almost nothing.
+     - serious
+     - Each SRAM clock pin arrives 0 to 0.5 ns ahead of its capture flops,
+       and the partition keeps at least 0.3 ns of read slack at the slow
+       corner.
+     - partition timing at the slow corner after the clock tree (planned)
+   * - R11
+     - The cells limit is twice the estimate, so the size check lets a
+       design of three times the estimate through.
+     - not adopted
+     - The limit is a loose ceiling on purpose, because synthesis settings
+       alone move the count by half. The design is steered to the estimate
+       by W against the placed count.
+     - placed cell counts in runs/ (planned)
+   * - R12
+     - The top's limits have no crossing entry for rst_n.
+     - not adopted
+     - Crossings follow the implementation, so they belong in the project's
+       configuration and not in the locked limits.
+     - crossings check of the top (planned)
+   * - M1
+     - At 12 points per crossing a status word never finds a free slot.
+     - minor
+     - First given a bounded wait, then a slot. That wait is withdrawn by S2.
+     - status
+   * - M2
+     - About seven crossings are in flight, so one crossing could see two
+       configuration sets.
+     - minor
+     - Each crossing carries the values active at its release.
+     - status
+   * - M3
+     - The SRAM keeps its last read word on its output while the memory
+       enable is low, so an empty slot would show an old hit.
+     - minor
+     - A slot's validity comes from the count, never from the read data.
+     - pairing
+   * - M4
+     - 24 hits per crossing hold only for an even spread. Random zones drop
+       about 2.8% at three slots.
+     - minor
+     - The specification defines the full-load spread, and a random spread
+       reports its drops.
+     - workload, and capacity for the random spread
+   * - M5
+     - Candidate crossing numbers alias after a sleep of a multiple of 4096
+       crossings.
+     - minor
+     - Candidate valids are cleared before the branch stops.
+     - pairing
+   * - M6
+     - Latency was counted from the partitions' port registers and left out
+       the count lookup.
+     - minor
+     - Latency counts from the release, with a budget of 22 of the 24
+       cycles.
+     - workload and capacity
+   * - M7
+     - The overlap band had no stated range.
+     - minor
+     - At least the largest half-width plus the cosine correction, and well
+       below a zone. S3 later fixed it at one width.
+     - edges
+   * - M8
+     - At quarter load the root gates stay open almost all the time, so the
+       ratio rests on leaf gating, estimated at 36 to 41% against 40%.
+     - minor
+     - No change to the plan. The ratio is measured on the first placed
+       netlist.
+     - power of the quarter run on the first placed netlist (planned)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - The two tilted families lean opposite ways, so a real track puts its U
+       and V hits on opposite sides of the cosine-scaled horizontal address.
+       With one sign for both estimates, a track at x = +1000 strips gave
+       estimates of opposite sign and was rejected, while a false U and V pair
+       on the same side agreed.
+     - serious
+     - The V estimate uses the negated difference (Pairing in the
+       specification).
+     - pairing, with that track and that false pair
+   * - S2
+     - A status word forced into a slot at full load either displaced a point
+       or, if points were held back instead, started a backlog that full load
+       never drains.
+     - serious
+     - The status word waits for a free lane and never displaces a point.
+       The bounded wait of M1 is withdrawn.
+     - status
+   * - S3
+     - Band copies were selected with the half-width in force as each hit
+       arrived. After a write of HW in traffic the stored crossings had bands
+       of the old width, and pairs at the zone boundaries were lost.
+     - serious
+     - The band is fixed at the largest half-width plus the cosine
+       correction, so no write of HW needs a flush.
+     - flush, with a track near a zone boundary
