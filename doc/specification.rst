@@ -389,7 +389,9 @@ every zone gets three horizontal hits, every plane carries one hit in each of
 the three cycles of a crossing, and every horizontal hit finds its U and V
 hits in its own or the previous crossing's bank. Tracks lie at least 64 strips
 from a zone edge and at least 128 strips apart, with ``|x| <= 400``, so no
-band copy, duplicate or false pair arises. Each crossing then has 24 hits and
+band copy, duplicate or false pair arises. Strip rounding moves eU - eV by up
+to 38 strips, so only tracks whose U and V positions lie within a quarter
+strip of a strip centre are used, which keeps ``|eU - eV|`` below 30. Each crossing then has 24 hits and
 12 points.
 
 Partial load is the same spread with one crossing in four carrying tracks,
