@@ -28,9 +28,11 @@ First review
        hits of crossing r were still being compared. A track whose partners
        sat in slot 0 lost them at every release under load.
      - serious
-     - Two candidate banks, used by alternate releases. Each is loaded with
-       its own crossing's tilted hits and then the previous crossing's
-       entries.
+     - Each crossing's candidate set is loaded with its own tilted hits and
+       then the previous crossing's entries, and the pairing schedule reads
+       a set only in R+7 to R+9. The next set is loaded at the end of R+9,
+       so the plan's two alternating banks were folded into one register
+       bank with the same result at the ports, saving about 1,200 cells.
      - pairing
    * - R2
      - One hit into an idle partition. The hit landed in the port register

@@ -191,7 +191,7 @@ cycles from its own ts+2.
 * Each partition sees the flush one cycle later, in f0+1 to f0+30. Every word
   in its port registers, write queues or write registers in those cycles is
   discarded and counted (counter 7). All hit counts read zero from f0+1, and
-  both candidate banks are cleared in f0+30. Hits already written to SRAM are
+  the candidate bank is cleared in f0+30. Hits already written to SRAM are
   forgotten, and are not counted.
 * Crossings released before f0 complete normally. Their latency is at most 22
   cycles, below the flush length.
@@ -267,22 +267,28 @@ never from the read data.
 Candidate banks
 ---------------
 
-Window depth W = 8: each bank holds W/2 = 4 U entries and 4 V entries.
-Releases alternate between two banks. The bank of crossing c is filled with
+Window depth W = 6, so each crossing's candidate set holds W/2 = 3 U entries
+and 3 V entries. W was set once from the first synthesis count (see the runs
+record). The set of crossing c is filled with
 
 1. the valid U (or V) slots of crossing c in slot order, then
-2. the entries of the other bank whose crossing is c-1, in their order,
+2. the entries of the previous set whose crossing is c-1, in their order,
 
-and keeps the first four. An entry keeps strip, charge and crossing. So one
-crossing is paired while the next is loaded, and a horizontal hit sees the
-tilted hits of its own and the previous crossing.
+and keeps the first three. An entry keeps strip, charge and crossing, so a
+horizontal hit sees the tilted hits of its own and the previous crossing.
+
+A set is complete at the end of R+6 and is read only in R+7 to R+9, while
+the horizontal hits of its crossing are issued. The next crossing's set is
+loaded at the end of R+9, the cycle of the last read, so one register bank
+holds both in turn and a crossing is paired while the next one is read from
+SRAM (design review R1).
 
 Pairing
 -------
 
 Two pairing lanes, lane 0 fed by h01 and lane 1 by h23, each take one
-horizontal hit per cycle and compare it with all eight entries of its
-crossing's bank. For a horizontal strip h:
+horizontal hit per cycle and compare it with all six entries of its
+crossing's set. For a horizontal strip h:
 
 * hc = floor((h x 65514 + 2048) / 4096), the cosine-scaled strip in 1/16
   strip (65514 = round(cos 1.5 degrees x 65536)).
@@ -387,7 +393,7 @@ Each crossing has six tracks: zones 0 and 1 take two each and zones 2 and 3
 one each in even crossings, and the other way round in odd crossings. So
 every zone gets three horizontal hits, every plane carries one hit in each of
 the three cycles of a crossing, and every horizontal hit finds its U and V
-hits in its own or the previous crossing's bank. Tracks lie at least 64 strips
+hits in its own or the previous crossing's set. Tracks lie at least 64 strips
 from a zone edge and at least 128 strips apart, with ``|x| <= 400``, so no
 band copy, duplicate or false pair arises. Strip rounding moves eU - eV by up
 to 38 strips, so only tracks whose U and V positions lie within a quarter
@@ -407,8 +413,7 @@ and every valid inside the partition: port registers, queues, write
 registers, non-zero hit counts, read and capture stages, candidate entries,
 pairing and merge stages, ``sp_valid``, and the partition's own flush stage.
 It rises on the edge that lands a hit and falls only when all are clear.
-The entries of crossing c are gone once crossings c+2 and c+3 have been
-loaded (the releases keep coming while ``busy`` holds the gate open), and a
+The entries of crossing c are gone once crossing c+2 has been loaded (the releases keep coming while ``busy`` holds the gate open), and a
 flush clears them, so they are never valid when the branch stops.
 
 Reset
@@ -417,7 +422,7 @@ Reset
 ``rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer (see k0 above). In reset no plane word is accepted, all lanes are
 idle, and every register of the block holds its reset value: counters,
-configuration, hit counts, queues, candidate banks, pipeline valids and a
+configuration, hit counts, queues, the candidate bank, pipeline valids and a
 pending status request. The root gates are open. When ``rst_n`` falls, the
 lanes go to zero at once, without waiting for an edge. There is one functional reset domain, so a reset in
 mid-traffic discards every hit and point in flight, and the first crossing

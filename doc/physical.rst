@@ -1,0 +1,275 @@
+Physical design
+===============
+
+Chamoli-SPB is laid out in two levels. The partition ``spb_partition`` is
+hardened once and placed four times, and the top ``chamoli_spb`` holds the
+spine, the clock root and the four copies. Both are built with
+OpenROAD-flow-scripts on the IHP SG13G2 kit, driven by the project's
+``Makefile``, with our own floorplan, pin, grid, scan and clock hooks. The
+clock is 120.24 MHz (8.3167 ns) at the slow corner (1.08 V, 125 C).
+
+Partition
+---------
+
+Outline
+~~~~~~~
+
+The partition is a 1.5:1 rectangle with its ports on one long edge. The
+plan sized it from an estimate of 0.45 mm2 of cells after scan, tree and
+repair, and the four SRAMs (4 x 685.49 x 219.77 um = 0.603 mm2), at 52%
+utilization:
+
+* (0.45 + 0.603) mm2 / 0.52 = 2.025 mm2, so 1742.8 x 1161.9 um at 1.5:1.
+* We round to whole sites (0.48 um) and rows (3.78 um): 3629 sites by 307
+  rows, or 1741.92 x 1160.46 um (2.021 mm2). Core and die are the same
+  rectangle, since the SRAMs stand flush with the die edges.
+
+The outline is fixed at RTL freeze from measured area. The first full-size
+synthesis gave 0.73 mm2 of cells after scan, before the tree and repair (see
+Results), which at 52% would need about (0.73 x 1.18 + 0.603) / 0.52 =
+2.82 mm2. Until the window depth is set we keep the planned outline.
+
+SRAMs
+~~~~~
+
+One ``RM_IHPSG13_2P_512x32_c2_bm_bist`` per plane pair sits in each corner.
+Its signal pins lie along the whole 685 um south edge (in R0) on Metal2, and
+it blocks Metal1 to Metal4, so every pin edge faces the central logic band.
+
+==============  ======  ===========  =================
+instance        corner  orientation  origin (um)
+==============  ======  ===========  =================
+u_sram_h01      NW      R0           0, 940.69
+u_sram_h23      NE      MY           1056.43, 940.69
+u_sram_u        SW      MX           0, 0
+u_sram_v        SE      R180         1056.43, 0
+==============  ======  ===========  =================
+
+The main sizes follow from the outline:
+
+* logic band: 1160.46 - 2 x 219.77 = 720.92 um high, across the full width;
+* port gap between the north SRAMs, and the like gap in the south:
+  1741.92 - 2 x 685.49 = 370.94 um wide, 219.77 um high.
+
+A 10 um placement blockage runs along the two open sides of each SRAM, so that
+its pin edge stays reachable on Metal2 and Metal3. The keep-outs take
+4 x (695.49 x 229.77 - 685.49 x 219.77) = 36,600 um2, which leaves
+1.382 mm2 for standard cells.
+
+The horizontal pairs (h01, h23), whose read data feed the two pairing lanes,
+take the north corners beside the ports. The tilted pairs (u, v), which fill
+the candidate banks, take the south corners.
+
+Pins
+~~~~
+
+All 435 signal pins and ``clk`` lie on the north edge in R0, which faces the
+spine at the top, in the port gap less 10 um at each end (x = 695.49 to
+1046.43 um). The mean pitch is 350.94 / 434 = 0.81 um. Neighbouring pins
+alternate between Metal2 and Metal4 and are snapped to the 0.48 um track
+grid, so pins on one layer stand at least two tracks apart.
+
+The order follows the data flow from west to east, as the top's spine runs:
+
+=====  ===============================================  =====
+group  ports                                            pins
+=====  ===============================================  =====
+1      per plane p: hit_valid[p], hit_band[p],          272
+       hit_word[32p+31:32p]
+2      rel_*                                            38
+3      cfg_flush                                        1
+4      clk, rst_n                                       2
+5      per lane l: sp_valid[l], sp_word[48l+47:48l]     98
+6      busy, stat_*                                     19
+7      scan_en, scan_in[1:0], scan_out[1:0]             5
+=====  ===============================================  =====
+
+Power grid
+~~~~~~~~~~
+
+===================  =========  ========  ========  ===================
+shape                layer      width um  pitch um  role
+===================  =========  ========  ========  ===================
+rails                Metal1     0.44      3.78      standard cells
+straps, VDD and VSS  TopMetal1  16.0      60.0      supply pins
+SRAM straps          Metal5     4.0       20.0      over each SRAM only
+===================  =========  ========  ========  ===================
+
+Signals use Metal1 to Metal5, and the supply pins are the TopMetal1 straps.
+Metal1 rails reach TopMetal1 through via stacks of at most four cuts across,
+so Metal2 and Metal4 keep most of their tracks under each strap. The logic
+band carries no Metal5 straps, because a horizontal strap there blocks the
+stacks of the rails beneath it (pdngen leaves those rails unconnected). Over
+each SRAM, Metal5 straps cross the macro's ``VDD!``, ``VDDARRAY!`` and
+``VSS!`` pins, which run upright on Metal4, and join TopMetal1 above.
+
+The partition's share of the IR budget is 0.3% (3.6 mV at full load). Sign-off
+feeds the partition over its TopMetal1 pins, so its own drop is the rails and
+the stacks:
+
+* A rail serves two rows, and a cell is at most 30 um from a stack of its net.
+  At 100 mW of cell power spread over 376,000 um of rows, a rail carries
+  0.44 uA/um, and 60 um of rail (0.135 ohm/sq, 0.31 ohm/um) drops
+  j r L^2 / 8 = 0.06 mV.
+* A stack of four cuts per via layer is about 21 ohm (20 ohm per Via1 to Via4
+  cut, 4 ohm per TopVia1 cut) and carries 26 uA, which drops 0.55 mV.
+
+So the partition drops about 0.6 mV against 3.6 mV. The 100 mW is an estimate
+until the power runs.
+
+The straps are sized for the top, not for the partition. The top's taps sit on
+the north and south edges only, so current reaches the middle of the die
+through the partitions' TopMetal1. Two partitions side by side give
+2 x 29 x 16 = 928 um of TopMetal1 per rail across the die (0.021 ohm/sq, so
+22.6 uohm per um of height). If 250 mA of block current were drawn evenly
+over the 2650 um height and fed from one edge, the straps would drop
+I r H / 2 = 7.5 mV, or 0.62% of the top's 1.3%. The straps cover 53% of
+TopMetal1, inside its 25% to 70% density window, and each carries up to
+240 mA at the layer's 15 mA/um.
+
+Clock
+~~~~~
+
+``clk`` enters in the middle of the port segment, from the partition's root
+gate at the top. The tree is built by the flow with clusters of 8 sinks (the
+Liberty fanout limit of 8 binds the tree too) and buffers every 100 um. Each
+SRAM clock pin must arrive 0 to 0.5 ns ahead of its capture flops, and the read
+path keeps at least 0.3 ns of slack at the slow corner. After the tree the
+SDC is read again, so that the port budgets count from a register at the mean
+arrival.
+
+Scan
+~~~~
+
+Every flop becomes a scan flop after the floorplan and before the grid
+(``scan_replace``). After global placement two chains are stitched by
+location: chain 0 takes the west half of the flops and chain 1 the east half.
+Each runs down the inner column of its half and back up the outer one, so both
+ends stay near the ports. The RTL's clock gates take ``scan_en`` on their test
+enable. The flow leaves ``scan_en`` free, timed as an input, so that shift
+paths get hold repair. Sign-off holds it by case analysis in each mode.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every partition input comes straight from a top register beside the port
+edge, and every output goes straight into one. A budget counts from the
+partition's mean clock arrival, so it holds the top's launch or capture and
+the offset between a top port register and that mean. Signoff keeps port
+registers within 0.3 ns of their level's mean, which we take as that offset
+(the top balances its tree to the latency of the partition's timing view).
+
+=====================================  ==========  ==========
+term (slow corner for max, fast for    max ns      min ns
+min, 5% derate)
+=====================================  ==========  ==========
+offset of the top port register        0.30        -0.30
+top register clock to Q (dfrbpq_1)     0.30        0.11
+top buffer at the port (buf_4)         0.19        0.00
+wire to the pin, under 100 um          0.05        0.00
+**input delay (sum)**                  **0.84**    **-0.19**
+**input delay (set)**                  **1.0**     **-0.2**
+=====================================  ==========  ==========
+
+For outputs, the top register's setup at the slow corner is 0.21 ns, 0.22 ns
+with derate, so the output delay is 0.30 + 0.19 + 0.05 + 0.22 = 0.76 ns, set to
+1.0 ns. For hold, the capture register can be 0.3 ns late and its hold time is
+below zero, so the minimum output delay is -0.3 ns.
+
+``rst_n`` comes from the reset synchronizer at the clock root, up to about
+900 um along the spine, through the scan mux. With four buffer stages of
+0.2 ns, 0.25 ns for the mux and the same 0.6 ns of register and offset, it
+gets 2.0 ns. ``scan_en`` takes the same budget in the flow.
+
+In shift mode ``test_clk`` (40 ns) is created on the ``clk`` port. Each
+``scan_in`` comes from a top port, whose budget is 10 ns, over up to 2.5 mm of
+buffered spine (about ten buf_4 stages, 2 ns) with the 0.3 ns offset, so it
+gets 12.5 ns. Each ``scan_out`` feeds the first flop of a top chain segment
+beside the port and keeps the functional 1.0 ns. The functional ports keep
+their budgets in shift.
+
+Every input, ``clk`` included, is driven by ``sg13g2_buf_4``, the top's port
+buffer of the sums above. The load on every output is a top register's D pin
+(2.3 fF) and 100 um of wire (0.17 fF/um), 20 fF in all.
+The timing views are written without drivers, because the timing model would
+add the driving cell into every arc.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+B_CLK to B_DOUT is 6.56 to 6.64 ns at the slow corner for the loads seen here,
+6.97 ns with the 5% derate. With the 0.25 ns uncertainty and a capture flop's
+setup of about 0.2 ns, about 0.9 ns is left for the wire to the capture flop
+and for the clock offset. The capture flops therefore sit right beside the
+B_DOUT pins, and the SRAM clock pins must not arrive late.
+
+Settings by stage
+~~~~~~~~~~~~~~~~~
+
+==========  ===================================================================
+stage       settings
+==========  ===================================================================
+synthesis   ``ABC_AREA = 1`` (its script maps for delay), mapped against the
+            slow Liberty, ABC buffers removed at the floorplan
+floorplan   fixed outline, our tracks (0.48 um x, 0.42 um y on Metal1 to
+            Metal5), scan flops, pins, SRAMs and keep-outs, grid
+placement   density 0.60, timing and routability driven, chains stitched after
+            global placement, supplies connected after each placement step
+clock tree  clusters of 8, buffers every 100 um, timing repair in our own
+            hook after the SDC is read again
+all         corners slow and fast with the SRAM's views, 4 threads
+==========  ===================================================================
+
+Top
+---
+
+The top is about 3560 x 2650 um. The spine runs east to west between the two
+rows of partitions: SW (zone 0) and SE (zone 1) below it in R0 with ports
+facing north, NW (zone 2) and NE (zone 3) above it mirrored in X.
+
+* Height: 2 x 1160.46 + 330 = 2650.9 um. The spine is 330 um high because
+  about 510 nets cross its centre on Metal3 and Metal5. At 0.42 um pitch on
+  two layers the spine has 4.76 horizontal tracks per um, 1571 in all, so the
+  nets take a third of them before the top's 10,000 cells and clock trunks.
+* Width: 2 x 1741.92 + 40 = 3523.8 um with the 40 um channel between
+  partitions of a row, plus 18 um margins, 3560 um.
+* Each partition's port segment (x = 695 to 1046 um within the partition)
+  faces the spine, and the zone filter and port registers sit right beside
+  it.
+* Grid: TopMetal2 east to west (power only), wide TopMetal2 straps along the
+  north and south edges spread the taps, and a macro grid joins the
+  partitions' TopMetal1 pins from TopMetal2. The chip feeds each rail at five
+  taps, at x = (i + 0.5) x width / 5 on each edge, VDD at i = 0, 2, 4 on the
+  north edge and VSS at those on the south edge. The IR budget is 0.3% in the
+  partition plus 1.3% at the top at full load, 2.0% at 1.25 times full load.
+* Clock: ``clk`` enters on the west edge and runs to the root at the centre of
+  the spine, where the mux selects ``test_clk`` in scan, and each partition's
+  branch passes its own root gate. Insertion is at most 5.1 ns and skew at
+  most 0.7 ns over all register and SRAM clock pins of both levels.
+
+Results
+-------
+
+The runs are listed in ``runs/runs.csv``, with a record of each one that
+decided something. The latest placed partition (run place-2-repair) gives:
+
+=====================================  ==============================
+figure                                 value
+=====================================  ==============================
+cells at synthesis (ABC buffers in)    48,667
+placed instances                       48,798
+standard cell area                     0.753 mm2
+utilization of the core                67.1% (53.1% outside SRAMs)
+scan flops, clock gates                5,577 and 593
+setup WNS, TNS at slow (ideal clocks)  -0.403 ns, -3.852 ns
+SRAM read slack (ideal clocks)         0.390 ns at worst
+=====================================  ==============================
+
+The cells take 0.75 mm2 against the 0.45 mm2 of the plan, so the outline at
+52% would grow to about 2.8 mm2 once the tree and repair are in. The worst
+paths are in the pairing lanes (see the run record).
+
+``make spb_partition-views`` writes the abstract and one timing view per
+corner from the placed database. These views rest on ideal clocks and
+estimated wires, so their figures are estimates until the partition is
+routed.

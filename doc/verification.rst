@@ -1,0 +1,217 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench,
+``tb/chamoli_spb_tb.v`` (top module ``chamoli_spb_tb``, the block as ``dut``).
+Each run replays a stimulus written by the reference model
+(``model/spb_model.py``) and compares ``point_valid`` and ``point_word`` with
+the model's expected values in every cycle. On top of that comparison the
+bench keeps its own account of the crossing timer and the input stage, worked
+out from the stimulus and the Chamoli-SPB specification alone, and checks at
+the ports what follows from it. So a fault that the model and the RTL share
+in the timer, the window check, the lane order or the status path still
+fails a run.
+
+The bench was written from the specification and the interface note, not
+from the RTL. It never reaches inside the block, overrides no parameter and
+writes no file.
+
+Cycles and vectors
+------------------
+
+Cycles are counted as in the specification (Notation). ``clk`` starts low, so
+edge 0 comes half a period into the run. The bench applies the stimulus of
+cycle i at the falling edge inside cycle i, and compares the outputs at that
+same falling edge, just before applying it. The first output comparison is
+in cycle 1, after the reset has acted at edge 0. ``test_clk`` runs at 40 ns
+in every run, and ``scan_mode``, ``scan_en`` and ``scan_in`` are held at 0.
+The ``clk`` period comes from ``+period_ns`` (default 8.3167 ns).
+
+For ``+test=NAME`` the bench reads three files from ``tests/cases/NAME/``
+with ``$readmemh``, one entry per line in hex.
+
+=============  ======  =====================================================
+file           digits  fields
+=============  ======  =====================================================
+stimulus.hex   75      [299:268] cycle, [264] rst_n, [263:256] plane_valid,
+                       [255:0] plane_word
+expected.hex   57      [227:196] cycle, [195:192] point_valid,
+                       [191:0] point_word
+length.hex     8 max   number of cycles in the run
+=============  ======  =====================================================
+
+Lines are in increasing cycle order. A cycle missing from ``stimulus.hex``
+has no valid word and keeps the last listed ``rst_n`` (0 before the first
+line). A cycle missing from ``expected.hex`` must show all four valids low
+and all of ``point_word`` at zero, because an idle lane carries zeros. A
+missing file, a line out of order or past the run's length, or a file
+longer than the bench's arrays (32768 lines) fails the run.
+
+Checks of our own
+-----------------
+
+The bench keeps the reset state, k0, the counter n and its phase, D, HW,
+TOL, MR and MX, and the flush cycles, with the delays of the specification
+(Input stage and timing of a word, Crossing timer, Flush). From these it
+knows every release cycle R and crossing, every hit accepted at the window
+check, and the drops under counters 0 to 3. In every cycle it checks:
+
+* every valid lane has kind 01 or 10, and every idle lane is zero;
+* a point's crossing has been released since the last reset, and the k-th
+  point of the crossing released in R sits in lane k mod 4 of cycle
+  R+20+floor(k/4), so lanes fill from lane 0 and no point leaves outside
+  R+20 to R+22;
+* the point's radial is the strip of a horizontal hit of that crossing
+  accepted at the window check and not discarded by a later flush or reset;
+* within a crossing, zones never decrease, and no two points of the same or
+  adjacent zones lie within the crossing's MR and MX;
+* quality is at most 45;
+* a status word answers the pending request (index, and n in its check
+  cycle), sits in the lowest free lane of the first cycle from t+3 with a
+  free lane, has zeros in bits 13:0, and reads exactly the bench's own count
+  for counters 0 to 3 and zero for 9 to 15. A request replaced by a later one
+  must never appear;
+* the lanes are idle 1 ns after ``rst_n`` falls, without waiting for an edge.
+
+The workload and quarter runs also require every crossing of the steady
+window to give one point for each accepted horizontal hit (at most 12),
+which the full-load spread guarantees. The workload, idle and quarter runs
+require every status counter to read zero.
+
+We saw each check fail once on a spoiled case replayed through a stand-in
+block (a point one cycle late, a wrong count, an unknown radial, two lanes
+swapped across zones, a replaced status request answered, a lost point in
+the workload, a missing vector file). On copies of the RTL with a fault put
+in by hand, the own checks alone failed every run with points when the
+released crossing was off by one, and the edges run when the window guard
+was 5 instead of 6.
+
+Runs
+----
+
+Runs are selected with ``+test=NAME``. The design review findings are those
+of the design review note.
+
+==========  ============================================  ===============================================  =========
+run         stimulus                                      asserted beyond the vectors                      findings
+==========  ============================================  ===============================================  =========
+workload    full-load spread from reset, default          one point per horizontal hit, all counters zero  R7, M4,
+            configuration, at least 200 steady            after the run, figures below                     M6
+            crossings, then status requests 0 to 8
+idle        reset and about 3000 cycles with no word,     no point at all, at least one status word, all   --
+            then status requests                          counters zero
+quarter     full-load spread on one crossing in four      points present, one per horizontal hit, all      M8
+                                                          counters zero
+pairing     back-to-back crossings at pair capacity with  own checks                                       R1, S1,
+            U and V in slot 0 and the horizontal in                                                        M3, M5
+            slot 2, the x = +1000 track at HW 31 and a
+            false same-side pair, a crossing with hits
+            then one without in the same rows, a
+            partition asleep for exactly 4096 crossings
+gating      one hit into an idle partition, a release in  own checks                                       R2, R3
+            the cycle its gate closes, a band-only
+            tilted hit into an idle neighbour with its
+            horizontal hits a few crossings later
+capacity    three tracks across zone 1 with its bands,    own checks, counters 0 to 3 exact                R4, R6,
+            planes 0 and 1 on zone 0 every cycle two                                                       R7, M4
+            crossings apart, two 24-point crossings, a
+            random zone spread at full rate
+flush       forward and backward sync and a D write in    release cycles after each flush, no point from   R5, S3
+            traffic, an HW write with a track near a      a hit before it
+            zone boundary
+reset       reset alone in mid-traffic, hits in k0 and    idle lanes on rst_n, first release at k0+3, no   R5
+            k0-1                                          point from k0-1
+edges       crossing wrap 4095 to 0, hits D-6 and D-5     counters 1 and 2 exact                           M7
+            crossings late, early and reserved words,
+            tilted hits 36 and 37 strips from a zone
+            boundary
+status      several configuration words in one cycle,     request timing and replacement, counter values   M1, M2,
+            status at full and light load, a tolerance                                                     S2
+            change between two releases
+==========  ============================================  ===============================================  =========
+
+Figures
+-------
+
+The workload run prints three figures, measured at the ports over its steady
+window. The window holds the releases from the eighth after the first
+crossing with hits to the eighth before the last one.
+
+=========================  =====================================================  =====
+figure                     measured as                                            goal
+=========================  =====================================================  =====
+hits_per_crossing          hits presented for the window's crossings, less the    24 min
+                           drops of counters 1 to 7 read back at the end of the
+                           run, per crossing
+points_per_crossing        points seen on ``point_valid`` for the window's        12 min
+                           crossings, per crossing
+release_latency_cycles     largest cycle of a crossing's last point minus its     24 max
+                           release cycle
+=========================  =====================================================  =====
+
+The workload, quarter and idle runs also print ``window_start_ns`` and
+``window_end_ns``, the bounds of their steady window, for the power runs.
+
+Running
+-------
+
+The bench is run by sign-off with its check of the sources::
+
+    signoff run signoff/chamoli_spb.toml --only lock,design,bench
+
+For a direct run with Verilator, the kit cells ``sg13g2_slgcp_1`` and
+``sg13g2_mux2_2`` need behavioural models, and the SRAM takes its kit model
+built with ``+define+FUNCTIONAL``. The run goes from the project root with
+``+test=NAME``.
+
+Results
+-------
+
+All ten runs pass on the RTL, in Verilator directly and under sign-off
+(``--only lock,design,bench``), in about 1.7 s of simulation together. The
+workload figures are 24.0 hits and 12.0 points per crossing over 385 steady
+crossings, with a release latency of 22 cycles.
+
+==========  ======  =======  ======  ========================  =======
+run         cycles  flushes  points  status words (own count)  result
+==========  ======  =======  ======  ========================  =======
+workload    1332    0        4800    9 (9)                     pass
+idle        3062    0        0       11 (11)                   pass
+quarter     1332    0        1200    9 (9)                     pass
+pairing     12693   0        64      9 (4)                     pass
+gating      3024    0        39      9 (4)                     pass
+capacity    698     0        666     12 (0)                    pass
+flush       981     4        2019    9 (4)                     pass
+reset       509     0        1177    9 (4)                     pass
+edges       1123    1        230     7 (3)                     pass
+status      722     0        787     16 (9)                    pass
+==========  ======  =======  ======  ========================  =======
+
+The reset run holds one reset after the first, in mid-traffic.
+
+The mutant check does not pass yet. With no mutant on, the pairing run fails
+on the RTL as Yosys reads it, at cycle 284. There a zone 1 point (radial
+4096, x 95) is not dropped against the zone 0 point at radial 4095 of
+crossing 70, because the boundary compare sees MR and MX at zero. In that
+reading ``spb_top_dedupe`` writes only entry 0 of its snapshot queue (an
+indexed part-select write in a block with an asynchronous reset), while
+Verilator writes every entry. The model and the specification agree with
+Verilator, so the RTL must change, and synthesis is expected to show the
+same fault. With pairing left out, 21 of 30 mutants are caught (the bar is
+26) and 15 of 20 in control logic (the bar is 14).
+
+Open points
+-----------
+
+* Most survivors need stimulus that no run gives yet: hits in every row of
+  every pair before and after a flush, both planes of a pair on one row in
+  one cycle, a lone hit on each plane into each idle partition, a partition
+  merge at a radial distance of 1 or 2 in every partition, boundary
+  duplicates more than 8 strips apart in x, several agreeing U and V pairs
+  for one horizontal hit, a crossing with six points in zone 3 alone, and
+  status requests and configuration words on every plane.
+* The edges run has as many late as early drops, so a swap of counters 1
+  and 2 is not seen. It needs different counts.
+* The runs assert ``rst_n`` only in cycles with idle lanes, so the check that
+  lanes go idle without an edge has not yet seen a busy lane.
+* Gate-level runs and coverage have not been run.

@@ -1,0 +1,181 @@
+// Candidate bank of tilted hits, loaded once per release.
+module spb_part_candidate_bank #(
+  parameter HALF = 4                        // entries per tilted family
+) (
+  input  wire                clk,
+  input  wire                rst_n,
+  input  wire                scan_en,
+  input  wire [1:0]          capture_valid,   // U, V
+  input  wire [63:0]         capture_data,
+  input  wire                bank_prepare,    // R+5
+  input  wire                bank_load,       // R+6, the bank is loaded at its end
+  input  wire [11:0]         bank_crossing,
+  input  wire                bank_clear,
+  output wire [2*HALF-1:0]   entry_valid,     // U entries first, then V
+  output wire [28*HALF-1:0]  entry_strip,
+  output wire [8*HALF-1:0]   entry_charge,
+  output wire                bank_busy
+);
+
+  localparam ITEMS = 3 + HALF;
+  localparam ENTRY = 20;                      // valid, copy, strip, charge
+
+  // SLOT DELAY
+  // Slots 0 and 1 wait here so that all three slots are at hand in R+6.
+  reg  [1:0]  delay_valid_1;
+  reg  [1:0]  delay_valid_2;
+  reg  [35:0] delay_hit_1;
+  reg  [35:0] delay_hit_2;
+  wire        delay_clk_1;
+  wire        delay_clk_2;
+  wire [35:0] capture_hit;
+
+  assign capture_hit = {capture_data[49:32], capture_data[17:0]};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_valid_1 <= 2'd0;
+      delay_valid_2 <= 2'd0;
+    end else begin
+      delay_valid_1 <= capture_valid;
+      delay_valid_2 <= delay_valid_1;
+    end
+  end
+
+  spb_clock_gate u_delay_gate_1 (
+    .clk         (clk),
+    .enable      (|capture_valid),
+    .test_enable (scan_en),
+    .gated_clk   (delay_clk_1)
+  );
+
+  spb_clock_gate u_delay_gate_2 (
+    .clk         (clk),
+    .enable      (|delay_valid_1),
+    .test_enable (scan_en),
+    .gated_clk   (delay_clk_2)
+  );
+
+  always @(posedge delay_clk_1 or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_hit_1 <= 36'd0;
+    end else begin
+      delay_hit_1 <= capture_hit;
+    end
+  end
+
+  always @(posedge delay_clk_2 or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_hit_2 <= 36'd0;
+    end else begin
+      delay_hit_2 <= delay_hit_1;
+    end
+  end
+
+  // BANK STATE
+  // The bank keeps the crossing it was loaded for. An entry copied from the
+  // previous crossing is marked, and its crossing is one less.
+  wire [2*HALF*ENTRY-1:0] last_bank;
+  wire [11:0]             last_crossing;
+  wire [2*HALF*ENTRY-1:0] next_bank;
+  reg                     own_previous;
+  reg                     copy_previous;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_previous  <= 1'b0;
+      copy_previous <= 1'b0;
+    end else if (bank_prepare) begin
+      own_previous  <= (last_crossing == bank_crossing - 12'd1);
+      copy_previous <= (last_crossing == bank_crossing);
+    end
+  end
+
+  // FILL ORDER
+  // Own slots in slot order, then the last bank's entries of the previous
+  // crossing in their order, and the first HALF of them are kept.
+  genvar family;
+  generate
+    for (family = 0; family < 2; family = family + 1) begin : g_family
+      reg [ITEMS-1:0]       item_valid;
+      reg [ITEMS*19-1:0]    item_hit;            // copy, strip, charge
+      reg [HALF*ENTRY-1:0]  filled;
+      reg [3:0]             position;
+      integer               item;
+      integer               fill;
+      integer               place;
+
+      always @* begin
+        item_valid[0] = delay_valid_2[family];
+        item_valid[1] = delay_valid_1[family];
+        item_valid[2] = capture_valid[family];
+        item_hit[18:0]  = {1'b0, delay_hit_2[18*family+:18]};
+        item_hit[37:19] = {1'b0, delay_hit_1[18*family+:18]};
+        item_hit[56:38] = {1'b0, capture_hit[18*family+:18]};
+        for (item = 0; item < HALF; item = item + 1) begin
+          item_valid[3+item] = last_bank[ENTRY*(HALF*family+item)+19]
+                             & (last_bank[ENTRY*(HALF*family+item)+18] ? copy_previous : own_previous);
+          item_hit[19*(3+item)+:19] = {1'b1, last_bank[ENTRY*(HALF*family+item)+:18]};
+        end
+      end
+
+      always @* begin
+        filled = {HALF*ENTRY{1'b0}};
+        position = 4'd0;
+        for (fill = 0; fill < ITEMS; fill = fill + 1) begin
+          for (place = 0; place < HALF; place = place + 1) begin
+            if (item_valid[fill] && {28'd0, position} == place) begin
+              filled[ENTRY*place+:ENTRY] = {1'b1, item_hit[19*fill+:19]};
+            end
+          end
+          position = position + {3'd0, item_valid[fill]};
+        end
+      end
+
+      assign next_bank[ENTRY*HALF*family+:ENTRY*HALF] = filled;
+    end
+  endgenerate
+
+  // BANK REGISTER
+  // One bank is enough, because a crossing's entries are read only in R+7
+  // to R+9 and the next load comes at the end of R+9 at the earliest. The
+  // slot delay above serves as the loading side.
+  wire                    bank_clk;
+  reg  [2*HALF*ENTRY-1:0] stored;
+  reg  [11:0]             stored_crossing;
+
+  spb_clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (bank_load | bank_clear),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
+  always @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored          <= {2*HALF*ENTRY{1'b0}};
+      stored_crossing <= 12'd0;
+    end else if (bank_clear) begin
+      stored          <= {2*HALF*ENTRY{1'b0}};
+    end else begin
+      stored          <= next_bank;
+      stored_crossing <= bank_crossing;
+    end
+  end
+
+  assign last_bank = stored;
+  assign last_crossing = stored_crossing;
+
+  // ENTRIES OF THE CROSSING IN PAIRING
+  genvar slot;
+  generate
+    for (slot = 0; slot < 2*HALF; slot = slot + 1) begin : g_out
+      assign entry_valid[slot] = last_bank[ENTRY*slot+19];
+      assign entry_strip[14*slot+13:14*slot] = last_bank[ENTRY*slot+17:ENTRY*slot+4];
+      assign entry_charge[4*slot+3:4*slot] = last_bank[ENTRY*slot+3:ENTRY*slot];
+    end
+  endgenerate
+
+  assign bank_busy = (|delay_valid_1) | (|delay_valid_2) | (|entry_valid);
+
+endmodule

@@ -1,0 +1,51 @@
+include = "signoff/chamoli_spb.limits.toml"
+design = "design.json"
+
+[vars]
+top_results = "build/chamoli_spb/results/ihp-sg13g2/chamoli_spb/base"
+partition_results = "build/spb_partition/results/ihp-sg13g2/spb_partition/base"
+partition_views = "build/spb_partition/views"
+
+[files]
+synth = "$top_results/1_2_yosys.v"
+odb = "$top_results/6_final.odb"
+gds = "$top_results/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/chamoli_spb.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chamoli_spb.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "spb_partition"
+lef = "$partition_views/spb_partition.lef"
+gds = "$partition_results/6_final.gds"
+lib = { slow = "$partition_views/spb_partition_slow.lib", typical = "$partition_views/spb_partition_typ.lib", fast = "$partition_views/spb_partition_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow stitches the top's own scan segments behind each partition's chains after placement"
+
+# RESET
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan_mode takes rst_n straight to the flops, and the tester holds it high while shifting"
