@@ -20,6 +20,7 @@ module spb_top_dedupe (
   reg  [95:0]           snapshot_queue;
   reg  [2:0]            write_pointer;
   reg  [2:0]            read_pointer;
+  reg  [11:0]           snapshot_head;
   reg  [3:0]            merge_radial;
   reg  [7:0]            merge_x;
   wire                  arrival;
@@ -79,21 +80,46 @@ module spb_top_dedupe (
 
   // SNAPSHOT QUEUE
   // The crossing's limits leave the queue at R+15 into a register of their own, so the compares start
-  // from flops. Up to five releases wait in the queue at that point.
+  // from flops. Up to five releases wait in the queue at that point. Each entry is its own register with
+  // its own write enable, because Yosys read an indexed part-select write here as a write of entry 0.
+  genvar slot;
+  generate
+    for (slot = 0; slot < 8; slot = slot + 1) begin : snapshot_entry
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          snapshot_queue[12*slot +: 12] <= 12'd0;
+        end else if (release_valid && (write_pointer == slot)) begin
+          snapshot_queue[12*slot +: 12] <= {release_merge_radial, release_merge_x};
+        end
+      end
+    end
+  endgenerate
+
+  always @(*) begin
+    case (read_pointer)
+      3'd0: snapshot_head = snapshot_queue[11:0];
+      3'd1: snapshot_head = snapshot_queue[23:12];
+      3'd2: snapshot_head = snapshot_queue[35:24];
+      3'd3: snapshot_head = snapshot_queue[47:36];
+      3'd4: snapshot_head = snapshot_queue[59:48];
+      3'd5: snapshot_head = snapshot_queue[71:60];
+      3'd6: snapshot_head = snapshot_queue[83:72];
+      default: snapshot_head = snapshot_queue[95:84];
+    endcase
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      snapshot_queue <= 96'd0;
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
       merge_radial <= 4'd0;
       merge_x <= 8'd0;
     end else begin
       if (release_valid) begin
-        snapshot_queue[12*write_pointer +: 12] <= {release_merge_radial, release_merge_x};
         write_pointer <= write_pointer + 3'd1;
       end
       if (release_age[FIRST_ARRIVAL]) begin
-        {merge_radial, merge_x} <= snapshot_queue[12*read_pointer +: 12];
+        {merge_radial, merge_x} <= snapshot_head;
         read_pointer <= read_pointer + 3'd1;
       end
     end
