@@ -21,13 +21,14 @@ utilization:
 
 * (0.45 + 0.603) mm2 / 0.52 = 2.025 mm2, so 1742.8 x 1161.9 um at 1.5:1.
 * We round to whole sites (0.48 um) and rows (3.78 um): 3629 sites by 307
-  rows, or 1741.92 x 1160.46 um (2.021 mm2). Core and die are the same
-  rectangle, since the SRAMs stand flush with the die edges.
+  rows, or 1741.92 x 1160.46 um (2.021 mm2) for the die.
+* The core leaves out the first and last row (305 rows, y = 3.78 to
+  1156.68 um), so that the outer rails stay inside the die and the ports have
+  a free row beneath them. The SRAMs stand flush with the die edges.
 
-The outline is fixed at RTL freeze from measured area. The first full-size
-synthesis gave 0.73 mm2 of cells after scan, before the tree and repair (see
-Results), which at 52% would need about (0.73 x 1.18 + 0.603) / 0.52 =
-2.82 mm2. Until the window depth is set we keep the planned outline.
+The outline is fixed at RTL freeze from measured area. The placed partition
+now holds 0.70 mm2 of cells after scan, before the tree (see Results), and we
+keep the planned outline until then.
 
 SRAMs
 ~~~~~
@@ -53,8 +54,9 @@ The main sizes follow from the outline:
 
 A 10 um placement blockage runs along the two open sides of each SRAM, so that
 its pin edge stays reachable on Metal2 and Metal3. The keep-outs take
-4 x (695.49 x 229.77 - 685.49 x 219.77) = 36,600 um2, which leaves
-1.382 mm2 for standard cells.
+4 x (695.49 x 229.77 - 685.49 x 219.77) = 36,600 um2. Of the core's
+2.008 mm2, the SRAMs cover 0.592 mm2, which leaves 1.380 mm2 for standard
+cells.
 
 The horizontal pairs (h01, h23), whose read data feed the two pairing lanes,
 take the north corners beside the ports. The tilted pairs (u, v), which fill
@@ -63,7 +65,7 @@ the candidate banks, take the south corners.
 Pins
 ~~~~
 
-All 435 signal pins and ``clk`` lie on the north edge in R0, which faces the
+All 435 pins, ``clk`` included, lie on the north edge in R0, which faces the
 spine at the top, in the port gap less 10 um at each end (x = 695.49 to
 1046.43 um). The mean pitch is 350.94 / 434 = 0.81 um. Neighbouring pins
 alternate between Metal2 and Metal4 and are snapped to the 0.48 um track
@@ -95,7 +97,10 @@ straps, VDD and VSS  TopMetal1  16.0      60.0      supply pins
 SRAM straps          Metal5     4.0       20.0      over each SRAM only
 ===================  =========  ========  ========  ===================
 
-Signals use Metal1 to Metal5, and the supply pins are the TopMetal1 straps.
+Signals use Metal1 to Metal5, and the supply pins are the TopMetal1 straps
+alone. pdngen also makes pins where rails and SRAM straps meet the die edge,
+and the flow removes those.
+
 Metal1 rails reach TopMetal1 through via stacks of at most four cuts across,
 so Metal2 and Metal4 keep most of their tracks under each strap. The logic
 band carries no Metal5 straps, because a horizontal strap there blocks the
@@ -138,6 +143,11 @@ path keeps at least 0.3 ns of slack at the slow corner. After the tree the
 SDC is read again, so that the port budgets count from a register at the mean
 arrival.
 
+A trial of the tree on the placed partition gave a mean register arrival of
+2.65 ns at the slow corner and read slacks of 0.59 to 0.77 ns, but it put
+h23's clock pin 0.06 ns after its capture flops and v's level with them. The
+clock hook must still balance each SRAM against its capture branch.
+
 Scan
 ~~~~
 
@@ -177,14 +187,14 @@ with derate, so the output delay is 0.30 + 0.19 + 0.05 + 0.22 = 0.76 ns, set to
 below zero, so the minimum output delay is -0.3 ns.
 
 ``rst_n`` comes from the reset synchronizer at the clock root, up to about
-900 um along the spine, through the scan mux. With four buffer stages of
-0.2 ns, 0.25 ns for the mux and the same 0.6 ns of register and offset, it
-gets 2.0 ns. ``scan_en`` takes the same budget in the flow.
+900 um along the spine, through the scan mux. Four buffer stages of 0.2 ns,
+0.25 ns for the mux and the same 0.6 ns of register and offset make 1.65 ns,
+and it gets 2.0 ns. ``scan_en`` takes the same budget in the flow.
 
 In shift mode ``test_clk`` (40 ns) is created on the ``clk`` port. Each
 ``scan_in`` comes from a top port, whose budget is 10 ns, over up to 2.5 mm of
-buffered spine (about ten buf_4 stages, 2 ns) with the 0.3 ns offset, so it
-gets 12.5 ns. Each ``scan_out`` feeds the first flop of a top chain segment
+buffered spine (about ten buf_4 stages, 2 ns) with the 0.3 ns offset, which
+makes 12.3 ns, and it gets 12.5 ns. Each ``scan_out`` feeds the first flop of a top chain segment
 beside the port and keeps the functional 1.0 ns. The functional ports keep
 their budgets in shift.
 
@@ -214,7 +224,8 @@ synthesis   ``ABC_AREA = 1`` (its script maps for delay), mapped against the
 floorplan   fixed outline, our tracks (0.48 um x, 0.42 um y on Metal1 to
             Metal5), scan flops, pins, SRAMs and keep-outs, grid
 placement   density 0.60, timing and routability driven, chains stitched after
-            global placement, supplies connected after each placement step
+            global placement, supplies connected after each placement step,
+            timing repair after detailed placement (half the failing endpoints)
 clock tree  clusters of 8, buffers every 100 um, timing repair in our own
             hook after the SDC is read again
 all         corners slow and fast with the SRAM's views, 4 threads
@@ -251,23 +262,26 @@ Results
 -------
 
 The runs are listed in ``runs/runs.csv``, with a record of each one that
-decided something. The latest placed partition (run place-2-repair) gives:
+decided something. The latest placed partition (run place-4-repair, window
+depth 6) gives:
 
 =====================================  ==============================
 figure                                 value
 =====================================  ==============================
-cells at synthesis (ABC buffers in)    48,667
-placed instances                       48,798
-standard cell area                     0.753 mm2
-utilization of the core                67.1% (53.1% outside SRAMs)
-scan flops, clock gates                5,577 and 593
-setup WNS, TNS at slow (ideal clocks)  -0.403 ns, -3.852 ns
-SRAM read slack (ideal clocks)         0.390 ns at worst
+cells at synthesis (ABC buffers in)    48,521
+placed instances                       46,507
+standard cell area                     0.704 mm2
+utilization of the core                65.1% (50.1% outside SRAMs)
+scan flops, clock gates                5,330 and 592
+scan chains                            2,665 flops each
+setup WNS, TNS at slow (ideal clocks)  +0.019 ns, 0 ns
+SRAM read slack (ideal clocks)         0.791 ns at worst
 =====================================  ==============================
 
-The cells take 0.75 mm2 against the 0.45 mm2 of the plan, so the outline at
-52% would grow to about 2.8 mm2 once the tree and repair are in. The worst
-paths are in the pairing lanes (see the run record).
+The cells take 0.70 mm2 against the 0.45 mm2 of the plan. With 21% more for
+the tree and the hold buffers, as in the clock tree trial, the outline at 52%
+would grow to about (0.70 x 1.21 + 0.603) / 0.52 = 2.79 mm2. The worst
+paths are in the hit counts.
 
 ``make spb_partition-views`` writes the abstract and one timing view per
 corner from the placed database. These views rest on ideal clocks and

@@ -28,3 +28,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+# PORT BUDGETS
+# The partition's own budgets, derived in doc/physical.rst from the top's port registers
+[[timing.port]]
+name = "*"
+input_ns = [-0.2, 1.0]
+output_ns = [-0.3, 1.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+against = "mean"

@@ -1,0 +1,131 @@
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+
+.PHONY: all
+all: spb_partition-place
+
+# PARTITION
+PARTITION_BUILD = build/spb_partition
+SPB_PARTITION_VARIANT ?= base
+PARTITION_WORK = $(PARTITION_BUILD)/results/ihp-sg13g2/spb_partition/$(SPB_PARTITION_VARIANT)
+PARTITION_STAMPS = $(PARTITION_BUILD)/stamps/$(SPB_PARTITION_VARIANT)
+PARTITION_REPORTS = $(PARTITION_BUILD)/reports/$(SPB_PARTITION_VARIANT)
+PARTITION_CONFIG = flow/spb_partition/config.mk
+PARTITION_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	DESIGN_CONFIG=$(CURDIR)/$(PARTITION_CONFIG) \
+	WORK_HOME=$(CURDIR)/$(PARTITION_BUILD) \
+	FLOW_VARIANT=$(SPB_PARTITION_VARIANT) \
+	SPB_ROOT=$(CURDIR)
+
+# Hash of the config.mk sections that a stage reads.
+config_sections = awk -v want='$(1)' '/^\# [A-Z ]+$$/ { keep = index(want, substr($$0, 3) ",") > 0 } keep' $(PARTITION_CONFIG)
+
+# A stage whose inputs changed in content loses its first result, so the flow restarts there.
+define restart_stage
+new=$$( { $(call config_sections,$(2)); cat $(3); } | sha256sum | cut -c1-64 ); \
+old=$$(cat $(PARTITION_STAMPS)/$(1) 2>/dev/null); \
+if [ "$$new" != "$$old" ]; then \
+  [ -z "$$old" ] || echo "restart at $(1): inputs changed"; \
+  rm -f $(addprefix $(PARTITION_WORK)/,$(4)); \
+  echo "$$new" > $(PARTITION_STAMPS)/$(1); \
+fi
+endef
+
+PARTITION_RTL = rtl/spb_partition.v $(sort $(wildcard rtl/spb_part_*.v)) rtl/spb_sram_2p.v rtl/spb_clock_gate.v
+
+.PHONY: spb_partition-stamps
+spb_partition-stamps:
+	@mkdir -p $(PARTITION_STAMPS) $(PARTITION_REPORTS)
+	@$(call restart_stage,synth,DESIGN$(,)SRAM VIEWS$(,)CORNERS$(,)SYNTHESIS$(,),$(wildcard $(PARTITION_RTL) $(SPB_PARTITION_RTL)) constraints/spb_partition.func.sdc,1_1_yosys_canonicalize.rtlil 1_2_yosys.v)
+	@$(call restart_stage,floorplan,FLOORPLAN$(,),flow/spb_partition/scan.tcl flow/spb_partition/pins.tcl flow/lib/scan.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl,2_1_floorplan.odb)
+	@$(call restart_stage,macros,,flow/spb_partition/floorplan.tcl,2_2_floorplan_macro.odb)
+	@$(call restart_stage,grid,,flow/spb_partition/pdn.tcl flow/spb_partition/pdn_pins.tcl,2_4_floorplan_pdn.odb)
+	@$(call restart_stage,place,PLACEMENT$(,),flow/spb_partition/place.tcl flow/spb_partition/place_detail.tcl flow/lib/scan.tcl,3_1_place_gp_skip_io.odb)
+	@$(call restart_stage,cts,CLOCK TREE$(,),flow/spb_partition/cts.tcl,4_1_cts.odb)
+
+, := ,
+
+.PHONY: spb_partition-synth spb_partition-floorplan spb_partition-gp spb_partition-place spb_partition-cts
+spb_partition-synth: spb_partition-stamps
+	$(PARTITION_ORFS) synth
+	@grep -m1 -E "^ +[0-9]+ +[0-9.E+]+ +cells$$" $(PARTITION_BUILD)/reports/ihp-sg13g2/spb_partition/$(SPB_PARTITION_VARIANT)/synth_stat.txt
+
+spb_partition-floorplan: spb_partition-stamps
+	$(PARTITION_ORFS) floorplan
+
+spb_partition-gp: spb_partition-stamps
+	$(PARTITION_ORFS) 3_3_place_gp
+
+spb_partition-place: spb_partition-stamps
+	$(PARTITION_ORFS) place place_repair_timing
+	cp $(PARTITION_WORK)/3_6_place_repair_timing.odb $(PARTITION_BUILD)/placed.odb
+	cp $(PARTITION_WORK)/3_place.sdc $(PARTITION_BUILD)/placed.sdc
+	$(MAKE) --no-print-directory spb_partition-report STAGE_ODB=$(PARTITION_BUILD)/placed.odb
+
+spb_partition-cts: spb_partition-stamps
+	$(PARTITION_ORFS) cts
+
+# REPORTS AND CHECKS
+PARTITION_SESSION = SPB_ROOT=$(CURDIR) $(OPENROAD) -threads 4 -no_init -exit
+
+.PHONY: spb_partition-report
+spb_partition-report:
+	@mkdir -p $(PARTITION_REPORTS)
+	STAGE_ODB=$(STAGE_ODB) $(PARTITION_SESSION) flow/spb_partition/report.tcl \
+		> $(PARTITION_REPORTS)/$(notdir $(basename $(STAGE_ODB))).rpt 2>&1
+	STAGE_ODB=$(STAGE_ODB) STAGE_CORNER=fast $(PARTITION_SESSION) flow/spb_partition/report.tcl \
+		> $(PARTITION_REPORTS)/$(notdir $(basename $(STAGE_ODB)))_hold.rpt 2>&1
+	grep -h "^core\|^utilization\|^worst slack\|^tns" $(PARTITION_REPORTS)/$(notdir $(basename $(STAGE_ODB))).rpt \
+		$(PARTITION_REPORTS)/$(notdir $(basename $(STAGE_ODB)))_hold.rpt
+
+# CI runs the partition through global placement and fails on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an unconnected supply, in both modes.
+CHECK_ODB ?= $(PARTITION_WORK)/3_3_place_gp.odb
+.PHONY: spb_partition-ci spb_partition-check
+spb_partition-ci: spb_partition-gp
+	$(MAKE) --no-print-directory spb_partition-check
+
+spb_partition-check:
+	@mkdir -p $(PARTITION_REPORTS)
+	for mode in func shift; do \
+	  CHECK_ODB=$(CHECK_ODB) CHECK_MODE=$$mode CHECK_SDC=$${CHECK_SDC:-constraints/spb_partition.$$mode.sdc} \
+	    $(PARTITION_SESSION) flow/lib/checks.tcl > $(PARTITION_REPORTS)/check_$$mode.log 2>&1; \
+	  status=$$?; grep "^CHECK" $(PARTITION_REPORTS)/check_$$mode.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+.PHONY: spb_partition-early
+spb_partition-early:
+	$(SIGNOFF) run signoff/spb_partition.toml --early $(PARTITION_BUILD)/placed.odb
+
+# VIEWS FOR THE TOP
+# Each corner is written in a session of its own, because with several corners loaded every view gets the slow
+# clock-to-output.
+VIEW_ODB ?= $(PARTITION_BUILD)/placed.odb
+.PHONY: spb_partition-views
+spb_partition-views:
+	@mkdir -p $(PARTITION_BUILD)/views
+	for corner in slow typ fast; do \
+	  VIEW_ODB=$(VIEW_ODB) VIEW_CORNER=$$corner VIEW_DIR=$(PARTITION_BUILD)/views SPB_VIEWS=1 SPB_SCAN_FREE=1 \
+	    $(PARTITION_SESSION) flow/spb_partition/views.tcl > $(PARTITION_BUILD)/views/views_$$corner.log 2>&1 \
+	    || { tail -n 20 $(PARTITION_BUILD)/views/views_$$corner.log; exit 1; }; \
+	done
+	ls -l $(PARTITION_BUILD)/views
+
+.PHONY: spb_partition-image
+SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+spb_partition-image:
+	IMAGE_ODB=$(PARTITION_BUILD)/placed.odb IMAGE_DEF=$(PARTITION_BUILD)/placed.def \
+	  $(OPENROAD) -no_init -exit flow/lib/image.tcl
+	IMAGE_DEF=$(PARTITION_BUILD)/placed.def IMAGE_PNG=$(PARTITION_BUILD)/placed.png IMAGE_LEFS=$(SRAM_LEF) \
+	  klayout -zz -r flow/lib/image.py
+
+.PHONY: spb_partition-clean
+spb_partition-clean:
+	rm -rf $(PARTITION_BUILD)/results/ihp-sg13g2/spb_partition/$(SPB_PARTITION_VARIANT) \
+	  $(PARTITION_BUILD)/objects/ihp-sg13g2/spb_partition/$(SPB_PARTITION_VARIANT) \
+	  $(PARTITION_BUILD)/logs/ihp-sg13g2/spb_partition/$(SPB_PARTITION_VARIANT) $(PARTITION_STAMPS)
+
+# TOP LEVEL
+-include flow/chamoli_spb/chamoli_spb.mk

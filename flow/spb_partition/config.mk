@@ -1,0 +1,65 @@
+export SPB_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+PART_DIR = $(SPB_ROOT)/flow/spb_partition
+LIB_DIR = $(SPB_ROOT)/flow/lib
+
+# DESIGN
+export DESIGN_NAME = spb_partition
+export DESIGN_NICKNAME = spb_partition
+export PLATFORM = ihp-sg13g2
+export NUM_CORES = 4
+
+SPB_PARTITION_RTL ?= $(SPB_ROOT)/rtl/spb_partition.v \
+                     $(sort $(wildcard $(SPB_ROOT)/rtl/spb_part_*.v))
+export VERILOG_FILES = $(SPB_PARTITION_RTL) \
+                       $(SPB_ROOT)/rtl/spb_sram_2p.v \
+                       $(SPB_ROOT)/rtl/spb_clock_gate.v
+export SDC_FILE = $(SPB_ROOT)/constraints/spb_partition.func.sdc
+export SPB_PARTITION_SDC = $(SDC_FILE)
+export SPB_SCAN_FREE = 1
+
+# SRAM VIEWS
+SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+# CORNERS
+export CORNERS = slow fast
+# Synthesis maps against the slow corner, where the clock is closed.
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+export DIE_AREA = 0 0 1741.92 1160.46
+# The first and last rows are left out, so that the rails stay inside the die and the ports have a free row below them.
+export CORE_AREA = 0 3.78 1741.92 1156.68
+export MAKE_TRACKS = $(LIB_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(LIB_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(PART_DIR)/scan.tcl
+export IO_CONSTRAINTS = $(PART_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PART_DIR)/floorplan.tcl
+export PDN_TCL = $(PART_DIR)/pdn.tcl
+export POST_PDN_TCL = $(PART_DIR)/pdn_pins.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PART_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(PART_DIR)/place_detail.tcl
+export TNS_END_PERCENT = 50
+export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+export POST_CTS_TCL = $(PART_DIR)/cts.tcl

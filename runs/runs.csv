@@ -1,0 +1,10 @@
+run,level,synth_cells,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,instances,utilization_pct,record
+synth-1,spb_partition,95602,synthesis,,,,,,1088877,95602,,spb_partition_first_synthesis.rst
+place-1,spb_partition,51941,detailed placement,-0.641,-126.375,-0.252,,,809433,52485,69.9,spb_partition_placement.rst
+place-2,spb_partition,48667,detailed placement,-0.776,-16.085,,,,744361,48237,66.6,spb_partition_placement.rst
+place-2-repair,spb_partition,48667,placement timing repair,-0.403,-3.852,-0.005,,,753036,48798,67.1,spb_partition_placement.rst
+place-3,spb_partition,52655,detailed placement,0.047,0.000,-0.253,,,753925,49554,67.1,spb_partition_placement.rst
+place-3-repair,spb_partition,52655,placement timing repair,0.032,0.000,-0.002,,,760600,49962,67.4,spb_partition_placement.rst
+cts-trial,spb_partition,52655,clock tree (trial),0.008,0.000,0.027,,,921394,54036,75.4,spb_partition_cts_trial.rst
+place-4,spb_partition,48521,detailed placement,0.044,0.000,-0.257,,,696902,46061,64.7,spb_partition_placement.rst
+place-4-repair,spb_partition,48521,placement timing repair,0.019,0.000,-0.007,,,704187,46507,65.1,spb_partition_placement.rst
