@@ -20,6 +20,12 @@ module spb_part_candidate_bank #(
   localparam ITEMS = 3 + HALF;
   localparam ENTRY = 20;                      // valid, copy, strip, charge
 
+  // Leaf gates open in reset, because in simulation a reset low from time zero
+  // acts only on clock edges.
+  wire reset_active;
+
+  assign reset_active = ~rst_n;
+
   // SLOT DELAY
   // Slots 0 and 1 wait here so that all three slots are at hand in R+6.
   reg  [1:0]  delay_valid_1;
@@ -44,14 +50,14 @@ module spb_part_candidate_bank #(
 
   spb_clock_gate u_delay_gate_1 (
     .clk         (clk),
-    .enable      (|capture_valid),
+    .enable      ((|capture_valid) | reset_active),
     .test_enable (scan_en),
     .gated_clk   (delay_clk_1)
   );
 
   spb_clock_gate u_delay_gate_2 (
     .clk         (clk),
-    .enable      (|delay_valid_1),
+    .enable      ((|delay_valid_1) | reset_active),
     .test_enable (scan_en),
     .gated_clk   (delay_clk_2)
   );
@@ -146,7 +152,7 @@ module spb_part_candidate_bank #(
 
   spb_clock_gate u_bank_gate (
     .clk         (clk),
-    .enable      (bank_load | bank_clear),
+    .enable      (bank_load | bank_clear | reset_active),
     .test_enable (scan_en),
     .gated_clk   (bank_clk)
   );

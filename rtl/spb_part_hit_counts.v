@@ -20,6 +20,12 @@ module spb_part_hit_counts (
   output wire         counts_busy
 );
 
+  // Leaf gates open in reset, because in simulation a reset low from time zero
+  // acts only on clock edges.
+  wire reset_active;
+
+  assign reset_active = ~rst_n;
+
   // SLOT CHOICE
   // Result is {taken, slot, own after, band after, band dropped, own dropped}.
   function [8:0] take_slot;
@@ -223,7 +229,7 @@ module spb_part_hit_counts (
 
         spb_clock_gate u_gate (
           .clk         (clk),
-          .enable      (clear | write_0 | write_1),
+          .enable      (clear | write_0 | write_1 | reset_active),
           .test_enable (scan_en),
           .gated_clk   (row_clk)
         );

@@ -10,6 +10,12 @@ module spb_part_hit_ports (
   output wire [255:0] port_hit      // band, plane bit 0, crossing, strip, charge
 );
 
+  // Leaf gates open in reset, because in simulation a reset low from time zero
+  // acts only on clock edges.
+  wire reset_active;
+
+  assign reset_active = ~rst_n;
+
   // VALIDS
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -29,7 +35,7 @@ module spb_part_hit_ports (
 
       spb_clock_gate u_gate (
         .clk         (clk),
-        .enable      (hit_valid[plane]),
+        .enable      (hit_valid[plane] | reset_active),
         .test_enable (scan_en),
         .gated_clk   (word_clk)
       );

@@ -16,6 +16,12 @@ module spb_part_merge (
   output wire         merge_busy
 );
 
+  // Leaf gates open in reset, because in simulation a reset low from time zero
+  // acts only on clock edges.
+  wire reset_active;
+
+  assign reset_active = ~rst_n;
+
   // SLOT DELAY
   reg  [1:0]  delay_valid_1;
   reg  [1:0]  delay_valid_2;
@@ -36,14 +42,14 @@ module spb_part_merge (
 
   spb_clock_gate u_delay_gate_1 (
     .clk         (clk),
-    .enable      (|lane_valid),
+    .enable      ((|lane_valid) | reset_active),
     .test_enable (scan_en),
     .gated_clk   (delay_clk_1)
   );
 
   spb_clock_gate u_delay_gate_2 (
     .clk         (clk),
-    .enable      (|delay_valid_1),
+    .enable      ((|delay_valid_1) | reset_active),
     .test_enable (scan_en),
     .gated_clk   (delay_clk_2)
   );
@@ -122,7 +128,7 @@ module spb_part_merge (
 
   spb_clock_gate u_held_gate (
     .clk         (clk),
-    .enable      (merge_start),
+    .enable      (merge_start | reset_active),
     .test_enable (scan_en),
     .gated_clk   (held_clk)
   );

@@ -11,6 +11,12 @@ module spb_part_output_lanes (
   output reg  [95:0]  sp_word
 );
 
+  // Leaf gates open in reset, because in simulation a reset low from time zero
+  // acts only on clock edges.
+  wire reset_active;
+
+  assign reset_active = ~rst_n;
+
   // OUTPUT POSITIONS
   wire [2:0] position [0:5];
 
@@ -61,7 +67,7 @@ module spb_part_output_lanes (
 
   spb_clock_gate u_gate (
     .clk         (clk),
-    .enable      ((|step) | (|sp_valid)),
+    .enable      ((|step) | (|sp_valid) | reset_active),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );

@@ -19,6 +19,12 @@ module spb_part_pairing_lane #(
   output wire               lane_busy
 );
 
+  // Leaf gates open in reset, because in simulation a reset low from time zero
+  // acts only on clock edges.
+  wire reset_active;
+
+  assign reset_active = ~rst_n;
+
   function integer ceiling_log4;
     input integer value;
     integer       reach;
@@ -102,14 +108,14 @@ module spb_part_pairing_lane #(
 
   spb_clock_gate u_delay_gate_1 (
     .clk         (clk),
-    .enable      (hit_valid),
+    .enable      (hit_valid | reset_active),
     .test_enable (scan_en),
     .gated_clk   (delay_clk_1)
   );
 
   spb_clock_gate u_delay_gate_2 (
     .clk         (clk),
-    .enable      (valid_delay_1),
+    .enable      (valid_delay_1 | reset_active),
     .test_enable (scan_en),
     .gated_clk   (delay_clk_2)
   );
@@ -143,7 +149,7 @@ module spb_part_pairing_lane #(
 
   spb_clock_gate u_issue_gate (
     .clk         (clk),
-    .enable      (valid_delay_2),
+    .enable      (valid_delay_2 | reset_active),
     .test_enable (scan_en),
     .gated_clk   (issue_clk)
   );
@@ -168,7 +174,7 @@ module spb_part_pairing_lane #(
 
   spb_clock_gate u_offset_gate (
     .clk         (clk),
-    .enable      (valid_issue),
+    .enable      (valid_issue | reset_active),
     .test_enable (scan_en),
     .gated_clk   (offset_clk)
   );
@@ -220,7 +226,7 @@ module spb_part_pairing_lane #(
 
   spb_clock_gate u_estimate_gate (
     .clk         (clk),
-    .enable      (valid_offset),
+    .enable      (valid_offset | reset_active),
     .test_enable (scan_en),
     .gated_clk   (estimate_clk)
   );
@@ -308,7 +314,7 @@ module spb_part_pairing_lane #(
 
   spb_clock_gate u_agree_gate (
     .clk         (clk),
-    .enable      (valid_estimate),
+    .enable      (valid_estimate | reset_active),
     .test_enable (scan_en),
     .gated_clk   (agree_clk)
   );
@@ -427,7 +433,7 @@ module spb_part_pairing_lane #(
 
   spb_clock_gate u_point_gate (
     .clk         (clk),
-    .enable      (valid_agree),
+    .enable      (valid_agree | reset_active),
     .test_enable (scan_en),
     .gated_clk   (point_clk)
   );

@@ -27,6 +27,12 @@ module spb_part_release_reader (
   output wire         reader_busy
 );
 
+  // Leaf gates open in reset, because in simulation a reset low from time zero
+  // acts only on clock edges.
+  wire reset_active;
+
+  assign reset_active = ~rst_n;
+
   // RELEASE PORT REGISTER
   reg        release_seen;
   reg [11:0] port_crossing;
@@ -46,7 +52,7 @@ module spb_part_release_reader (
 
   spb_clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (rel_valid),
+    .enable      (rel_valid | reset_active),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
   );
@@ -122,7 +128,7 @@ module spb_part_release_reader (
       // ADDRESS REGISTER
       spb_clock_gate u_address_gate (
         .clk         (clk),
-        .enable      (enable_next),
+        .enable      (enable_next | reset_active),
         .test_enable (scan_en),
         .gated_clk   (address_clk)
       );
@@ -142,7 +148,7 @@ module spb_part_release_reader (
       // leaves well under a nanosecond at the slow corner.
       spb_clock_gate u_capture_gate (
         .clk         (clk),
-        .enable      (read_wait[sram]),
+        .enable      (read_wait[sram] | reset_active),
         .test_enable (scan_en),
         .gated_clk   (capture_clk)
       );
@@ -171,7 +177,7 @@ module spb_part_release_reader (
 
   spb_clock_gate u_early_gate (
     .clk         (clk),
-    .enable      (token[3]),
+    .enable      (token[3] | reset_active),
     .test_enable (scan_en),
     .gated_clk   (early_clk)
   );
@@ -204,7 +210,7 @@ module spb_part_release_reader (
 
   spb_clock_gate u_middle_gate (
     .clk         (clk),
-    .enable      (token[6]),
+    .enable      (token[6] | reset_active),
     .test_enable (scan_en),
     .gated_clk   (middle_clk)
   );
@@ -231,7 +237,7 @@ module spb_part_release_reader (
 
   spb_clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (token[7]),
+    .enable      (token[7] | reset_active),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
   );
@@ -252,7 +258,7 @@ module spb_part_release_reader (
 
   spb_clock_gate u_agree_gate (
     .clk         (clk),
-    .enable      (token[8]),
+    .enable      (token[8] | reset_active),
     .test_enable (scan_en),
     .gated_clk   (agree_clk)
   );
@@ -279,7 +285,7 @@ module spb_part_release_reader (
 
   spb_clock_gate u_late_gate (
     .clk         (clk),
-    .enable      (token[9]),
+    .enable      (token[9] | reset_active),
     .test_enable (scan_en),
     .gated_clk   (late_clk)
   );
@@ -298,7 +304,7 @@ module spb_part_release_reader (
 
   spb_clock_gate u_final_gate (
     .clk         (clk),
-    .enable      (token[12]),
+    .enable      (token[12] | reset_active),
     .test_enable (scan_en),
     .gated_clk   (final_clk)
   );

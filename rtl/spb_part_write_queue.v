@@ -16,6 +16,12 @@ module spb_part_write_queue (
   output reg  [31:0] write_data
 );
 
+  // Leaf gates open in reset, because in simulation a reset low from time zero
+  // acts only on clock edges.
+  wire reset_active;
+
+  assign reset_active = ~rst_n;
+
   // POINTERS
   reg  [2:0] head;
   wire [2:0] tail_0;
@@ -57,7 +63,7 @@ module spb_part_write_queue (
 
       spb_clock_gate u_gate (
         .clk         (clk),
-        .enable      (take_0 | take_1),
+        .enable      (take_0 | take_1 | reset_active),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -92,7 +98,7 @@ module spb_part_write_queue (
 
   spb_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (pop),
+    .enable      (pop | reset_active),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
