@@ -2,8 +2,12 @@ FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 
-.PHONY: all
+.PHONY: all ci
 all: spb_partition-place
+
+# The test command of the repository, run by .ci/run
+ci:
+	bash tests/ci.sh
 
 # PARTITION
 PARTITION_BUILD = build/spb_partition
@@ -95,9 +99,14 @@ spb_partition-check:
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 
-.PHONY: spb_partition-early
+.PHONY: spb_partition-early spb_partition-targets
 spb_partition-early:
 	$(SIGNOFF) run signoff/spb_partition.toml --early $(PARTITION_BUILD)/placed.odb
+
+spb_partition-targets:
+	$(PARTITION_ORFS) vars
+	CHECK_ODB=$(CHECK_ODB) CHECK_VARS=$(PARTITION_BUILD)/objects/ihp-sg13g2/spb_partition/$(SPB_PARTITION_VARIANT)/vars.tcl \
+	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_splash -threads 4 flow/check_targets.tcl
 
 # VIEWS FOR THE TOP
 # Each corner is written in a session of its own, because with several corners loaded every view gets the slow

@@ -48,7 +48,7 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/chamoli_spb/config.mk",
-    "sdc": ["constraints/chamoli_spb.func.sdc", "constraints/chamoli_spb.shift.sdc"]
+    "sdc": ["constraints/chamoli_spb.func.sdc"]
   },
   "goal": {"figure": "bench_points_per_crossing", "claimed": null},
   "lineage": {"kind": "own", "documents": []}

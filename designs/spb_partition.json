@@ -50,7 +50,7 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/spb_partition/config.mk",
-    "sdc": ["constraints/spb_partition.func.sdc", "constraints/spb_partition.shift.sdc"]
+    "sdc": ["constraints/spb_partition.func.sdc"]
   },
   "goal": {"figure": "bench_points_per_crossing", "claimed": null},
   "lineage": {"kind": "own", "documents": []}

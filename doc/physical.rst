@@ -14,21 +14,25 @@ Partition
 Outline
 ~~~~~~~
 
-The partition is a 1.5:1 rectangle with its ports on one long edge. The
-plan sized it from an estimate of 0.45 mm2 of cells after scan, tree and
-repair, and the four SRAMs (4 x 685.49 x 219.77 um = 0.603 mm2), at 52%
-utilization:
+The partition is a 1.5:1 rectangle with its ports on one long edge. The plan
+sized it from an estimate of 0.45 mm2 of cells after scan, tree and repair
+and the four SRAMs (4 x 685.49 x 219.77 um = 0.603 mm2) at 52% utilization,
+which gave 1741.92 x 1160.46 um. The partition came out 2.3 times the planned
+size, and that outline held it at 65% after placement, so we derived the
+outline again from measured area (run place-4 and the clock tree trial, in
+runs/spb_partition_placement.rst):
 
-* (0.45 + 0.603) mm2 / 0.52 = 2.025 mm2, so 1742.8 x 1161.9 um at 1.5:1.
-* We round to whole sites (0.48 um) and rows (3.78 um): 3629 sites by 307
-  rows, or 1741.92 x 1160.46 um (2.021 mm2) for the die.
-* The core leaves out the first and last row (305 rows, y = 3.78 to
-  1156.68 um), so that the outer rails stay inside the die and the ports have
+* 0.704 mm2 of cells after placement and repair, plus 21% for the tree and
+  its repair, gives 0.852 mm2;
+* (0.852 + 0.603) mm2 / 0.52 = 2.798 mm2, so 2048.7 x 1365.8 um at 1.5:1;
+* on whole sites (0.48 um) and rows (3.78 um), 4268 sites by 361 rows, or
+  2048.64 x 1364.58 um (2.796 mm2, ratio 1.501) for the die;
+* the core leaves out the first and last row (359 rows, y = 3.78 to
+  1360.80 um), so that the outer rails stay inside the die and the ports have
   a free row beneath them. The SRAMs stand flush with the die edges.
 
-The outline is fixed at RTL freeze from measured area. The placed partition
-now holds 0.70 mm2 of cells after scan, before the tree (see Results), and we
-keep the planned outline until then.
+This is a trial derivation. The outline is fixed at RTL freeze from the
+routed area.
 
 SRAMs
 ~~~~~
@@ -40,22 +44,22 @@ it blocks Metal1 to Metal4, so every pin edge faces the central logic band.
 ==============  ======  ===========  =================
 instance        corner  orientation  origin (um)
 ==============  ======  ===========  =================
-u_sram_h01      NW      R0           0, 940.69
-u_sram_h23      NE      MY           1056.43, 940.69
+u_sram_h01      NW      R0           0, 1144.81
+u_sram_h23      NE      MY           1363.15, 1144.81
 u_sram_u        SW      MX           0, 0
-u_sram_v        SE      R180         1056.43, 0
+u_sram_v        SE      R180         1363.15, 0
 ==============  ======  ===========  =================
 
 The main sizes follow from the outline:
 
-* logic band: 1160.46 - 2 x 219.77 = 720.92 um high, across the full width;
+* logic band: 1364.58 - 2 x 219.77 = 925.04 um high, across the full width;
 * port gap between the north SRAMs, and the like gap in the south:
-  1741.92 - 2 x 685.49 = 370.94 um wide, 219.77 um high.
+  2048.64 - 2 x 685.49 = 677.66 um wide, 219.77 um high.
 
 A 10 um placement blockage runs along the two open sides of each SRAM, so that
 its pin edge stays reachable on Metal2 and Metal3. The keep-outs take
 4 x (695.49 x 229.77 - 685.49 x 219.77) = 36,600 um2. Of the core's
-2.008 mm2, the SRAMs cover 0.592 mm2, which leaves 1.380 mm2 for standard
+2.780 mm2, the SRAMs cover 0.592 mm2, which leaves 2.152 mm2 for standard
 cells.
 
 The horizontal pairs (h01, h23), whose read data feed the two pairing lanes,
@@ -67,7 +71,7 @@ Pins
 
 All 435 pins, ``clk`` included, lie on the north edge in R0, which faces the
 spine at the top, in the port gap less 10 um at each end (x = 695.49 to
-1046.43 um). The mean pitch is 350.94 / 434 = 0.81 um. Neighbouring pins
+1353.15 um). The mean pitch is 657.66 / 434 = 1.52 um. Neighbouring pins
 alternate between Metal2 and Metal4 and are snapped to the 0.48 um track
 grid, so pins on one layer stand at least two tracks apart.
 

@@ -8,3 +8,4 @@ place-3-repair,spb_partition,52655,placement timing repair,0.032,0.000,-0.002,,,
 cts-trial,spb_partition,52655,clock tree (trial),0.008,0.000,0.027,,,921394,54036,75.4,spb_partition_cts_trial.rst
 place-4,spb_partition,48521,detailed placement,0.044,0.000,-0.257,,,696902,46061,64.7,spb_partition_placement.rst
 place-4-repair,spb_partition,48521,placement timing repair,0.019,0.000,-0.007,,,704187,46507,65.1,spb_partition_placement.rst
+place-5-repair,spb_partition,48521,placement timing repair,0.191,0.000,0.003,,,705406,46649,47.0,spb_partition_placement.rst

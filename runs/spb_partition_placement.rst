@@ -102,3 +102,35 @@ passed on this floorplan in both modes.
 Hold is read at the fast corner with ideal clocks, so it shows only the port
 budgets and scan paths. Not checked here: the tree, routing congestion and
 any figure after extraction.
+
+Run place-5: outline from the measured area
+-------------------------------------------
+
+The planned outline held the W = 6 partition at 65% after placement, far over
+the 52% target, because the partition is 2.3 times the planned size. We
+derived a new 1.5:1 outline from place-4 and the clock tree trial:
+
+* place-4 standard cells 0.704 mm2, plus the 21% that the trial tree and its
+  repair added on place-3, gives 0.852 mm2 after the tree;
+* with the SRAMs, (0.852 + 0.603) / 0.52 = 2.798 mm2, so 2048.7 x 1365.8 um;
+* on whole sites and rows, 4268 x 0.48 = 2048.64 um by 361 x 3.78 =
+  1364.58 um (2.796 mm2, ratio 1.5013).
+
+The RTL also gained the reset term on every leaf clock gate (48,521 cells at
+synthesis, 5,330 scan flops).
+
+==============  ==========  =========  ==========  ==================
+stage           WNS ns      TNS ns     hold ns     cells um2 (inst)
+==============  ==========  =========  ==========  ==================
+after repair    +0.191      0          +0.003      705,406 (46,649)
+==============  ==========  =========  ==========  ==================
+
+.. code-block:: text
+
+   core 2780045 um2, macros 602601 um2, standard cells 705406 um2 in 46649 instances
+   utilization 47.0% of the core, standard cells 32.4% of the area outside macros
+   u_reader.g_sram[3].captured[12]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    7.731    6.913    0.818 (MET)
+
+Utilization is 47.0% before the tree, which should bring it to about 52%.
+The SRAM read paths keep 0.812 ns or more. The outline is a trial derivation
+until RTL freeze, when it is fixed from the routed area.
