@@ -167,10 +167,10 @@ built with ``+define+FUNCTIONAL``. The run goes from the project root with
 Results
 -------
 
-All ten runs pass on the RTL, in Verilator directly and under sign-off
-(``--only lock,design,bench``), in about 1.7 s of simulation together. The
-workload figures are 24.0 hits and 12.0 points per crossing over 385 steady
-crossings, with a release latency of 22 cycles.
+All ten runs pass on the RTL under sign-off (``--only lock,design,bench``),
+in about 8 s of simulation together. The workload figures are 24.0 hits and
+12.0 points per crossing over 385 steady crossings, with a release latency
+of 22 cycles.
 
 ==========  ======  =======  ======  ========================  =======
 run         cycles  flushes  points  status words (own count)  result
@@ -178,40 +178,46 @@ run         cycles  flushes  points  status words (own count)  result
 workload    1332    0        4800    9 (9)                     pass
 idle        3062    0        0       11 (11)                   pass
 quarter     1332    0        1200    9 (9)                     pass
-pairing     12693   0        64      9 (4)                     pass
-gating      3024    0        39      9 (4)                     pass
-capacity    698     0        666     12 (0)                    pass
-flush       981     4        2019    9 (4)                     pass
-reset       509     0        1177    9 (4)                     pass
+pairing     13059   0        157     18 (8)                    pass
+gating      4144    8        71      9 (4)                     pass
+capacity    1191    1        649     29 (11)                   pass
+flush       2069    5        3798    9 (4)                     pass
+reset       508     0        1179    9 (4)                     pass
 edges       1123    1        230     7 (3)                     pass
-status      722     0        787     16 (9)                    pass
+status      1044    0        851     32 (20)                   pass
 ==========  ======  =======  ======  ========================  =======
 
-The reset run holds one reset after the first, in mid-traffic.
+The reset run holds one reset after the first, in mid-traffic, with points
+on the lanes when ``rst_n`` falls.
 
-The mutant check does not pass yet. With no mutant on, the pairing run fails
-on the RTL as Yosys reads it, at cycle 284. There a zone 1 point (radial
-4096, x 95) is not dropped against the zone 0 point at radial 4095 of
-crossing 70, because the boundary compare sees MR and MX at zero. In that
-reading ``spb_top_dedupe`` writes only entry 0 of its snapshot queue (an
-indexed part-select write in a block with an asynchronous reset), while
-Verilator writes every entry. The model and the specification agree with
-Verilator, so the RTL must change, and synthesis is expected to show the
-same fault. With pairing left out, 21 of 30 mutants are caught (the bar is
-26) and 15 of 20 in control logic (the bar is 14).
+Mutants
+-------
+
+A first mutant run stopped before any draw, because the pairing run failed on
+the RTL as Yosys reads it: ``spb_top_dedupe`` wrote its snapshot queue with an
+indexed part-select, which Yosys took as a write of entry 0. The queue now
+has one register per entry. The stimulus was then widened (every row of every
+pair around a flush, both planes of a pair on one row, a lone first hit on
+each plane into each idle partition, merges at exactly MR and MX and one
+beyond, boundary duplicates at each boundary, ties between agreeing pairs,
+every status index and every register written from every plane, distinct
+counts for every counter). The draw then gives 29 of 30 caught over all
+modules (bar 26) and 18 of 20 in control logic (bar 14).
+
+The three survivors cannot be reached from the ports:
+
+* ``spb_part_write_queue`` bit 31 of a stored V word inverted. The band bit
+  of a tilted word is never read after the SRAM.
+* ``spb_part_release_reader`` read enable without its reset. The partition
+  clock runs in reset and the flop's input is zero there, so it clears at the
+  first edge of any reset.
+* ``spb_part_hit_ports`` gates of partition 3's port word registers forced
+  on. The registers then load every cycle, but are only used with their
+  valid.
 
 Open points
 -----------
 
-* Most survivors need stimulus that no run gives yet: hits in every row of
-  every pair before and after a flush, both planes of a pair on one row in
-  one cycle, a lone hit on each plane into each idle partition, a partition
-  merge at a radial distance of 1 or 2 in every partition, boundary
-  duplicates more than 8 strips apart in x, several agreeing U and V pairs
-  for one horizontal hit, a crossing with six points in zone 3 alone, and
-  status requests and configuration words on every plane.
-* The edges run has as many late as early drops, so a swap of counters 1
-  and 2 is not seen. It needs different counts.
-* The runs assert ``rst_n`` only in cycles with idle lanes, so the check that
-  lanes go idle without an edge has not yet seen a busy lane.
-* Gate-level runs and coverage have not been run.
+* HW and TOL at exactly their limit and one beyond are not driven, so a
+  mutant of their low bits could survive another draw.
+* Counter saturation (65,535 drops) is not reached by any run.

@@ -62,8 +62,9 @@ def main():
             print(f"{name}: stimulus runs past the end of the run")
             failed = True
         block, outputs = spb_model.run(stimulus, run.length)
-        if block.reset_races:
-            print(f"{name}: reset falls on a cycle with points: {block.reset_races}")
+        unplanned = sorted(set(block.reset_races) - run.busy_resets)
+        if unplanned or len(block.reset_races) < len(run.busy_resets):
+            print(f"{name}: resets on cycles with points {block.reset_races}, planned {sorted(run.busy_resets)}")
             failed = True
         write_case(os.path.join(arguments.out, name), run, stimulus, outputs)
 

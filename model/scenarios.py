@@ -2,8 +2,10 @@ import math
 import random
 from collections import defaultdict
 
-from spb_model import (CROSSINGS, HALF_WIDTH, MERGE_RADIAL, RELEASE_DELAY, STATUS_REQUEST,
-                       SYNC, TOLERANCE, ZONE_STRIPS, config_word, hit_word)
+from spb_model import (CROSSINGS, HALF_WIDTH, MERGE_RADIAL, MERGE_X, RELEASE_DELAY,
+                       STATUS_REQUEST, SYNC, TOLERANCE, ZONE_STRIPS, Hit, Partition, Snapshot,
+                       close, config_word, difference, estimate_u, estimate_v, filter_targets,
+                       hit_word)
 
 COSINE = math.cos(math.radians(1.5))
 SINE = math.sin(math.radians(1.5))
@@ -87,6 +89,7 @@ class Run:
         self.levels = {}
         self.timeline = Timeline()
         self.length = 0
+        self.busy_resets = set()                 # rst_n may fall on these cycles with points out
         self.k0 = self.reset(0, RESET_LOW)
 
     def reset(self, start, cycles):
@@ -159,37 +162,78 @@ class Run:
 # FULL-LOAD SPREAD
 EVEN_ZONES = (0, 0, 1, 1, 2, 3)
 ODD_ZONES = (0, 1, 2, 2, 3, 3)
+ROWS = 128
 
 
+# A zone with two tracks in a crossing puts them on both planes of each pair,
+# and the single tracks swap planes every 128 crossings, so every plane of
+# every partition writes every row within 256 crossings. A periodic spread
+# repeats its tracks every 128 crossings, so a count left behind in a row
+# pairs with the same tracks again and shows on the lanes.
 class Spread:
-    def __init__(self, rng, carry=lambda crossing: True, random_zones=False):
+    def __init__(self, rng, carry=lambda crossing: True, random_zones=False, periodic=False):
         self.rng = rng
         self.carry = carry
         self.random_zones = random_zones
+        self.periodic = periodic
         self.tracks = {}
         self.schedules = {}
+        if periodic:
+            self.make_rows()
 
     def zones(self, crossing):
         if self.random_zones:
             return [self.rng.randrange(4) for _ in range(6)]
         return EVEN_ZONES if crossing % 2 == 0 else ODD_ZONES
 
-    def make_tracks(self, key):
-        epoch, crossing = key
-        if not self.carry(crossing):
-            return []
-        previous = self.tracks.get((epoch, crossing - 1), [])
+    def pick(self, crossing, neighbours):
         tracks = []
         for zone in self.zones(crossing):
-            taken = [y for y, _, other in previous + tracks if other == zone]
+            taken = [y for y, _, other in neighbours + tracks if other == zone]
             y, x = pick_track(self.rng, zone, taken)
             tracks.append((y, x, zone))
         return tracks
 
+    def make_rows(self):
+        self.rows = {}
+        for row in range(ROWS):
+            neighbours = self.rows.get(row - 1, [])
+            if row == ROWS - 1:
+                neighbours = neighbours + self.rows[0]
+            self.rows[row] = self.pick(row, neighbours)
+
+    def make_tracks(self, key):
+        epoch, crossing = key
+        if not self.carry(crossing):
+            return []
+        if self.periodic:
+            return self.rows[crossing % ROWS]
+        return self.pick(crossing, self.tracks.get((epoch, crossing - 1), []))
+
+    def planes(self, tracks, pair, crossing):
+        if self.random_zones:
+            chosen = [pair[index // 3] for index in range(len(tracks))]
+            self.rng.shuffle(chosen)
+            return chosen
+        first = (crossing // ROWS) % 2
+        seen = defaultdict(int)
+        single = 0
+        chosen = []
+        for _, _, zone in tracks:
+            count = sum(1 for _, _, other in tracks if other == zone)
+            if count == 2:
+                chosen.append(pair[seen[zone]])
+                seen[zone] += 1
+            else:
+                chosen.append(pair[(first + single) % 2])
+                single += 1
+        return chosen
+
     def positions(self, planes):
-        slots = [(plane, phase) for plane in planes for phase in range(3)]
-        self.rng.shuffle(slots)
-        return slots
+        free = {plane: [0, 1, 2] for plane in set(planes)}
+        for phases in free.values():
+            self.rng.shuffle(phases)
+        return [(plane, free[plane].pop()) for plane in planes]
 
     def schedule(self, key):
         if key in self.schedules:
@@ -200,25 +244,27 @@ class Spread:
         late = self.tracks.get((epoch, crossing - 1), [])
 
         hits = defaultdict(list)
-        for (y, _, _), (plane, phase) in zip(tracks, self.positions((0, 2))):
-            hits[phase].append((plane, y))
-        for (y, _, _), (plane, phase) in zip(late, self.positions((1, 3))):
-            hits[phase].append((plane, y))
         strips = [tilted_strips(y, x) for y, x, _ in tracks]
-        for (u, _), (plane, phase) in zip(strips, self.positions((4, 5))):
-            hits[phase].append((plane, u))
-        for (_, v), (plane, phase) in zip(strips, self.positions((6, 7))):
-            hits[phase].append((plane, v))
+        groups = (
+            (tracks, (0, 2), [y for y, _, _ in tracks], crossing),
+            (late, (1, 3), [y for y, _, _ in late], crossing - 1),
+            (tracks, (4, 5), [u for u, _ in strips], crossing),
+            (tracks, (6, 7), [v for _, v in strips], crossing),
+        )
+        for owners, pair, values, assigned in groups:
+            planes = self.planes(owners, pair, assigned)
+            for strip, (plane, phase) in zip(values, self.positions(planes)):
+                hits[phase].append((plane, strip))
         self.schedules[key] = hits
         return hits
 
-    def emit(self, run, start, end):
+    def emit(self, run, start, end, lead=0):
         for cycle in range(start, end):
             counter, phase = run.timeline.counter(cycle)
-            key = (run.timeline.epoch(cycle), counter)
+            key = (run.timeline.epoch(cycle), counter + lead)
             for plane, strip in self.schedule(key)[phase]:
                 if run.free(cycle, plane):
-                    run.hit(cycle, plane, counter, strip)
+                    run.hit(cycle, plane, counter + lead, strip)
 
 
 ALL_COUNTERS = list(range(9))
@@ -230,7 +276,8 @@ LOADED_CROSSINGS = 400
 
 def loaded_run(name, seed, carry):
     run = Run(name, seed)
-    spread = Spread(run.rng, carry=lambda crossing: crossing < LOADED_CROSSINGS and carry(crossing))
+    spread = Spread(run.rng, carry=lambda crossing: crossing < LOADED_CROSSINGS and carry(crossing),
+                    periodic=True)
     spread.emit(run, run.k0, run.cycle_of(LOADED_CROSSINGS + 1))
     cycle = run.release_of(LOADED_CROSSINGS) + 30
     run.length = run.statuses(cycle, ALL_COUNTERS) + 12
@@ -320,8 +367,233 @@ def pairing():
     for offset, plane in ((4096, 0), (4097, 2)):
         run.hit(run.cycle_of(crossing + offset), plane, crossing + offset, 10000)
     cycle = run.statuses(run.release_of(crossing + 4097) + 30, ALL_COUNTERS)
+
+    crossing = run.counter(cycle) + 4
+    crossing = merge_edges(run, crossing)
+    crossing = boundary_edges(run, crossing)
+    crossing = ties(run, crossing)
+
+    # tilted hits of crossing c never pair with horizontal hits of c + 2
+    for zone in range(4):
+        y, x = pick_track(rng, zone, [])
+        planes = (0, 4, 6) if zone < 3 else (1, 5, 7)
+        run.track(run.cycle_of(crossing, zone % 3), crossing, y, x, planes=planes)
+        run.hit(run.cycle_of(crossing + 2, zone % 3), 2 + zone // 3, crossing + 2, y)
+    crossing += 3
+    cycle = run.statuses(run.release_of(crossing) + 30, ALL_COUNTERS)
     run.length = cycle + 12
     return run
+
+
+# MERGE AND TIE CASES
+# The model is used here only to measure the distances between the points of
+# a case, so that MR and MX can be written to exactly those distances or one
+# below. The strips still come from the track geometry alone.
+def sent_points(hits, crossing, snapshot):
+    """Points each partition sends for hits given as (plane, strip) in arrival order."""
+    partitions = [Partition(zone) for zone in range(4)]
+    for plane, strip in hits:
+        for zone, band in filter_targets(plane, strip):
+            partitions[zone].port({plane: Hit(plane, band, crossing, strip, 1)})
+    return [partition.release(crossing, snapshot) for partition in partitions]
+
+
+def settle(run, crossing, hits, merge_radial, merge_x):
+    """Hits given as (plane, strip) go out in order from phase 1 of the crossing on."""
+    cycle = run.cycle_of(crossing, 1)
+    used = set()
+    for plane, strip in hits:
+        while plane in used or not run.free(cycle, plane):
+            cycle += 1
+            used = set()
+        used.add(plane)
+        run.hit(cycle, plane, crossing, strip)
+    write = run.release_of(crossing) - 3
+    run.config(write, 0, MERGE_RADIAL, merge_radial)
+    run.config(write, 1, MERGE_X, merge_x)
+
+
+def track_hits(track, planes):
+    y, x = track
+    return list(zip(planes, (y,) + tilted_strips(y, x)))
+
+
+# Each partition and boundary keeps one MR and one MX for its three cases, so
+# a set bit of either shows in the case exactly at the limits and a clear bit
+# in the case one strip beyond them. Point x moves in steps of about 19
+# strips, so the limits are taken where the samples reach both x and x + 1.
+NO_MERGE = Snapshot(16, 40, 0, 0)
+SAMPLES = 400
+
+
+def choose_limits(samples):
+    """MR and MX reached exactly, with x + 1 and radial + 1 reached as well."""
+    found = {(radial, x) for radial, x, _ in samples}
+    usable = [(radial, x) for radial, x in found
+              if (radial, x + 1) in found and any(other == radial + 1 and spread <= x
+                                                  for other, spread in found)]
+    if not usable:
+        raise ValueError("no pair of cases one strip apart")
+    return max(usable, key=lambda limits: (limits[1], limits[0]))
+
+
+def pick_case(samples, kind, limits):
+    merge_radial, merge_x = limits
+    for radial, x, hits in samples:
+        if kind == "merged" and (radial, x) == limits:
+            return hits
+        if kind == "radial" and radial == merge_radial + 1 and x <= merge_x:
+            return hits
+        if kind == "sideways" and radial == merge_radial and x == merge_x + 1:
+            return hits
+    return None
+
+
+def merge_edges(run, crossing):
+    """Two tracks of one partition at exactly MR and MX apart, or one strip more."""
+    rng = run.rng
+    cases = []
+    for zone, (radial_step, x_step) in enumerate(((1, 20), (2, 45), (5, 90), (10, 170))):
+        samples = []
+        while len(samples) < SAMPLES:
+            y, x = pick_track(rng, zone, [], x=rng.randint(-250, -150))
+            second = (y + radial_step + rng.randint(0, 1), x + x_step + rng.randint(-6, 6))
+            hits = track_hits((y, x), (0, 4, 6)) + track_hits(second, (2, 5, 7))
+            points = sent_points(hits, crossing, NO_MERGE)[zone]
+            if len(points) == 2 and points[0].radial == y:
+                samples.append((points[1].radial - y, abs(points[0].x - points[1].x), hits))
+        limits = choose_limits(samples)
+        for kind in ("merged", "radial", "sideways"):
+            cases.append((pick_case(samples, kind, limits), limits))
+
+    # one partition per crossing, so no case sees another in its candidate bank
+    for hits, limits in cases:
+        settle(run, crossing, hits, *limits)
+        crossing += 2
+    return crossing
+
+
+def boundary_sample(rng, boundary, x_step, fillers, crossing):
+    edge = ZONE_STRIPS * boundary
+    while True:
+        x = rng.randint(-200, 100)
+        low = (edge - 1 - rng.randint(0, 2), x)
+        high = (edge + rng.randint(0, 3), x + x_step + rng.randint(-6, 6))
+        hits = []
+        for track in fillers:
+            hits += track_hits(track, (0, 4, 6))
+        hits += track_hits(low, (0, 4, 6)) + track_hits(high, (2, 5, 7))
+        sent = sent_points(hits, crossing, NO_MERGE)
+        upper = [point for point in sent[boundary] if point.radial == high[0]]
+        lower = [point for point in sent[boundary - 1] if point.radial == low[0]]
+        if len(upper) == 1 and len(lower) == 1:
+            return upper[0].radial - lower[0].radial, abs(upper[0].x - lower[0].x), hits, sent, upper[0]
+
+
+def boundary_edges(run, crossing):
+    """Near duplicates across each boundary, at exactly MR and MX or one strip more."""
+    rng = run.rng
+    cases = (("merged", 0, 0), ("radial", 1, 0), ("sideways", 0, 1),
+             ("merged", 2, 0), ("merged", 0, 2), ("merged", 1, 1))
+    for boundary, x_step in ((1, 12), (2, 60), (3, 130)):
+        edge = ZONE_STRIPS * boundary
+        samples = [boundary_sample(rng, boundary, x_step, [], crossing) for _ in range(SAMPLES)]
+        limits = choose_limits([sample[:3] for sample in samples])
+        for kind, below, above in cases:
+            fillers = []
+            for zone, count in ((boundary - 1, below), (boundary, above)):
+                taken = []
+                for _ in range(count):
+                    y, filler_x = pick_track(rng, zone, taken)
+                    while abs(y - edge) < 600 or abs(y - edge + ZONE_STRIPS) < 600:
+                        y, filler_x = pick_track(rng, zone, taken)
+                    taken.append(y)
+                    fillers.append((y, filler_x))
+            pool = samples
+            while True:
+                if fillers:
+                    pool = [boundary_sample(rng, boundary, x_step, fillers, crossing) for _ in range(40)]
+                chosen = [sample for sample in pool if pick_case([sample[:3]], kind, limits)]
+                if chosen:
+                    break
+            _, _, hits, sent, upper = chosen[0]
+            settle(run, crossing, hits, *limits)
+            final = Snapshot(16, 40, *limits)
+            dropped = any(close(other, upper, final) for other in sent[boundary - 1])
+            if dropped != (kind == "merged"):
+                raise ValueError(f"boundary case {kind} at {boundary} misses its edge")
+            crossing += 2
+    return crossing
+
+
+TIE_WIDTH = 31
+TIE_TOLERANCE = 120
+
+
+def spreads(horizontal, u_strips, v_strips):
+    limit = 16 * TIE_WIDTH
+    table = {}
+    for i, u in enumerate(u_strips):
+        for j, v in enumerate(v_strips):
+            d_u = difference(horizontal, u)
+            d_v = difference(horizontal, v)
+            if abs(d_u) <= limit and abs(d_v) <= limit:
+                spread = abs(estimate_u(d_u) - estimate_v(d_v))
+                if spread <= TIE_TOLERANCE:
+                    table[(i, j)] = spread
+    return table
+
+
+# Several tracks cross one horizontal strip here, so the tilted strips are
+# drawn straight from the strips around it.
+def tie_case(rng, horizontal, kind):
+    centre = round_strip(horizontal * COSINE)
+    near = list(range(centre - 25, centre + 26))
+    while True:
+        u_strips = [rng.choice(near) for _ in range(3)]
+        v_strips = [rng.choice(near) for _ in range(3)]
+        if kind == "lowest_i":
+            u_strips[2] = u_strips[0]
+        if kind == "lowest_j":
+            v_strips[1] = v_strips[0]
+        table = spreads(horizontal, u_strips, v_strips)
+        if len(table) < 4:
+            continue
+        least = min(table.values())
+        best = sorted(pair for pair, spread in table.items() if spread == least)
+        if kind == "smallest" and len(best) == 1 and best[0][0] > 0 and best[0][1] > 0:
+            return u_strips, v_strips
+        if kind == "u_major" and len(best) == 2 and best[0][0] < best[1][0] and best[0][1] > best[1][1]:
+            return u_strips, v_strips
+        distinct = len(set(u_strips)) + len(set(v_strips))
+        if kind in ("lowest_i", "lowest_j") and len(best) == 2 and distinct == 5:
+            return u_strips, v_strips
+
+
+def ties(run, crossing):
+    """Several agreeing pairs for one horizontal hit, on both lanes of every partition."""
+    rng = run.rng
+    run.config(run.release_of(crossing) - 3, 2, HALF_WIDTH, TIE_WIDTH)
+    run.config(run.release_of(crossing) - 3, 3, TOLERANCE, TIE_TOLERANCE)
+    kinds = ("smallest", "u_major", "lowest_i", "lowest_j")
+    for kind in kinds:
+        for lane in range(2):
+            for zones in ((0, 2), (1, 3)):
+                cycle = run.cycle_of(crossing)
+                u_planes = [(cycle + phase, plane) for phase in range(3) for plane in (4, 5)]
+                v_planes = [(hit_cycle, plane + 2) for hit_cycle, plane in u_planes]
+                for position, zone in enumerate(zones):
+                    y = ZONE_STRIPS * zone + rng.randint(EDGE_MARGIN, ZONE_STRIPS - 1 - EDGE_MARGIN)
+                    u_strips, v_strips = tie_case(rng, y, kind)
+                    run.hit(cycle + 1 + position, 2 * lane, crossing, y)
+                    for strips, places in ((u_strips, u_planes), (v_strips, v_planes)):
+                        charges = rng.sample(range(1, 16), 3)
+                        for strip, (hit_cycle, plane), charge in zip(strips, places[3 * position:], charges):
+                            run.put(hit_cycle, plane, hit_word(crossing, strip, charge))
+                crossing += 1
+    run.config(run.release_of(crossing) - 3, 2, HALF_WIDTH, 16)
+    run.config(run.release_of(crossing) - 3, 3, TOLERANCE, 40)
+    return crossing + 1
 
 
 # GATING
@@ -356,7 +628,32 @@ def gating():
         run.hit(horizontal_cycle, 0, crossing, y)
         run.hit(horizontal_cycle, 2, crossing, y)
         crossing += 30
-    cycle = run.statuses(run.release_of(crossing), ALL_COUNTERS)
+
+    # every plane opens every idle partition alone, the rest of its track follows
+    cycle = run.release_of(crossing)
+    for step in range(8):
+        crossing = run.counter(cycle)
+        for zone in range(4):
+            first = (step + 2 * zone) % 8
+            planes = [first if first < 4 else step % 4,
+                      first if first in (4, 5) else 4 + step % 2,
+                      first if first >= 6 else 6 + step % 2]
+            y, x = pick_track(rng, zone, [])
+            for plane, strip in zip(planes, (y,) + tilted_strips(y, x)):
+                later = 0 if plane == first else 3 + 3 * zone
+                run.hit(cycle + later, plane, crossing, strip)
+        cycle += 80
+
+    # A lone hit that a partition failed to clock in would still sit in its
+    # port register when a flush comes, and be counted under counter 7.
+    for step in range(8):
+        for zone in range(4):
+            plane = (step + 2 * zone) % 8
+            y, _ = pick_track(rng, zone, [])
+            run.hit(cycle, plane, run.counter(cycle), y)
+        run.sync(cycle + 8, step, run.counter(cycle + 8) + 1)
+        cycle += 60
+    cycle = run.statuses(cycle, ALL_COUNTERS)
     run.length = cycle + 12
     return run
 
@@ -398,16 +695,18 @@ def capacity():
         cycle = run.statuses(run.release_of(crossing + lag) + 25, [4, 5])
         crossing = run.counter(cycle) + 2 * lag + 2
 
-    # R7: two crossings of 24 points, six per partition from a grid of strips
+    # R7: two crossings of 24 points, six per partition from a grid of strips,
+    # then crossings whose six points per zone come from a few zones alone
     crossing = run.counter(cycle) + 8
     cycle = run.cycle_of(crossing - 6)
     run.config(cycle, 0, HALF_WIDTH, 31)
     run.config(cycle, 1, TOLERANCE, 120)
     cycle += 3
-    for step in range(2):
+    zone_sets = ((0, 1, 2, 3), (0, 1, 2, 3), (3,), (0,), (1,), (2,), (1, 3), (0, 2))
+    for step, zones in enumerate(zone_sets):
         per_plane = defaultdict(list)
-        for zone in range(4):
-            base = ZONE_STRIPS * zone + 1000 + 1500 * step
+        for zone in zones:
+            base = ZONE_STRIPS * zone + 1000 + 1500 * (step % 2)
             u_strips = [base + offset for offset in (0, 12, 36)]
             v_strips = [base + offset for offset in (0, 12, 24)]
             radials = [round_strip((2 * base + total) / (2 * COSINE)) for total in (0, 12, 24, 36, 48, 60)]
@@ -420,10 +719,11 @@ def capacity():
             for position, strip in enumerate(strips):
                 run.hit(cycle + position, plane, crossing + step, strip)
         cycle += max(len(strips) for strips in per_plane.values())
-    restore = run.release_of(crossing + 1) + 1
+    last = crossing + len(zone_sets) - 1
+    restore = run.release_of(last) + 1
     run.config(restore, 0, HALF_WIDTH, 16)
     run.config(restore, 1, TOLERANCE, 40)
-    cycle = run.statuses(run.release_of(crossing + 1) + 25, [8])
+    cycle = run.statuses(run.release_of(last) + 25, [8])
 
     # M4: the spread with random zones
     first = run.counter(cycle) + 2
@@ -431,33 +731,87 @@ def capacity():
     spread = Spread(rng, carry=lambda crossing: crossing < last, random_zones=True)
     spread.emit(run, run.cycle_of(first), run.cycle_of(last + 1))
     cycle = run.statuses(run.release_of(last) + 25, [4, 5, 6, 8])
+
+    # every plane overflows the write queue of its pair in every partition
+    for zone in range(4):
+        counter = run.counter(cycle)
+        for step in range(12):
+            for plane in range(8):
+                strip = ZONE_STRIPS * zone + (200 if plane < 4 else 3000) + 40 * step + plane
+                run.hit(cycle + step, plane, counter + 20 + step + 50 * (plane % 2), strip)
+        cycle += 16
+    cycle = run.statuses(run.release_of(run.counter(cycle) + 80), [4])
+
+    # a different count under every counter, several drops in one cycle
+    for plane in range(8):
+        run.put(cycle, plane, (0xC0000000 if plane % 2 else 0x00000000) | plane)
+    for plane in range(3):
+        run.put(cycle + 1, plane, 0xFFFFFFF0 | plane)
+    counter = run.counter(cycle + 3)
+    for plane in range(8):
+        run.hit(cycle + 3, plane, counter - DELAY + 2, 1000 + 4096 * (plane % 4))
+    for plane in range(5):
+        run.hit(cycle + 4, plane, counter - DELAY - 300, 1000)
+    for plane in range(7):
+        run.hit(cycle + 5, plane, counter - DELAY + 500, 1000)
+    crossing = run.counter(cycle + 12)
+    for phase in range(3):
+        y, x = pick_track(rng, phase, [])
+        run.track(run.cycle_of(crossing, phase), crossing, y, x)
+        run.track(run.cycle_of(crossing, phase), crossing, y + 200, x, planes=(1, 5, 7))
+    sync = run.cycle_of(crossing + 1, 1)
+    run.sync(sync, 3, 100)
+    for plane in range(4):
+        run.hit(sync + 3 + plane, plane, 105, 2000)
+    cycle = run.statuses(sync + 40, list(range(16)))
     run.length = cycle + 12
     return run
 
 
 # FLUSH
+# Before each of the first two flushes the spread runs 96 crossings ahead, so
+# 111 rows of every pair are full when it starts. The sync then puts the rows
+# that were empty first in line, and the spread on time refills every full
+# row with the same tracks before its release. The two flushes leave
+# different rows empty.
+AHEAD = 96
+
+
 def flush():
     run = Run("flush", 1007)
 
-    # forward and backward sync, then a release_delay write, all under load
-    run.sync(run.cycle_of(40, 1), 7, 1000)
-    run.sync(run.cycle_of(1040, 2), 7, 500)
-    run.config(run.cycle_of(540, 1), 7, RELEASE_DELAY, 24)
+    # forward sync, then backward, each over full rows
+    first_sync = run.cycle_of(120, 1)
+    run.sync(first_sync, 0, 990)
+    ahead_again = run.cycle_of(990 + 122)
+    second_sync = run.cycle_of(990 + 233, 1)
+    run.sync(second_sync, 6, 557)
+
+    # release_delay writes under load, the second one below 6
+    run.config(run.cycle_of(687, 1), 1, RELEASE_DELAY, 24)
+    short_delay = run.cycle_of(717, 1)
+    run.config(short_delay, 4, RELEASE_DELAY, 2)
 
     # sync and release_delay in one cycle start a single flush
-    cycle = run.cycle_of(600)
-    run.config(cycle, 5, RELEASE_DELAY, DELAY)
-    run.sync(cycle, 7, 2000)
+    combined = run.cycle_of(747)
+    run.config(combined, 5, RELEASE_DELAY, DELAY)
+    run.sync(combined, 7, 2000)
 
     # boundary tracks stored under one half-width and paired under the other
     run.track(run.cycle_of(2040), 2040, 4100, -1000)
     run.config(run.cycle_of(2045, 1), 7, HALF_WIDTH, 31)
     run.track(run.cycle_of(2058), 2058, 12300, -500)
-    run.config(run.cycle_of(2062, 1), 7, HALF_WIDTH, 16)
+    run.config(run.cycle_of(2062, 1), 3, HALF_WIDTH, 16)
 
     last = 2100
-    spread = Spread(run.rng, carry=lambda crossing: crossing < last and crossing not in (2040, 2058))
-    spread.emit(run, run.k0, run.cycle_of(last + 1))
+    spread = Spread(run.rng, carry=lambda crossing: crossing < last and crossing not in (2040, 2058),
+                    periodic=True)
+    spread.emit(run, run.k0, first_sync, lead=AHEAD)
+    spread.emit(run, first_sync, ahead_again)
+    spread.emit(run, ahead_again, second_sync, lead=AHEAD)
+    spread.emit(run, second_sync, short_delay)
+    spread.emit(run, short_delay, combined, lead=10)
+    spread.emit(run, combined, run.cycle_of(last + 1))
     cycle = run.statuses(run.release_of(last) + 30, ALL_COUNTERS)
     run.length = cycle + 12
     return run
@@ -468,12 +822,12 @@ def reset():
     run = Run("reset", 1008)
     rng = run.rng
 
-    # The reset falls in a cycle without points, so the order of compare and
-    # drive at the falling edge cannot matter.
-    gap = 40
-    before = Spread(rng, carry=lambda crossing: crossing != gap)
-    low = run.release_of(gap) + 22
+    # rst_n falls while the lanes carry the second cycle of points of crossing 40
+    busy = 40
+    before = Spread(rng)
+    low = run.release_of(busy) + 21
     before.emit(run, run.k0, low)
+    run.busy_resets.add(low)
     k0 = run.reset(low, 5)
 
     # k0 - 1 is ignored and k0 is the first accepted cycle
@@ -523,9 +877,9 @@ def edges():
         run.hit(run.cycle_of(crossing - lead), plane, crossing, y)
         crossing += 1
 
-    # offsets 2047 (early) and 2048 (late)
+    # offsets 2047 (early), 2048 and 4095 (late)
     cycle = run.cycle_of(4400)
-    for plane, offset in ((0, 2047), (1, 2048)):
+    for plane, offset in ((0, 2047), (1, 2048), (2, 4095)):
         run.hit(cycle, plane, run.counter(cycle) - DELAY + offset, 1000)
 
     # reserved kinds, and a word whose valid is low
@@ -624,9 +978,64 @@ def status():
     run.put(cycle + 10, 1, 0xF0000000)
     run.status(cycle + 12, 0)
 
-    cycle = run.statuses(cycle + 20, ALL_COUNTERS)
+    cycle = plane_probes(run, run.counter(cycle + 20) + 2)
+    cycle = run.statuses(cycle, ALL_COUNTERS)
     run.length = cycle + 12
     return run
+
+
+# Each write goes in phase 0 three cycles before the release it must reach,
+# and each probe track makes the crossing's points depend on that one write.
+UNKNOWN_ADDRESSES = (0x00, 0x06, 0x09, 0x12, 0x21, 0x31, 0x3F, 0x13)
+
+
+def plane_probes(run, first):
+    rng = run.rng
+    steps = (
+        (HALF_WIDTH, 31, 3, "wide"),
+        (HALF_WIDTH, 16, None, "wide"),
+        (TOLERANCE, 255, 0, "skewed"),
+        (TOLERANCE, 40, None, "skewed"),
+        (MERGE_RADIAL, 0, 9, "radial"),
+        (MERGE_RADIAL, 2, None, "radial"),
+        (MERGE_X, 0, 200, "sideways"),
+        (MERGE_X, 40, None, "sideways"),
+        (STATUS_REQUEST, None, None, None),
+        (STATUS_REQUEST, None, None, None),
+    )
+    crossing = first
+    for plane in range(8):
+        zone = plane % 4
+        for step, (address, value, decoy, probe) in enumerate(steps):
+            cycle = run.release_of(crossing) - 3
+            if address == STATUS_REQUEST:
+                run.status(cycle, plane + 8 * (step - 8), plane=plane)
+            else:
+                run.config(cycle, plane, address, value)
+                if decoy is not None and plane > 0:
+                    run.config(cycle, plane - 1, address, decoy)
+            unknown = UNKNOWN_ADDRESSES[(plane + step) % len(UNKNOWN_ADDRESSES)]
+            run.config(cycle, (plane + 4) % 8, unknown, 0)
+
+            hits = run.cycle_of(crossing, 1)
+            if probe == "wide":
+                y, x = pick_track(rng, zone, [], x=1000)
+                run.track(hits, crossing, y, x)
+            elif probe == "skewed":
+                y, _ = pick_track(rng, zone, [], x=100)
+                u, _ = tilted_strips(y, 100)
+                _, v = tilted_strips(y, 250)
+                for plane_hit, strip in ((0, y), (4, u), (6, v)):
+                    run.hit(hits, plane_hit, crossing, strip)
+            elif probe in ("radial", "sideways"):
+                y, x = pick_track(rng, zone, [])
+                shift = 20 if probe == "sideways" else 0
+                while not clean(y + 1, x + shift):
+                    y, x = pick_track(rng, zone, [])
+                run.track(hits, crossing, y, x)
+                run.track(hits, crossing, y + 1, x + shift, planes=(2, 5, 7))
+            crossing += 1
+    return run.release_of(crossing) + 30
 
 
 RUNS = {

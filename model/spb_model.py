@@ -352,14 +352,17 @@ class Block:
         self.cycle += 1
 
         # asynchronous reset
+        # The lanes keep what edge i put there until rst_n falls inside cycle i,
+        # which comes after the compare of that cycle.
         if not rst_n:
+            lanes = {}
             if self.k0 is not None and cycle >= self.k0:
                 lanes, _ = self.lanes(cycle)
                 if lanes:
                     self.reset_races.append(cycle)
             self.clear()
             self.k0 = None
-            return 0, 0
+            return self.pack(lanes)
         if self.k0 is None:
             self.k0 = cycle + 2
         if cycle < self.k0:

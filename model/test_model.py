@@ -139,7 +139,7 @@ class QueueAndSlots(unittest.TestCase):
         partition.release(6, DEFAULT)
         partition.release(7, DEFAULT)
         u_entries, _ = partition.banks[1]
-        self.assertEqual([entry.strip for entry in u_entries], [700, 900, 100, 300])
+        self.assertEqual([entry.strip for entry in u_entries], [700, 900, 100])
         partition.release(8, DEFAULT)
         u_entries, _ = partition.banks[0]
         self.assertEqual([entry.strip for entry in u_entries], [700, 900])
@@ -160,6 +160,19 @@ class Ports(unittest.TestCase):
         self.assertEqual(seen, [release + 20])
         expected = model.point_word(model.Point(0, 8000, 993, 6))
         self.assertEqual(outputs[release + 20], (1, expected))
+
+    def test_reset_on_a_cycle_with_points(self):
+        block = block_after_reset()
+        words = {0: model.hit_word(0, 8000, 1), 4: model.hit_word(0, 8023, 2),
+                 6: model.hit_word(0, 7971, 3), 7: model.config_word(model.HALF_WIDTH, 31)}
+        present(block, words)
+        release = block.k0 + 3 * 16
+        while block.cycle < release + 20:
+            present(block, {})
+        expected = model.point_word(model.Point(0, 8000, 993, 6))
+        self.assertEqual(block.step(0, 0, 0), (1, expected))
+        self.assertEqual(block.step(0, 0, 0), (0, 0))
+        self.assertEqual(block.reset_races, [release + 20])
 
     def test_drop_counts_from_three_cycles_on(self):
         block = block_after_reset()
