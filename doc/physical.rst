@@ -238,54 +238,188 @@ all         corners slow and fast with the SRAM's views, 4 threads
 Top
 ---
 
-The top is about 3560 x 2650 um. The spine runs east to west between the two
-rows of partitions: SW (zone 0) and SE (zone 1) below it in R0 with ports
-facing north, NW (zone 2) and NE (zone 3) above it mirrored in X.
+Outline
+~~~~~~~
 
-* Height: 2 x 1160.46 + 330 = 2650.9 um. The spine is 330 um high because
-  about 510 nets cross its centre on Metal3 and Metal5. At 0.42 um pitch on
-  two layers the spine has 4.76 horizontal tracks per um, 1571 in all, so the
-  nets take a third of them before the top's 10,000 cells and clock trunks.
-* Width: 2 x 1741.92 + 40 = 3523.8 um with the 40 um channel between
-  partitions of a row, plus 18 um margins, 3560 um.
-* Each partition's port segment (x = 695 to 1046 um within the partition)
-  faces the spine, and the zone filter and port registers sit right beside
-  it.
-* Grid: TopMetal2 east to west (power only), wide TopMetal2 straps along the
-  north and south edges spread the taps, and a macro grid joins the
-  partitions' TopMetal1 pins from TopMetal2. The chip feeds each rail at five
-  taps, at x = (i + 0.5) x width / 5 on each edge, VDD at i = 0, 2, 4 on the
-  north edge and VSS at those on the south edge. The IR budget is 0.3% in the
-  partition plus 1.3% at the top at full load, 2.0% at 1.25 times full load.
-* Clock: ``clk`` enters on the west edge and runs to the root at the centre of
-  the spine, where the mux selects ``test_clk`` in scan, and each partition's
-  branch passes its own root gate. Insertion is at most 5.1 ns and skew at
-  most 0.7 ns over all register and SRAM clock pins of both levels.
+The top is a horizontal spine between two rows of partitions. SW (u_part0,
+zone 0) and SE (u_part1, zone 1) sit below the spine in R0 with their ports
+facing north. NW (u_part2, zone 2) and NE (u_part3, zone 3) sit above it
+mirrored in X, so every port segment faces the spine. The partitions stand
+flush with the north and south die edges.
+
+The flow derives the die from the partition's LEF size, so it follows the
+partition when the outline changes at RTL freeze:
+
+* width: 2 x 2048.64 + 36 (channel) + 2 x 20 (margins) = 4173.28 um,
+  rounded up to whole 0.48 um sites, 4173.60 um. The rounding goes to the
+  centre channel, which is 36.32 um against the limit of 40 um.
+* height: 2 x 1364.58 + 330 (spine) = 3059.16 um, rounded up to whole
+  3.78 um rows, 3061.80 um. The spine is 332.64 um high.
+* With the planned outline (1741.92 x 1160.46 um) the same rules gave
+  3560.16 x 2653.56 um.
+* The plan sized the spine for about 510 nets across its centre on Metal3
+  and Metal5, which have 2 x 332.64 / 0.42 = 1584 tracks there.
+
+The partitions are placed by query from the die and the partition master
+(``flow/chamoli_spb/floorplan.tcl``):
+
+========  ====  ===========  ===================
+instance  zone  orientation  origin (um)
+========  ====  ===========  ===================
+u_part0   0     R0           20, 0
+u_part1   1     R0           2104.96, 0
+u_part2   2     MX           20, 1697.22
+u_part3   3     MX           2104.96, 1697.22
+========  ====  ===========  ===================
+
+Rows are kept only in the spine, 6 um clear of the partitions' port edges
+(y = 1370.58 to 1691.22 um), so the top's cells cannot stand in the channels
+or margins, which hold only supply straps.
+
+Pins
+~~~~
+
+The partitions block every signal layer beside the spine, so the top's pins
+share the spine's height on the west and east edges, on Metal3 and Metal5:
+
+====  ==================================================  =====
+edge  ports                                               pins
+====  ==================================================  =====
+west  clk, test_clk, rst_n, scan_mode, scan_en,           277
+      scan_in[7:0], and per plane p: plane_valid[p] with
+      plane_word[32p+31:32p] in order
+east  per lane l: point_valid[l] with                     204
+      point_word[48l+47:48l] in order, scan_out[7:0]
+====  ==================================================  =====
+
+Power grid
+~~~~~~~~~~
+
+TopMetal2 carries only the supply and runs east to west. TopMetal1 carries
+the vertical straps and the top's own signals.
+
+=====================  =========  ========  =============  ==========================
+shape                  layer      width um  pitch um       place
+=====================  =========  ========  =============  ==========================
+rails                  Metal1     0.44      3.78           spine rows
+spine straps           TopMetal1  2.2       75.6 a pair    spine only
+channel straps         TopMetal1  12        one per rail   centre channel, full height
+margin straps          TopMetal1  9         one rail each  VDD west, VSS east
+horizontal straps      TopMetal2  10        60 a pair      whole die, over partitions
+edge straps            TopMetal2  30        one per rail   north and south edges
+=====================  =========  ========  =============  ==========================
+
+A macro grid joins the partitions' TopMetal1 supply pins to every TopMetal2
+strap that crosses them. pdngen places a strap centred on its offset and cuts
+it where it passes within about 3 um of a partition, so the channel straps
+keep 4 um of clearance. The edge straps stand 15 um in from the edge, VSS
+outermost in the south and VDD outermost in the north.
+
+The chip feeds each rail at five taps per edge, at x = (i + 0.5) x width / 5.
+Each tap is a supply pin on its rail's edge strap, and these pins are the
+only ones, so they are also the IR analysis's sources:
+
+====  ========  ==========  ==========
+i     x um      north edge  south edge
+====  ========  ==========  ==========
+0     417.36    VDD         VSS
+1     1252.08   VSS         VDD
+2     2086.80   VDD         VSS
+3     2921.52   VSS         VDD
+4     3756.24   VDD         VSS
+====  ========  ==========  ==========
+
+The strap centres are y = 3031.80 um (north VDD), 2997.80 um (north VSS),
+30.00 um (south VSS) and 64.00 um (south VDD).
+
+Scan
+~~~~
+
+Every top flop becomes a scan flop after the floorplan (``scan_replace``).
+After global placement, top chain k leaves chain k mod 2 of partition k / 2
+and runs through segment k of the top's flops to ``scan_out[k]``. The flops
+are cut into eight slices from west to east. The west partitions' chains take
+the four western slices, and the east partitions' chains the other four, so a
+segment starts near its partition's port segment. No segment ends on the
+reset synchronizer's first stage.
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/chamoli_spb.func.sdc`` and ``chamoli_spb.shift.sdc`` are
+arranged by clock and interface. Budgets count from the mean clock arrival
+(``at_mean_arrival``):
+
+=====================  =======================  =======================
+ports                  func (clk, 8.3167 ns)    shift (test_clk, 40 ns)
+=====================  =======================  =======================
+plane_*                3.7 max, 0 min           false path
+point_*                3.3 max, 0 min           false path
+scan_in*, scan_out*    false path               10 max, 0 min
+rst_n                  max delay 8.3167         max delay 40
+=====================  =======================  =======================
+
+In each mode the ports of the other mode carry a zero delay and a false path,
+because ``scan_en`` deselects every input they reach and nobody reads the
+outputs. ``rst_n`` is asynchronous, so it is bounded by ``set_max_delay``
+with no hold check. The flow reads the functional SDC with ``scan_en`` left
+free (``flow/chamoli_spb/flow.sdc``), so that shift paths see hold repair.
+
+Settings by stage
+~~~~~~~~~~~~~~~~~
+
+==========  ==================================================================
+stage       settings
+==========  ==================================================================
+synthesis   ``ABC_AREA = 1``, slow Liberty, partition as its Liberty view (a
+            black box from its RTL before the views exist)
+floorplan   die from the partition LEF, our tracks, scan flops, partitions,
+            rows in the spine only, grid and taps, pins by region
+placement   density 0.60, timing and routability driven, scan segments after
+            global placement, setup repair after detailed placement with
+            rebuffer strings removed, resizing across footprints
+clock tree  clusters of 8, buffers every 100 um, SDC read again, repair in
+            our own hook
+routing     Metal2 to TopMetal1, Metal2 derated by 0.3 and the rest by 0.15
+all         corners slow and fast, 4 threads
+==========  ==================================================================
 
 Results
--------
+~~~~~~~
+
+==========================  ===============  ==================================
+quantity                    target           place-7 (estimate, partition views)
+==========================  ===============  ==================================
+setup WNS, slow corner      -0.42 ns or      -0.16 ns (TNS -1.14 ns)
+                            better
+cells                       20,000 at most   32,863 (25,612 at synthesis)
+spine rows filled           not set          41.9%
+centre channel              40 um at most    36.32 um
+==========================  ===============  ==================================
+
+The remaining failures are logic depth in the boundary dedupe. The size is
+3.3 times the plan, and the spine congestion report is in ``runs/``.
+
+Partition results
+-----------------
 
 The runs are listed in ``runs/runs.csv``, with a record of each one that
-decided something. The latest placed partition (run place-4-repair, window
-depth 6) gives:
+decided something. The latest placed partition (run place-5-repair, window
+depth 6, derived outline) gives:
 
 =====================================  ==============================
 figure                                 value
 =====================================  ==============================
 cells at synthesis (ABC buffers in)    48,521
-placed instances                       46,507
-standard cell area                     0.704 mm2
-utilization of the core                65.1% (50.1% outside SRAMs)
+placed instances                       46,649
+standard cell area                     0.705 mm2
+utilization of the core                47.0% placed, 52.1% projected
 scan flops, clock gates                5,330 and 592
 scan chains                            2,665 flops each
-setup WNS, TNS at slow (ideal clocks)  +0.019 ns, 0 ns
-SRAM read slack (ideal clocks)         0.791 ns at worst
+setup WNS, TNS at slow (ideal clocks)  +0.191 ns, 0 ns
+hold WNS at fast (ideal clocks)        +0.003 ns
+SRAM read slack (ideal clocks)         0.812 ns at worst
 =====================================  ==============================
-
-The cells take 0.70 mm2 against the 0.45 mm2 of the plan. With 21% more for
-the tree and the hold buffers, as in the clock tree trial, the outline at 52%
-would grow to about (0.70 x 1.21 + 0.603) / 0.52 = 2.79 mm2. The worst
-paths are in the hit counts.
 
 ``make spb_partition-views`` writes the abstract and one timing view per
 corner from the placed database. These views rest on ideal clocks and

@@ -1,5 +1,3 @@
-# openroad -exit -no_splash flow/check_targets.tcl, with CHECK_ODB (the placed database) and
-# CHECK_VARS (the vars.tcl that ORFS writes for the same flow) in the environment.
 set failures 0
 proc report {ok target text} {
   global failures
@@ -11,6 +9,9 @@ proc report {ok target text} {
   }
 }
 
+# INPUTS
+# CHECK_ODB names the placed database, CHECK_VARS the vars.tcl that ORFS
+# writes for the same flow.
 foreach name {CHECK_ODB CHECK_VARS} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
     puts "FAIL  setup: $name names no file"

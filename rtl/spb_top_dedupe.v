@@ -135,7 +135,7 @@ module spb_top_dedupe (
         wire       lane_valid = point_valid[2*zone + lane];
         wire       gated_clk;
         reg        valid;
-        reg [47:0] word;
+        reg [45:0] word;            // kind 01 is implied
 
         always @(posedge clk or negedge rst_n) begin
           if (!rst_n) begin
@@ -154,14 +154,16 @@ module spb_top_dedupe (
 
         always @(posedge gated_clk or negedge rst_n) begin
           if (!rst_n) begin
-            word <= 48'd0;
+            word <= 46'd0;
           end else begin
-            word <= point_word[96*zone + 48*lane +: 48];
+            word <= point_word[96*zone + 48*lane +: 46];
           end
         end
 
         assign newest_valid[2*zone + lane] = valid;
-        assign newest_word[96*zone + 48*lane +: 48] = word;
+        // A partition drives the kind and quality bit 6 as constants, so its timing view has no arc to them
+        // and registers fed from them would stay unconstrained. The top supplies them itself.
+        assign newest_word[96*zone + 48*lane +: 48] = {2'b01, word[45:7], 1'b0, word[5:0]};
       end
     end
   endgenerate

@@ -9,3 +9,12 @@ cts-trial,spb_partition,52655,clock tree (trial),0.008,0.000,0.027,,,921394,5403
 place-4,spb_partition,48521,detailed placement,0.044,0.000,-0.257,,,696902,46061,64.7,spb_partition_placement.rst
 place-4-repair,spb_partition,48521,placement timing repair,0.019,0.000,-0.007,,,704187,46507,65.1,spb_partition_placement.rst
 place-5-repair,spb_partition,48521,placement timing repair,0.191,0.000,0.003,,,705406,46649,47.0,spb_partition_placement.rst
+top-place-1,chamoli_spb,26785,detailed placement,-2.90,-462.44,,,,568025,34341,49.8,chamoli_spb_placement.rst
+top-place-2,chamoli_spb,26785,placement timing repair,-1.88,-201.74,,,,552316,31857,,chamoli_spb_placement.rst
+top-place-4,chamoli_spb,,placement timing repair,-0.56,-49.31,,,,548495,31451,,chamoli_spb_placement.rst
+top-place-5,chamoli_spb,25612,placement timing repair,-1.29,-87.85,,,,552677,32097,48.4,chamoli_spb_placement.rst
+top-place-6,chamoli_spb,25612,placement timing repair,-1.17,-86.24,,,,554345,32092,,chamoli_spb_placement.rst
+top-place-6-grt-derated,chamoli_spb,25612,global route on the placement,,,,67996,,554345,32092,,chamoli_spb_spine_congestion.rst
+top-place-6-grt,chamoli_spb,25612,global route on the placement,,,,3064,,554345,32092,,chamoli_spb_spine_congestion.rst
+top-place-7,chamoli_spb,25612,placement timing repair,-0.16,-1.14,,,,560336,32863,41.9,chamoli_spb_placement.rst
+top-place-7-grt,chamoli_spb,25612,global route on the placement,,,,2291,,560336,32863,41.9,chamoli_spb_spine_congestion.rst

@@ -49,3 +49,16 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "scan_mode takes rst_n straight to the flops, and the tester holds it high while shifting"
+
+# PORT DRIVERS
+# Ports that the locked limits do not name (clocks, rst_n, scan_mode, scan_en) take the same driver and load
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# POWER
+# The chip's five TopMetal2 taps per rail on the north and south edges, x = (i + 0.5) x width / 5
+[power]
+sources.VDD = [["TopMetal2", 417.36, 3031.80], ["TopMetal2", 2086.80, 3031.80], ["TopMetal2", 3756.24, 3031.80], ["TopMetal2", 1252.08, 64.00], ["TopMetal2", 2921.52, 64.00]]
+sources.VSS = [["TopMetal2", 1252.08, 2997.80], ["TopMetal2", 2921.52, 2997.80], ["TopMetal2", 417.36, 30.00], ["TopMetal2", 2086.80, 30.00], ["TopMetal2", 3756.24, 30.00]]

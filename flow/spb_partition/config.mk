@@ -59,6 +59,8 @@ export SKIP_REPORT_METRICS = 1
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# Without a list the tree is all buf_16, which cost 6.8 mW of the 27 mW at quarter load in the power estimate.
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0

@@ -1,0 +1,74 @@
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_HOME ?= /opt/orfs/flow
+TOP_WORK = $(TOP_ROOT)/build/chamoli_spb
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/chamoli_spb/base
+TOP_OBJECTS = $(TOP_WORK)/objects/ihp-sg13g2/chamoli_spb/base
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+           DESIGN_CONFIG=$(TOP_ROOT)/flow/chamoli_spb/config.mk WORK_HOME=$(TOP_WORK)
+
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
+.PHONY: top-check top-early top-early-synth top-report top-congestion top-image top-clean
+
+# FLOW
+top-synth:
+	$(TOP_ORFS) synth
+
+top-floorplan:
+	$(TOP_ORFS) floorplan
+
+top-place:
+	$(TOP_ORFS) place
+
+top-cts:
+	$(TOP_ORFS) cts
+
+top-grt:
+	$(TOP_ORFS) grt
+
+top-route:
+	$(TOP_ORFS) route
+
+top-final:
+	$(TOP_ORFS) finish
+
+# CHECKS
+top-check: top-place
+	$(TOP_ORFS) vars
+	CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_VARS=$(TOP_OBJECTS)/vars.tcl FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_splash -threads 4 $(TOP_ROOT)/flow/check_targets.tcl
+
+top-early: top-place
+	cd $(TOP_ROOT) && signoff run signoff/chamoli_spb.toml --early $(TOP_RESULTS)/3_place.odb
+
+# Without the partition's views, only the netlist is built, with the partition as a black box.
+top-early-synth:
+	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
+	cd $(TOP_ROOT) && signoff run signoff/chamoli_spb.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+# REPORTS
+TOP_REPORTS = $(TOP_WORK)/reports
+TOP_VIEWS = $(or $(PARTITION_VIEWS),$(TOP_ROOT)/build/spb_partition/views)
+top-report: top-place
+	mkdir -p $(TOP_REPORTS)
+	REPORT_ODB=$(TOP_RESULTS)/3_place.odb REPORT_CORNER=slow REPORT_SDC=$(TOP_ROOT)/constraints/chamoli_spb.func.sdc \
+	  PARTITION_VIEWS=$(TOP_VIEWS) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_splash -threads 4 $(TOP_ROOT)/flow/chamoli_spb/report.tcl > $(TOP_REPORTS)/placed_slow.rpt
+	grep -E "^(wns|tns|worst|standard)" $(TOP_REPORTS)/placed_slow.rpt
+
+top-congestion: top-place
+	mkdir -p $(TOP_REPORTS)
+	CONGESTION_ODB=$(TOP_RESULTS)/3_place.odb CONGESTION_REPORT=$(TOP_REPORTS)/placed_congestion.rpt \
+	  SPB_ROOT=$(TOP_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_splash -threads 4 $(TOP_ROOT)/flow/chamoli_spb/congestion.tcl > $(TOP_REPORTS)/placed_grt.log
+	grep -E "spine crossing|Total|Metal|TopMetal" $(TOP_REPORTS)/placed_grt.log | tail -12
+
+TOP_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_PARTITION_LEF = $(TOP_VIEWS)/spb_partition.lef
+top-image: top-place
+	$(TOP_ORFS) $(TOP_RESULTS)/3_place.def
+	klayout -b -r $(TOP_ROOT)/flow/chamoli_spb/image.py -rd def_file=$(TOP_RESULTS)/3_place.def \
+	  -rd lefs="$(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef $(TOP_PARTITION_LEF)" \
+	  -rd layer_properties=$(TOP_PLATFORM)/sg13g2.lyp -rd png=$(TOP_ROOT)/runs/chamoli_spb_placed.png
+
+top-clean:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects

@@ -1,0 +1,45 @@
+# PARTITIONS
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+
+set master [[$block findInst u_part0] getMaster]
+set width [ord::dbu_to_microns [$master getWidth]]
+set height [ord::dbu_to_microns [$master getHeight]]
+set west $::env(TOP_SIDE_MARGIN)
+set east [expr {$die_width - $::env(TOP_SIDE_MARGIN) - $width}]
+set north [expr {$die_height - $height}]
+
+# Zones 0 and 1 sit below the spine with their ports facing north. Zones 2
+# and 3 sit above it mirrored in X, so every port segment faces the spine.
+place_macro -macro_name u_part0 -location [list $west 0] -orientation R0 -exact
+place_macro -macro_name u_part1 -location [list $east 0] -orientation R0 -exact
+place_macro -macro_name u_part2 -location [list $west $north] -orientation MX -exact
+place_macro -macro_name u_part3 -location [list $east $north] -orientation MX -exact
+foreach name {u_part0 u_part1 u_part2 u_part3} {
+  [$block findInst $name] setPlacementStatus LOCKED
+}
+
+# OUTPUT UNITS
+# The boundary dedupe, lane merge and status counters keep to the spine east
+# of the die's centre line, beside the point ports. Left free, the placer
+# spread them across the centre, and their 1,152-bit group bus doubled the
+# nets that cross it (runs/chamoli_spb_spine_congestion.rst).
+set spine_low [expr {$height + $::env(TOP_HALO)}]
+set spine_high [expr {$north - $::env(TOP_HALO)}]
+set region [odb::dbRegion_create $block output_units]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region \
+  [ord::microns_to_dbu [expr {$die_width / 2.0}]] [ord::microns_to_dbu $spine_low] \
+  [ord::microns_to_dbu [expr {$die_width - $::env(TOP_SIDE_MARGIN)}]] [ord::microns_to_dbu $spine_high]
+set group [odb::dbGroup_create $region output_units]
+set members 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match u_dedupe.* $name] || [string match u_merge.* $name] || [string match u_status.* $name]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "output units: $members registers east of x = [format %.1f [expr {$die_width / 2.0}]] um"
