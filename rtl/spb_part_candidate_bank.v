@@ -34,11 +34,20 @@ module spb_part_candidate_bank #(
   reg  [35:0] delay_hit_2;
   wire        delay_clk_1;
   wire        delay_clk_2;
+  wire        delay_valid_clk;
   wire [35:0] capture_hit;
 
   assign capture_hit = {capture_data[49:32], capture_data[17:0]};
 
-  always @(posedge clk or negedge rst_n) begin
+  // The slot delay gates sit behind this one.
+  spb_clock_gate u_delay_valid_gate (
+    .clk         (clk),
+    .enable      ((|capture_valid) | (|delay_valid_1) | (|delay_valid_2) | reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (delay_valid_clk)
+  );
+
+  always @(posedge delay_valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_valid_1 <= 2'd0;
       delay_valid_2 <= 2'd0;
@@ -49,14 +58,14 @@ module spb_part_candidate_bank #(
   end
 
   spb_clock_gate u_delay_gate_1 (
-    .clk         (clk),
+    .clk         (delay_valid_clk),
     .enable      ((|capture_valid) | reset_active),
     .test_enable (scan_en),
     .gated_clk   (delay_clk_1)
   );
 
   spb_clock_gate u_delay_gate_2 (
-    .clk         (clk),
+    .clk         (delay_valid_clk),
     .enable      ((|delay_valid_1) | reset_active),
     .test_enable (scan_en),
     .gated_clk   (delay_clk_2)
@@ -84,6 +93,7 @@ module spb_part_candidate_bank #(
   wire [2*HALF*ENTRY-1:0] last_bank;
   wire [11:0]             last_crossing;
   wire [2*HALF*ENTRY-1:0] next_bank;
+  wire [1:0]              family_any;
   reg                     own_previous;
   reg                     copy_previous;
 
@@ -139,6 +149,7 @@ module spb_part_candidate_bank #(
       end
 
       assign next_bank[ENTRY*HALF*family+:ENTRY*HALF] = filled;
+      assign family_any[family] = |item_valid;
     end
   endgenerate
 
@@ -146,34 +157,66 @@ module spb_part_candidate_bank #(
   // One bank is enough, because a crossing's entries are read only in R+7
   // to R+9 and the next load comes at the end of R+9 at the earliest. The
   // slot delay above serves as the loading side.
-  wire                    bank_clk;
-  reg  [2*HALF*ENTRY-1:0] stored;
-  reg  [11:0]             stored_crossing;
+  // Valids and entries have their own gates. An empty set clocks only the
+  // valids, and not even those when the bank is already empty.
+  wire                   next_any;
+  wire                   valid_clk;
+  wire                   entry_clk;
+  reg  [2*HALF-1:0]      stored_valid;
+  reg  [2*HALF*19-1:0]   stored_entry;        // copy, strip, charge
+  reg  [11:0]            stored_crossing;
+  wire [2*HALF-1:0]      next_valid;
+  wire [2*HALF*19-1:0]   next_entry;
 
-  spb_clock_gate u_bank_gate (
+  assign next_any = |family_any;
+
+  spb_clock_gate u_valid_gate (
     .clk         (clk),
-    .enable      (bank_load | bank_clear | reset_active),
+    .enable      ((bank_load & (next_any | (|stored_valid))) | bank_clear | reset_active),
     .test_enable (scan_en),
-    .gated_clk   (bank_clk)
+    .gated_clk   (valid_clk)
   );
 
-  always @(posedge bank_clk or negedge rst_n) begin
+  spb_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      ((bank_load & next_any) | reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
-      stored          <= {2*HALF*ENTRY{1'b0}};
-      stored_crossing <= 12'd0;
+      stored_valid <= {2*HALF{1'b0}};
     end else if (bank_clear) begin
-      stored          <= {2*HALF*ENTRY{1'b0}};
+      stored_valid <= {2*HALF{1'b0}};
     end else begin
-      stored          <= next_bank;
+      stored_valid <= next_valid;
+    end
+  end
+
+  always @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored_entry    <= {2*HALF*19{1'b0}};
+      stored_crossing <= 12'd0;
+    end else begin
+      stored_entry    <= next_entry;
       stored_crossing <= bank_crossing;
     end
   end
 
-  assign last_bank = stored;
+  genvar slot;
+  generate
+    for (slot = 0; slot < 2*HALF; slot = slot + 1) begin : g_stored
+      assign next_valid[slot] = next_bank[ENTRY*slot+19];
+      assign next_entry[19*slot+18:19*slot] = next_bank[ENTRY*slot+18:ENTRY*slot];
+      assign last_bank[ENTRY*slot+19] = stored_valid[slot];
+      assign last_bank[ENTRY*slot+18:ENTRY*slot] = stored_entry[19*slot+18:19*slot];
+    end
+  endgenerate
+
   assign last_crossing = stored_crossing;
 
   // ENTRIES OF THE CROSSING IN PAIRING
-  genvar slot;
   generate
     for (slot = 0; slot < 2*HALF; slot = slot + 1) begin : g_out
       assign entry_valid[slot] = last_bank[ENTRY*slot+19];

@@ -2,6 +2,7 @@
 module spb_part_flush (
   input  wire       clk,
   input  wire       rst_n,
+  input  wire       scan_en,
   input  wire       cfg_flush,
   input  wire [7:0] port_valid,
   input  wire [3:0] queue_occupancy_0,
@@ -14,8 +15,24 @@ module spb_part_flush (
   output reg  [5:0] stat_flush
 );
 
+  // Leaf gates open in reset, because in simulation a reset low from time zero
+  // acts only on clock edges.
+  wire reset_active;
+
+  assign reset_active = ~rst_n;
+
+  // FLUSH GATE
+  wire flush_clk;
+
+  spb_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (cfg_flush | flush_active | (|stat_flush) | reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (flush_clk)
+  );
+
   // FLUSH STAGE
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge flush_clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_active <= 1'b0;
     end else begin
@@ -38,7 +55,7 @@ module spb_part_flush (
   assign write_count = {2'd0, write_valid[0]} + {2'd0, write_valid[1]} + {2'd0, write_valid[2]} + {2'd0, write_valid[3]};
   assign discard_count = {2'd0, port_count} + queue_count + {3'd0, write_count};
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge flush_clk or negedge rst_n) begin
     if (!rst_n) begin
       stat_flush <= 6'd0;
     end else if (flush_active) begin

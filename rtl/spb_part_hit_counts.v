@@ -3,6 +3,7 @@ module spb_part_hit_counts (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         scan_en,
+  input  wire [7:0]   hit_valid,        // pins
   input  wire [7:0]   port_valid,
   input  wire [255:0] port_hit,
   input  wire [255:0] hit_word,         // pins, a cycle ahead of port_hit
@@ -62,20 +63,35 @@ module spb_part_hit_counts (
   reg       cleared_all;
   reg       cleared_one;
   reg [6:0] cleared_row;
+  wire      cleared_clk;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cleared_all <= 1'b0;
       cleared_one <= 1'b0;
-      cleared_row <= 7'd0;
     end else begin
       cleared_all <= flush_clear;
       cleared_one <= lookup_enable;
+    end
+  end
+
+  spb_clock_gate u_cleared_gate (
+    .clk         (clk),
+    .enable      (lookup_enable | reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (cleared_clk)
+  );
+
+  always @(posedge cleared_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cleared_row <= 7'd0;
+    end else begin
       cleared_row <= lookup_row;
     end
   end
 
   genvar pair;
+  genvar group;
   genvar row;
   generate
     for (pair = 0; pair < 4; pair = pair + 1) begin : g_pair
@@ -176,7 +192,19 @@ module spb_part_hit_counts (
       assign row_value_0 = space_0 ? choice_0[5:2] : seen_0;
       assign row_value_1 = space_1 ? choice_1[5:2] : {own_seen_1, band_seen_1};
 
-      always @(posedge clk or negedge rst_n) begin
+      // BOOKKEEPING GATE
+      // Open from the pins' cycle until the written flags have fallen again.
+      wire pair_clk;
+
+      spb_clock_gate u_pair_gate (
+        .clk         (clk),
+        .enable      (hit_valid[2*pair] | hit_valid[2*pair+1] | port_valid[2*pair] | port_valid[2*pair+1]
+                      | written_0 | written_1 | reset_active),
+        .test_enable (scan_en),
+        .gated_clk   (pair_clk)
+      );
+
+      always @(posedge pair_clk or negedge rst_n) begin
         if (!rst_n) begin
           early_count_0   <= 4'd0;
           early_count_1   <= 4'd0;
@@ -211,9 +239,24 @@ module spb_part_hit_counts (
       assign band_drop[2*pair] = live_0 & space_0 & choice_0[1];
       assign band_drop[2*pair+1] = live_1 & space_1 & choice_1[1];
 
+      // ROW GROUPS
+      // Each group gate opens when one of its 16 row gates would, so the
+      // row gates sit behind it and leave the main clock tree.
+      wire [127:0] row_enable;
+      wire [7:0]   group_clk;
+
+      for (group = 0; group < 8; group = group + 1) begin : g_group
+        spb_clock_gate u_gate (
+          .clk         (clk),
+          .enable      ((|row_enable[16*group+15:16*group]) | reset_active),
+          .test_enable (scan_en),
+          .gated_clk   (group_clk[group])
+        );
+      end
+
       // ROWS
       // Every row has its own clock gate, so a row that is not written
-      // needs no hold path.
+      // needs no hold path. An empty row is not clocked for its clear.
       for (row = 0; row < 128; row = row + 1) begin : g_row
         localparam [31:0] ROW = row;
 
@@ -226,10 +269,12 @@ module spb_part_hit_counts (
         assign write_0 = live_0 & (row_0 == ROW[6:0]);
         assign write_1 = live_1 & (row_1 == ROW[6:0]);
         assign clear = flush_clear | (lookup_enable & (lookup_row == ROW[6:0]));
+        assign row_enable[row] = (clear & ((|own_count[2*row+1:2*row]) | (|band_count[2*row+1:2*row])))
+                               | write_0 | write_1 | reset_active;
 
         spb_clock_gate u_gate (
-          .clk         (clk),
-          .enable      (clear | write_0 | write_1 | reset_active),
+          .clk         (group_clk[row/16]),
+          .enable      (row_enable[row]),
           .test_enable (scan_en),
           .gated_clk   (row_clk)
         );
@@ -305,7 +350,16 @@ module spb_part_hit_counts (
   assign row_drops = count_ones(row_drop);
   assign band_drops = count_ones(band_drop);
 
-  always @(posedge clk or negedge rst_n) begin
+  wire stat_clk;
+
+  spb_clock_gate u_stat_gate (
+    .clk         (clk),
+    .enable      ((|port_valid) | (|stat_queue) | (|stat_row) | (|stat_band) | reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (stat_clk)
+  );
+
+  always @(posedge stat_clk or negedge rst_n) begin
     if (!rst_n) begin
       stat_queue <= 4'd0;
       stat_row   <= 4'd0;

@@ -17,7 +17,17 @@ module spb_part_hit_ports (
   assign reset_active = ~rst_n;
 
   // VALIDS
-  always @(posedge clk or negedge rst_n) begin
+  // The word gates sit behind this gate, which opens for any of them.
+  wire valid_clk;
+
+  spb_clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      ((|hit_valid) | (|port_valid) | reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  always @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       port_valid <= 8'd0;
     end else begin
@@ -34,7 +44,7 @@ module spb_part_hit_ports (
       reg [29:0] payload;
 
       spb_clock_gate u_gate (
-        .clk         (clk),
+        .clk         (valid_clk),
         .enable      (hit_valid[plane] | reset_active),
         .test_enable (scan_en),
         .gated_clk   (word_clk)

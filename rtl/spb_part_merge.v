@@ -29,8 +29,18 @@ module spb_part_merge (
   reg  [65:0] delay_point_2;
   wire        delay_clk_1;
   wire        delay_clk_2;
+  wire        valid_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  // Valids of the delay and the held crossing. The other gates of the merge
+  // sit behind this one.
+  spb_clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      ((|lane_valid) | (|delay_valid_1) | (|delay_valid_2) | merge_start | merge_done | reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  always @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_valid_1 <= 2'd0;
       delay_valid_2 <= 2'd0;
@@ -41,14 +51,14 @@ module spb_part_merge (
   end
 
   spb_clock_gate u_delay_gate_1 (
-    .clk         (clk),
+    .clk         (valid_clk),
     .enable      ((|lane_valid) | reset_active),
     .test_enable (scan_en),
     .gated_clk   (delay_clk_1)
   );
 
   spb_clock_gate u_delay_gate_2 (
-    .clk         (clk),
+    .clk         (valid_clk),
     .enable      ((|delay_valid_1) | reset_active),
     .test_enable (scan_en),
     .gated_clk   (delay_clk_2)
@@ -112,11 +122,11 @@ module spb_part_merge (
   // HELD CROSSING
   reg  [5:0]   held_valid;
   reg  [11:0]  held_crossing_value;
-  reg  [197:0] held;
-  reg  [35:0]  held_near;
+  wire [197:0] held;
+  wire [35:0]  held_near;
   wire         held_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid <= 6'd0;
     end else if (merge_start) begin
@@ -126,9 +136,11 @@ module spb_part_merge (
     end
   end
 
+  // The held points are read only through held_valid, so each point and
+  // its row of near flags are loaded only when that point is valid.
   spb_clock_gate u_held_gate (
-    .clk         (clk),
-    .enable      (merge_start | reset_active),
+    .clk         (valid_clk),
+    .enable      ((merge_start & (|point_valid)) | reset_active),
     .test_enable (scan_en),
     .gated_clk   (held_clk)
   );
@@ -136,14 +148,39 @@ module spb_part_merge (
   always @(posedge held_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_crossing_value <= 12'd0;
-      held                <= 198'd0;
-      held_near           <= 36'd0;
     end else begin
       held_crossing_value <= merge_crossing;
-      held                <= point;
-      held_near           <= near;
     end
   end
+
+  genvar held_index;
+  generate
+    for (held_index = 0; held_index < 6; held_index = held_index + 1) begin : g_held
+      wire        point_clk;
+      reg  [32:0] held_point_value;
+      reg  [5:0]  held_point_near;
+
+      spb_clock_gate u_gate (
+        .clk         (valid_clk),
+        .enable      ((merge_start & point_valid[held_index]) | reset_active),
+        .test_enable (scan_en),
+        .gated_clk   (point_clk)
+      );
+
+      always @(posedge point_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          held_point_value <= 33'd0;
+          held_point_near  <= 6'd0;
+        end else begin
+          held_point_value <= point[33*held_index+32:33*held_index];
+          held_point_near  <= near[6*held_index+5:6*held_index];
+        end
+      end
+
+      assign held[33*held_index+32:33*held_index] = held_point_value;
+      assign held_near[6*held_index+5:6*held_index] = held_point_near;
+    end
+  endgenerate
 
   assign held_point = held;
   assign held_crossing = held_crossing_value;

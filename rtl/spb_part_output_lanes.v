@@ -63,11 +63,13 @@ module spb_part_output_lanes (
   endgenerate
 
   // SPACE-POINT REGISTERS
+  // A lane without a point loads zeros, so the registers are clocked only
+  // for a point or to clear the last one.
   wire output_clk;
 
   spb_clock_gate u_gate (
     .clk         (clk),
-    .enable      ((|step) | (|sp_valid) | reset_active),
+    .enable      ((|lane_valid) | (|sp_valid) | reset_active),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );

@@ -74,14 +74,23 @@ module spb_part_pairing_lane #(
   endfunction
 
   // STAGE VALIDS
-  reg valid_delay_1;
-  reg valid_delay_2;
-  reg valid_issue;
-  reg valid_offset;
-  reg valid_estimate;
-  reg valid_agree;
+  reg  valid_delay_1;
+  reg  valid_delay_2;
+  reg  valid_issue;
+  reg  valid_offset;
+  reg  valid_estimate;
+  reg  valid_agree;
+  wire valid_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  // The other gates of the lane sit behind this one.
+  spb_clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (hit_valid | lane_busy | reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  always @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_delay_1  <= 1'b0;
       valid_delay_2  <= 1'b0;
@@ -107,14 +116,14 @@ module spb_part_pairing_lane #(
   reg  [17:0] delay_hit_2;
 
   spb_clock_gate u_delay_gate_1 (
-    .clk         (clk),
+    .clk         (valid_clk),
     .enable      (hit_valid | reset_active),
     .test_enable (scan_en),
     .gated_clk   (delay_clk_1)
   );
 
   spb_clock_gate u_delay_gate_2 (
-    .clk         (clk),
+    .clk         (valid_clk),
     .enable      (valid_delay_1 | reset_active),
     .test_enable (scan_en),
     .gated_clk   (delay_clk_2)
@@ -148,7 +157,7 @@ module spb_part_pairing_lane #(
   assign scaled_sum = {strip, 16'd0} + 30'd2048 - {12'd0, strip, 4'd0} - {14'd0, strip, 2'd0} - {15'd0, strip, 1'b0};
 
   spb_clock_gate u_issue_gate (
-    .clk         (clk),
+    .clk         (valid_clk),
     .enable      (valid_delay_2 | reset_active),
     .test_enable (scan_en),
     .gated_clk   (issue_clk)
@@ -173,7 +182,7 @@ module spb_part_pairing_lane #(
   reg  [4*ENTRIES-1:0]  offset_charge;
 
   spb_clock_gate u_offset_gate (
-    .clk         (clk),
+    .clk         (valid_clk),
     .enable      (valid_issue | reset_active),
     .test_enable (scan_en),
     .gated_clk   (offset_clk)
@@ -225,7 +234,7 @@ module spb_part_pairing_lane #(
   assign window = {2'd0, half_width, 4'd0};
 
   spb_clock_gate u_estimate_gate (
-    .clk         (clk),
+    .clk         (valid_clk),
     .enable      (valid_offset | reset_active),
     .test_enable (scan_en),
     .gated_clk   (estimate_clk)
@@ -313,7 +322,7 @@ module spb_part_pairing_lane #(
   reg  [4*ENTRIES-1:0]  agree_charge;
 
   spb_clock_gate u_agree_gate (
-    .clk         (clk),
+    .clk         (valid_clk),
     .enable      (valid_estimate | reset_active),
     .test_enable (scan_en),
     .gated_clk   (agree_clk)
@@ -423,7 +432,7 @@ module spb_part_pairing_lane #(
   assign sum = {best_plus[11], best_plus} + {best_minus[11], best_minus};
   assign quality = {2'd0, agree_word[3:0]} + {2'd0, charge_plus} + {2'd0, charge_minus};
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       point_valid <= 1'b0;
     end else begin
@@ -432,7 +441,7 @@ module spb_part_pairing_lane #(
   end
 
   spb_clock_gate u_point_gate (
-    .clk         (clk),
+    .clk         (valid_clk),
     .enable      (valid_agree | reset_active),
     .test_enable (scan_en),
     .gated_clk   (point_clk)

@@ -17,7 +17,8 @@ module spb_part_release_reader (
   input  wire [127:0] read_data,        // 32 bits per SRAM
   output reg  [3:0]   capture_valid,
   output wire [127:0] capture_data,
-  output wire [16:1]  token,            // token[k] is high in R+k
+  output wire [6:1]   release_token,    // release_token[k] is high in R+k
+  output wire [16:1]  hit_token,        // the same for a crossing with a horizontal hit
   output wire [11:0]  bank_crossing,    // R+4 to R+6
   output wire [11:0]  point_crossing,   // R+13 to R+15
   output wire [4:0]   half_width,       // R+8 to R+10
@@ -78,17 +79,26 @@ module spb_part_release_reader (
 
   // RELEASE TOKENS
   // Tokens are not part of busy, because releases keep coming while idle.
-  reg [16:2] token_delay;
+  // Every release runs up to the bank load in R+6. Later stages see only a
+  // crossing with a horizontal hit, because no other crossing gives a point.
+  reg  [6:2]  release_delay;
+  reg  [16:2] hit_delay;
+  wire        horizontal_hit;
+
+  assign horizontal_hit = slot_valid[0] | slot_valid[3];
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      token_delay <= 15'd0;
+      release_delay <= 5'd0;
+      hit_delay     <= 15'd0;
     end else begin
-      token_delay <= {token_delay[15:2], release_seen};
+      release_delay <= {release_delay[5:2], release_seen};
+      hit_delay     <= {hit_delay[15:2], release_seen & horizontal_hit};
     end
   end
 
-  assign token = {token_delay, release_seen};
+  assign release_token = {release_delay, release_seen};
+  assign hit_token = {hit_delay, release_seen & horizontal_hit};
 
   // READ SEQUENCE
   reg  [3:0] pending_1;
@@ -96,7 +106,18 @@ module spb_part_release_reader (
   reg  [3:0] read_wait;
   wire [1:0] read_slot;
 
-  assign read_slot = token[1] ? 2'd0 : (token[2] ? 2'd1 : 2'd2);
+  assign read_slot = release_token[1] ? 2'd0 : (release_token[2] ? 2'd1 : 2'd2);
+
+  // READ VALIDS GATE
+  // The address and capture gates sit behind this one.
+  wire read_clk;
+
+  spb_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      ((release_seen & (|slot_valid)) | reader_busy | reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
 
   genvar sram;
   generate
@@ -107,9 +128,9 @@ module spb_part_release_reader (
       reg  [8:0] address;
       reg  [31:0] captured;
 
-      assign enable_next = token[1] ? slot_valid[3*sram] : pending_1[sram];
+      assign enable_next = release_token[1] ? slot_valid[3*sram] : pending_1[sram];
 
-      always @(posedge clk or negedge rst_n) begin
+      always @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
           read_enable[sram] <= 1'b0;
           pending_1[sram]   <= 1'b0;
@@ -118,8 +139,8 @@ module spb_part_release_reader (
           capture_valid[sram] <= 1'b0;
         end else begin
           read_enable[sram] <= enable_next;
-          pending_1[sram]   <= token[1] ? slot_valid[3*sram+1] : pending_2[sram];
-          pending_2[sram]   <= token[1] ? slot_valid[3*sram+2] : 1'b0;
+          pending_1[sram]   <= release_token[1] ? slot_valid[3*sram+1] : pending_2[sram];
+          pending_2[sram]   <= release_token[1] ? slot_valid[3*sram+2] : 1'b0;
           read_wait[sram]   <= read_enable[sram];
           capture_valid[sram] <= read_wait[sram];
         end
@@ -127,7 +148,7 @@ module spb_part_release_reader (
 
       // ADDRESS REGISTER
       spb_clock_gate u_address_gate (
-        .clk         (clk),
+        .clk         (read_clk),
         .enable      (enable_next | reset_active),
         .test_enable (scan_en),
         .gated_clk   (address_clk)
@@ -147,7 +168,7 @@ module spb_part_release_reader (
       // Read data goes straight into this register, because B_CLK to B_DOUT
       // leaves well under a nanosecond at the slow corner.
       spb_clock_gate u_capture_gate (
-        .clk         (clk),
+        .clk         (read_clk),
         .enable      (read_wait[sram] | reset_active),
         .test_enable (scan_en),
         .gated_clk   (capture_clk)
@@ -168,29 +189,45 @@ module spb_part_release_reader (
   assign reader_busy = (|read_enable) | (|pending_1) | (|pending_2) | (|read_wait) | (|capture_valid);
 
   // SNAPSHOT AT R+4
+  // The bank needs the crossing of every release, the rest only of a
+  // crossing with a horizontal hit.
   reg [11:0] early_crossing;
   reg [4:0]  early_half_width;
   reg [7:0]  early_tolerance;
   reg [3:0]  early_merge_radial;
   reg [7:0]  early_merge_x;
+  wire       crossing_clk;
   wire       early_clk;
+
+  spb_clock_gate u_crossing_gate (
+    .clk         (clk),
+    .enable      (release_token[3] | reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (crossing_clk)
+  );
+
+  always @(posedge crossing_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_crossing <= 12'd0;
+    end else begin
+      early_crossing <= port_crossing;
+    end
+  end
 
   spb_clock_gate u_early_gate (
     .clk         (clk),
-    .enable      (token[3] | reset_active),
+    .enable      (hit_token[3] | reset_active),
     .test_enable (scan_en),
     .gated_clk   (early_clk)
   );
 
   always @(posedge early_clk or negedge rst_n) begin
     if (!rst_n) begin
-      early_crossing     <= 12'd0;
       early_half_width   <= 5'd0;
       early_tolerance    <= 8'd0;
       early_merge_radial <= 4'd0;
       early_merge_x      <= 8'd0;
     end else begin
-      early_crossing     <= port_crossing;
       early_half_width   <= port_half_width;
       early_tolerance    <= port_tolerance;
       early_merge_radial <= port_merge_radial;
@@ -210,7 +247,7 @@ module spb_part_release_reader (
 
   spb_clock_gate u_middle_gate (
     .clk         (clk),
-    .enable      (token[6] | reset_active),
+    .enable      (hit_token[6] | reset_active),
     .test_enable (scan_en),
     .gated_clk   (middle_clk)
   );
@@ -237,7 +274,7 @@ module spb_part_release_reader (
 
   spb_clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (token[7] | reset_active),
+    .enable      (hit_token[7] | reset_active),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
   );
@@ -258,7 +295,7 @@ module spb_part_release_reader (
 
   spb_clock_gate u_agree_gate (
     .clk         (clk),
-    .enable      (token[8] | reset_active),
+    .enable      (hit_token[8] | reset_active),
     .test_enable (scan_en),
     .gated_clk   (agree_clk)
   );
@@ -285,7 +322,7 @@ module spb_part_release_reader (
 
   spb_clock_gate u_late_gate (
     .clk         (clk),
-    .enable      (token[9] | reset_active),
+    .enable      (hit_token[9] | reset_active),
     .test_enable (scan_en),
     .gated_clk   (late_clk)
   );
@@ -304,7 +341,7 @@ module spb_part_release_reader (
 
   spb_clock_gate u_final_gate (
     .clk         (clk),
-    .enable      (token[12] | reset_active),
+    .enable      (hit_token[12] | reset_active),
     .test_enable (scan_en),
     .gated_clk   (final_clk)
   );

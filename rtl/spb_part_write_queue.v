@@ -34,7 +34,18 @@ module spb_part_write_queue (
   assign pop = (occupancy != 4'd0) & ~flush_active;
   assign occupancy_next = occupancy + {3'd0, enter_0} + {3'd0, enter_1} - {3'd0, pop};
 
-  always @(posedge clk or negedge rst_n) begin
+  // An empty queue with no write in flight keeps its state. The entry and
+  // write gates sit behind this gate.
+  wire pointer_clk;
+
+  spb_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (enter_0 | enter_1 | (occupancy != 4'd0) | write_enable | flush_active | reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       head      <= 3'd0;
       occupancy <= 4'd0;
@@ -62,7 +73,7 @@ module spb_part_write_queue (
       assign take_1 = enter_1 & (tail_1 == index);
 
       spb_clock_gate u_gate (
-        .clk         (clk),
+        .clk         (pointer_clk),
         .enable      (take_0 | take_1 | reset_active),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
@@ -88,7 +99,7 @@ module spb_part_write_queue (
 
   assign oldest = entry[head];
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_enable <= 1'b0;
     end else begin
@@ -97,7 +108,7 @@ module spb_part_write_queue (
   end
 
   spb_clock_gate u_write_gate (
-    .clk         (clk),
+    .clk         (pointer_clk),
     .enable      (pop | reset_active),
     .test_enable (scan_en),
     .gated_clk   (write_clk)

@@ -55,6 +55,7 @@ module spb_partition (
   spb_part_flush u_flush (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .cfg_flush         (cfg_flush),
     .port_valid        (port_valid),
     .queue_occupancy_0 (queue_occupancy[3:0]),
@@ -79,6 +80,7 @@ module spb_partition (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
+    .hit_valid       (hit_valid),
     .port_valid      (port_valid),
     .port_hit        (port_hit),
     .hit_word        (hit_word),
@@ -128,7 +130,8 @@ module spb_partition (
   wire [127:0] read_data;
   wire [3:0]   capture_valid;
   wire [127:0] capture_data;
-  wire [16:1]  token;
+  wire [6:1]   release_token;
+  wire [16:1]  hit_token;
   wire [11:0]  bank_crossing;
   wire [11:0]  point_crossing;
   wire [4:0]   half_width;
@@ -155,7 +158,8 @@ module spb_partition (
     .read_data        (read_data),
     .capture_valid    (capture_valid),
     .capture_data     (capture_data),
-    .token            (token),
+    .release_token    (release_token),
+    .hit_token        (hit_token),
     .bank_crossing    (bank_crossing),
     .point_crossing   (point_crossing),
     .half_width       (half_width),
@@ -220,8 +224,8 @@ module spb_partition (
     .scan_en       (scan_en),
     .capture_valid (capture_valid[3:2]),
     .capture_data  (capture_data[127:64]),
-    .bank_prepare  (token[5]),
-    .bank_load     (token[6]),
+    .bank_prepare  (release_token[5]),
+    .bank_load     (release_token[6]),
     .bank_crossing (bank_crossing),
     .bank_clear    (flush_last),
     .entry_valid   (entry_valid),
@@ -272,8 +276,8 @@ module spb_partition (
     .scan_en        (scan_en),
     .lane_valid     (lane_valid),
     .lane_point     (lane_point),
-    .merge_start    (token[13]),
-    .merge_done     (token[16]),
+    .merge_start    (hit_token[13]),
+    .merge_done     (hit_token[16]),
     .merge_crossing (point_crossing),
     .merge_radial   (merge_radial),
     .merge_x        (merge_x),
@@ -288,7 +292,7 @@ module spb_partition (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .step          (token[16:14]),
+    .step          (hit_token[16:14]),
     .held_crossing (held_crossing),
     .held_point    (held_point),
     .keep          (keep),
