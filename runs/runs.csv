@@ -18,3 +18,4 @@ top-place-6-grt-derated,chamoli_spb,25612,global route on the placement,,,,67996
 top-place-6-grt,chamoli_spb,25612,global route on the placement,,,,3064,,554345,32092,,chamoli_spb_spine_congestion.rst
 top-place-7,chamoli_spb,25612,placement timing repair,-0.16,-1.14,,,,560336,32863,41.9,chamoli_spb_placement.rst
 top-place-7-grt,chamoli_spb,25612,global route on the placement,,,,2291,,560336,32863,41.9,chamoli_spb_spine_congestion.rst
+place-6-repair,spb_partition,49465,placement timing repair,0.103,0.000,0.004,,,713389,47122,47.3,spb_partition_placement.rst

@@ -35,4 +35,26 @@ At synthesis 6, with W = 6, the netlist holds 38,583 cells without its
 34,000 of the limits, though inside the 1.5 times (51,000) that the size check
 allows a synthesized netlist, and W is already at its smallest.
 
-Not checked: the split of the count by unit, since the flow synthesizes flat.
+Setting W
+---------
+
+W steers the size through the pairing lanes only. A hierarchical synthesis of
+the same RTL with Yosys alone (slow Liberty, SRAMs as black boxes) gave these
+counts, from which W was set to 6, the even value nearest 17,000 placed
+instances:
+
+=====  ===========  ===============================================
+W      cells        largest units
+=====  ===========  ===============================================
+8      33,371       hit counts 12,625, each pairing lane 5,503,
+                    merge 3,262, each write queue 877
+6      29,485       the lanes shrink, the rest is unchanged
+=====  ===========  ===============================================
+
+The hit counts (128 rows of own and band counts for each of four pairs, with
+three lookups each) do not depend on W, so no allowed W reaches the plan's
+17,000. We record the miss and do not cut function to meet it. W = 6 still
+holds the full-load spread, because every zone then sees exactly three
+tilted hits of each family from its own and the previous crossing.
+
+The flow's flat synthesis does not split the count by unit.

@@ -134,3 +134,27 @@ after repair    +0.191      0          +0.003      705,406 (46,649)
 Utilization is 47.0% before the tree, which should bring it to about 52%.
 The SRAM read paths keep 0.812 ns or more. The outline is a trial derivation
 until RTL freeze, when it is fixed from the routed area.
+
+Run place-6: two-level clock gating
+-----------------------------------
+
+The RTL now has a group gate ahead of every 16 count-row gates, gates the
+release pipeline only for crossings that hold a hit, and gates the lane,
+queue and port valids (49,465 cells at synthesis, 5,336 scan flops, 649 clock
+gates). Same outline and flow as place-5, with the tree limited to buf_2 to
+buf_8 for the next stage.
+
+==============  ==========  =========  ==========  ==================
+stage           WNS ns      TNS ns     hold ns     cells um2 (inst)
+==============  ==========  =========  ==========  ==================
+after repair    +0.103      0          +0.004      713,389 (47,122)
+==============  ==========  =========  ==========  ==================
+
+.. code-block:: text
+
+   core 2780045 um2, macros 602601 um2, standard cells 713389 um2 in 47122 instances
+   utilization 47.3% of the core, standard cells 32.8% of the area outside macros
+   u_reader.g_sram[2].captured[0]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    7.731    6.928    0.804 (MET)
+
+The worst path now starts at ``rst_n``, which reaches every leaf gate's enable
+through the reset term, and the SRAM read paths keep 0.804 ns or more.
