@@ -111,7 +111,9 @@ First review
      - serious
      - The spine is about 330 um high, from the track count, and the die
        grows to about 3560 x 2650 um.
-     - global route congestion at the top's first placement (planned)
+     - global route congestion at the top's placements
+       (runs/chamoli_spb_spine_congestion.rst): 1,205 to 1,310 nets cross
+       the centre against the plan's 510, and the spine overflows. Open
    * - R10
      - The SRAM's clock-to-output at the slow corner left about 0.76 ns for
        the read path, and an SRAM clock pin 0.7 ns late, which the skew
@@ -120,7 +122,8 @@ First review
      - Each SRAM clock pin arrives 0 to 0.5 ns ahead of its capture flops,
        and the partition keeps at least 0.3 ns of read slack at the slow
        corner.
-     - partition timing at the slow corner after the clock tree (planned)
+     - partition timing at the slow corner: 0.804 ns of read slack at
+       placement (place-7); after the clock tree still planned
    * - R11
      - The cells limit is twice the estimate, so the size check lets a
        design of three times the estimate through.
@@ -128,7 +131,8 @@ First review
      - The limit is a loose ceiling on purpose, because synthesis settings
        alone move the count by half. The design is steered to the estimate
        by W against the placed count.
-     - placed cell counts in runs/ (planned)
+     - placed cell counts in runs/: 47,122 per partition and 32,144 at the
+       top, over the estimates, recorded
    * - R12
      - The top's limits have no crossing entry for rst_n.
      - not adopted
@@ -184,7 +188,9 @@ First review
      - minor
      - No change to the plan. The ratio is measured on the first placed
        netlist.
-     - power of the quarter run on the first placed netlist (planned)
+     - power of the quarter run on the placed partition
+       (runs/spb_partition_power_estimate.rst): 34.9% placed and 42.3%
+       with a trial tree, so the target is not yet met
 
 Second review
 -------------

@@ -204,7 +204,26 @@ every status index and every register written from every plane, distinct
 counts for every counter). The draw then gives 29 of 30 caught over all
 modules (bar 26) and 18 of 20 in control logic (bar 14).
 
-The three survivors cannot be reached from the ports:
+That draw was on the RTL before the partition's two-level clock gating. On
+the gated RTL (commit b9c6b52) the same check catches 27 of 30 (one more
+proved equivalent, one set aside) and 18 of 20 (one proved equivalent). Two
+of its survivors need better tests, which are still open:
+
+* ``spb_part_merge`` bit 1 of an earlier point's radial stuck at 1 in the
+  radial difference of partition 1's merge (points 2 and 4). A merge case in
+  partition 1 whose radial distance turns on that bit is missing.
+* ``spb_part_flush`` ``flush_active`` stuck at 0 in ``flush_last``, so the
+  candidate clear at the end of a flush is lost in partition 0. A case with
+  candidates left over a flush in partition 0 that would pair afterwards is
+  missing.
+
+The control draw on the gated RTL also leaves ``spb_part_hit_counts``
+``|band_count`` stuck at 0 in a row's gate enable, and ``spb_part_hit_ports``
+``reset_active`` stuck at 0. Both sit in clock gate enables, and we have not
+yet shown whether a port can see them.
+
+The survivors of the earlier draw were examined and cannot be reached from
+the ports:
 
 * ``spb_part_write_queue`` bit 31 of a stored V word inverted. The band bit
   of a tilted word is never read after the SRAM.

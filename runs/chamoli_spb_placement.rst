@@ -152,6 +152,41 @@ load items pass once the configuration gives a ``[[timing.port]]`` entry
 for the ports that the locked limits leave out, as a copy of the
 configuration under ``build/`` showed.
 
+Run place-10: the partition's gated views
+-----------------------------------------
+
+After the partition gained its two-level gating (partition place-6) its views
+were written again, and the top, whose dedupe now supplies the constant kind
+and quality bits itself, was placed once more with the flow of place-7.
+
+.. code-block:: text
+
+   wns max -2.68
+   tns max -563.04
+   worst slack min 0.14
+   standard cells 32144, area 557249 um2
+   u_dedupe.group_kept[1]$_DFFE_PN0P_/CLK  ->  u_merge.output_lane[2].word[44]$_DFF_PN0_/D  -2.676 (VIOLATED)
+
+The worst path starts at the dedupe's kept flags and ends at the lane merge's
+output registers. Of its 10.3 ns, 2.7 ns is a string of 27 ``buf_1``
+rebuffer cells: the kept flags and the merge's select logic were placed far
+apart along the spine, and the repair buffered the wire with the smallest
+cell. This is the same spread of the dedupe and merge across the spine that
+crowds its centre (``chamoli_spb_spine_congestion.rst``), and holding them
+east by an inclusive region failed (place-8 and place-9). The placed top
+therefore misses the trial bound of -0.42 ns with the current views, while
+place-7 met it at -0.16 ns with the views of partition place-5.
+
+The fix we plan is in the RTL and the floorplan together: compute each kept
+point's lane slot in the dedupe cycle, so that the merge cycle is a plain
+select, and place the dedupe and merge registers by script next to the
+point ports before global placement. The recovery paths from the reset
+synchronizer to ``u_filter3`` (-1.83 ns) need a buffered reset tree along
+the spine as well.
+
+The target check passed on place-10, and the early sign-off check was not
+rerun on it.
+
 Not run
 -------
 

@@ -77,3 +77,38 @@ dedupe holds 2,433 of the 4,626 flops) or a taller spine, about
 positions, so it must go through the design review.
 
 Not checked: detailed routing.
+
+Runs place-8 and place-9: the output units held east
+----------------------------------------------------
+
+Most of the nets at the centre line are the dedupe's own: the group bus of
+24 points (1,152 bits) from ``u_dedupe`` to ``u_merge``, placed astride the
+centre. We put the registers of ``u_dedupe``, ``u_merge`` and ``u_status``
+(2,889 flops) into an inclusive region over the spine east of the centre
+line, beside the point ports, so that only the broadcast bus, the west
+partitions' lanes and the release and configuration nets would cross it.
+Neither run reached a placement:
+
+.. code-block:: text
+
+   place-8, timing-driven global placement
+   [CRITICAL RSZ-2008] buffering pin _29842_/Y: wire step options empty
+
+   place-9, timing-driven global placement off
+   Total Placement Failures:       1634
+   Error: detail_place.tcl, 38 DPL-0036
+
+The detailed placer keeps every cell that is not in the group out of an
+inclusive region, so the other 22,000 cells of the top had only the west
+half of the spine and could not be legalized. The region was taken out
+again and the top rerun as before (place-10). The fix still needs a way to
+hold the output units east without fencing the rest out, such as a soft
+guide on the registers or placing them by script before global placement.
+The spine congestion stays open.
+
+On place-10, without the region, the global route gave:
+
+.. code-block:: text
+
+   Total          1518090        731937           48.21%            13 /  4 / 6525
+   spine crossing: 1302 nets at the centre line, 1584 Metal3 and Metal5 tracks in 332.6 um

@@ -19,3 +19,8 @@ top-place-6-grt,chamoli_spb,25612,global route on the placement,,,,3064,,554345,
 top-place-7,chamoli_spb,25612,placement timing repair,-0.16,-1.14,,,,560336,32863,41.9,chamoli_spb_placement.rst
 top-place-7-grt,chamoli_spb,25612,global route on the placement,,,,2291,,560336,32863,41.9,chamoli_spb_spine_congestion.rst
 place-6-repair,spb_partition,49465,placement timing repair,0.103,0.000,0.004,,,713389,47122,47.3,spb_partition_placement.rst
+top-place-8,chamoli_spb,,global placement (stopped RSZ-2008),,,,,,,,,chamoli_spb_spine_congestion.rst
+top-place-9,chamoli_spb,,detailed placement (failed DPL-0036),,,,,,,,,chamoli_spb_spine_congestion.rst
+top-place-10,chamoli_spb,25221,placement timing repair,-2.68,-563.04,0.14,,,557249,32144,,chamoli_spb_placement.rst
+top-place-10-grt,chamoli_spb,25221,global route on the placement,,,,6525,,557249,32144,,chamoli_spb_spine_congestion.rst
+place-7-repair,spb_partition,49465,placement timing repair,0.103,0.000,0.004,,,713389,47122,47.3,spb_partition_placement.rst

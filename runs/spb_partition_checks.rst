@@ -29,3 +29,19 @@ runs ``global_connect`` after global and after detailed placement.
 A session that cannot load the database or the SDC fails as well. On a global
 placement the check judges the grid with ``-floorplanning`` and leaves legal
 placement to the detailed placement, since cells are not yet on rows.
+
+Hold buffers on no supply
+-------------------------
+
+The first CI run on a clean checkout ran the checks on the database after
+the placement's timing repair, where they had only been run on a global
+placement before, and the supply check failed:
+
+.. code-block:: text
+
+   CHECK supply_pins: FAIL 774 unconnected hold19229/VDD hold19229/VSS hold19230/VDD ...
+
+The repair after detailed placement adds hold buffers after our last
+``global_connect``. The flow now runs the same hook after that repair
+(``POST_REPAIR_TIMING_POST_PLACE_TCL``), and place-7, which is place-6 with
+that fix, passes every check in both modes with the same timing.

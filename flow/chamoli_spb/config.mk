@@ -72,9 +72,6 @@ export IO_PLACER_V = Metal2 Metal4
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-# Timing-driven global placement stopped with RSZ-2008 (no wire step options) while buffering inside the
-# output-units region; the repair after detailed placement does the timing work instead.
-export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100

@@ -20,26 +20,3 @@ place_macro -macro_name u_part3 -location [list $east $north] -orientation MX -e
 foreach name {u_part0 u_part1 u_part2 u_part3} {
   [$block findInst $name] setPlacementStatus LOCKED
 }
-
-# OUTPUT UNITS
-# The boundary dedupe, lane merge and status counters keep to the spine east
-# of the die's centre line, beside the point ports. Left free, the placer
-# spread them across the centre, and their 1,152-bit group bus doubled the
-# nets that cross it (runs/chamoli_spb_spine_congestion.rst).
-set spine_low [expr {$height + $::env(TOP_HALO)}]
-set spine_high [expr {$north - $::env(TOP_HALO)}]
-set region [odb::dbRegion_create $block output_units]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region \
-  [ord::microns_to_dbu [expr {$die_width / 2.0}]] [ord::microns_to_dbu $spine_low] \
-  [ord::microns_to_dbu [expr {$die_width - $::env(TOP_SIDE_MARGIN)}]] [ord::microns_to_dbu $spine_high]
-set group [odb::dbGroup_create $region output_units]
-set members 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match u_dedupe.* $name] || [string match u_merge.* $name] || [string match u_status.* $name]} {
-    $group addInst $inst
-    incr members
-  }
-}
-puts "output units: $members registers east of x = [format %.1f [expr {$die_width / 2.0}]] um"

@@ -53,6 +53,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PART_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(PART_DIR)/place_detail.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PART_DIR)/place_detail.tcl
 export TNS_END_PERCENT = 50
 export SKIP_REPORT_METRICS = 1
 

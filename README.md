@@ -1,0 +1,113 @@
+# Chamoli-SPB
+
+Chamoli-SPB is the stereo space-point builder of one sector of the muon
+small-wheel trigger. It takes eight 32-bit plane streams (four horizontal,
+two tilted by +1.5 degrees, two by -1.5 degrees), sorts hits by bunch crossing
+into sixteen two-port 512x32 SRAMs, pairs every horizontal hit with U and V
+hits inside a coincidence window, and sends up to 12 space points per crossing
+to the track fitter on four 48-bit lanes. It runs at 120.24 MHz in IHP SG13G2,
+as a top level (`chamoli_spb`) with four copies of one hardened partition
+(`spb_partition`), one per radial zone.
+
+![placed partition](runs/spb_partition_placed.png)
+
+The placed partition (run place-7): SRAMs in the corners with their pin
+edges facing the logic band, ports on the north edge between the north SRAMs.
+
+## Targets and results
+
+Figures come from the runs named, recorded in `runs/` (`runs/runs.csv` has
+the table). Every figure was measured on the RTL of commit b9c6b52, which is
+the RTL of this commit too; the flow scripts of this commit differ from the
+measured runs only in a supply connection after the placement's timing
+repair, which changes no timing figure (partition place-6 and place-7 give the
+same figures). Placed figures use ideal clocks and placement parasitics.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| hits accepted per crossing | at least 24 | 24 | bench, workload run |
+| space points per crossing | at least 12 | 12 | bench, workload run |
+| release latency | at most 24 cycles | 22 cycles | bench, workload run |
+| partition setup at slow, 8.3167 ns | no negative slack | +0.103 ns (placed, ideal clocks) | place-7 |
+| partition hold at fast | no negative slack | +0.004 ns (placed, ideal clocks) | place-7 |
+| SRAM read slack at slow | at least 0.3 ns | 0.804 ns (placed, ideal clocks) | place-7 |
+| top setup at slow | no negative slack | -2.68 ns (placed, ideal clocks); -0.16 ns on the earlier partition views | top place-10; place-7 |
+| partition outline | 1.5:1 at 52% | 2048.64 x 1364.58 um (1.501), 47.3% placed, 52% projected after the tree | place-7 |
+| channels between partitions | at most 40 um | 36.32 um | top place-10 |
+| partition cells | 34,000 in the limits (17,000 planned) | 47,122 placed, 49,465 at synthesis with ABC buffers | place-7 |
+| top cells | 20,000 in the limits (10,000 planned) | 32,144 placed, 25,221 at synthesis | top place-10 |
+| idle power | at most 15% of full load | 0.1% placed, 0.1% with a trial tree (estimate) | power estimate, place-6 |
+| quarter-load power | at most 40% of full load | 34.9% placed, 42.3% with a trial tree (estimate) | power estimate, place-6 |
+| insertion delay, skew | at most 5.1 ns, 0.7 ns | not measured, no tree yet | open |
+| hold buffers | under 10% of cell area | not measured | open |
+| static IR drop | at most 2% at 1.25 times full load | not run | open |
+| scan | full scan, 8 chains | partition: 2 chains of 2,668 flops traced; top: 8 segments stitched | target checks |
+
+Both levels are over their planned size. The window depth W, the one sizing
+parameter, is at its smallest allowed value; the hit-count table, which W
+does not move, is about 12,600 cells per partition
+(`runs/spb_partition_first_synthesis.rst`). No function was cut to reach the
+estimate.
+
+## Status
+
+The RTL of both levels, its specification, reference model and testbench are
+complete, and both levels are placed at 120.24 MHz. The partition meets
+setup and hold at placement. The top does not yet: with the partition's
+current views its placed setup slack is -2.68 ns, and its spine overflows at
+global route (runs/chamoli_spb_placement.rst,
+runs/chamoli_spb_spine_congestion.rst). The design is **not signed off**:
+clock trees, routing, GDS and the full sign-off run have not been done at
+either level.
+
+| work | state |
+|---|---|
+| specification, interface, design review table | done, `doc/` |
+| reference model and vectors | done, `model/`, `tests/cases/` |
+| RTL, both levels, full size (W = 6) | done, `rtl/` |
+| testbench, ten runs, mutants | done, `tb/`; 27 of 30 and 18 of 20 mutants caught |
+| constraints, func and shift, both levels | done, `constraints/` |
+| partition floorplan, grid, scan, placement | done, `flow/spb_partition/` |
+| top floorplan, grid, scan segments, placement | placed, timing and spine congestion open, `flow/chamoli_spb/` |
+| clock trees, routing, GDS, views for hand-off | open |
+| full sign-off, flat timing, IR, power on the routed design | open |
+| RTL freeze and final outline | open |
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | specification, interface, physical design, verification plan, design review table, integration notes |
+| `rtl/` | Verilog, one module per file; SRAM, clock gate, clock mux and reset synchronizer behind wrappers |
+| `tb/` | the self-checking top-level testbench |
+| `model/` | the cycle-exact reference model and the generator of `tests/cases/` |
+| `tests/cases/` | stimulus and expected outputs, generated by `model/generate.py` |
+| `constraints/` | SDC by level and mode |
+| `flow/` | the Tcl library and per-level setup, floorplan, grid, scan, placement and clock scripts, the target check and the power estimate |
+| `signoff/` | sign-off configurations; the `*.limits.toml` files are the specification's limits |
+| `runs/` | run table, run records and layout pictures |
+
+## Tools
+
+The flow needs OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
+`read_slang`, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit
+(`$PDK_ROOT/ihp-sg13g2`). Sign-off is the installed `signoff` command,
+configured by `signoff/chamoli_spb.toml` and `signoff/spb_partition.toml`;
+only its SIGNOFF PASS signs the design off.
+
+## Use
+
+    make ci                      # the test command, as .ci/run calls it
+    python3 model/generate.py --out tests/cases
+    make spb_partition-place     # partition through placement
+    make spb_partition-views     # its abstract and timing views for the top
+    make top-place top-report    # the top through placement
+    signoff run signoff/chamoli_spb.toml --only lock,design,bench
+
+`make ci` runs the model's unit checks, checks that the committed vectors
+equal a fresh generation, runs `signoff --only lock,design,bench,mutants` at
+the top and `lock,design,bench` at the partition, takes the partition
+through placement with its constraint, target and early sign-off checks, and
+runs the early sign-off check of the top on its synthesized netlist.
+`build/` may be a link to a cache folder; every result is rebuilt from the
+committed files.
