@@ -441,36 +441,9 @@ flops. In functional mode ``scan_mode`` and ``scan_en`` are 0.
 Partition ports
 ---------------
 
-Every partition input comes straight from a top register, and every output
-straight from a partition register. R is the cycle in which ``rel_valid`` is
-high.
-
-======================  ===  =====  =============================================
-port                    dir  width  meaning
-======================  ===  =====  =============================================
-clk                     in   1      gated branch clock from the root gate
-rst_n                   in   1      synchronized reset, active low
-hit_valid               in   8      hit selected for this zone, one per plane
-hit_word                in   256    plane word of plane p in bits 32p+31:32p
-hit_band                in   8      1 where hit p is a band copy
-rel_valid               in   1      release strobe
-rel_crossing            in   12     released crossing c
-rel_half_width          in   5      HW snapshot
-rel_tolerance           in   8      TOL snapshot
-rel_merge_radial        in   4      MR snapshot
-rel_merge_x             in   8      MX snapshot
-cfg_flush               in   1      high in the top's flush cycles f0 to f0+29
-sp_valid                out  2      point valid per lane
-sp_word                 out  96     lane l in bits 48l+47:48l
-busy                    out  1      any valid inside, see clock gating
-stat_queue              out  4      words dropped at a full queue, cycle t+4
-stat_row                out  4      own words dropped at a full row, cycle t+4
-stat_band               out  4      band copies dropped or replaced, cycle t+4
-stat_flush              out  6      words discarded by the flush
-scan_en                 in   1      shift enable
-scan_in                 in   2      chain inputs
-scan_out                out  2      chain outputs
-======================  ===  =====  =============================================
+The partition's ports, with the cycle at which each carries its value, are
+listed in ``interface.rst``. Every partition input comes straight from a top
+register, and every output straight from a partition register.
 
 The ``stat_*`` outputs hold the number of drops of cycle e in cycle e+1. The
 top adds the four partitions and its own causes so that each counter includes
