@@ -47,6 +47,7 @@ module chamoli_spb (
 
   // TIMER
   wire [11:0] crossing_counter;
+  wire [11:0] window_base;
   wire        flush;
   wire        release_valid;
   wire [11:0] release_crossing;
@@ -94,8 +95,7 @@ module chamoli_spb (
     .scan_en            (scan_en),
     .plane_valid        (plane_valid),
     .plane_word         (plane_word),
-    .crossing_counter   (crossing_counter),
-    .release_delay      (release_delay),
+    .window_base        (window_base),
     .flush              (flush),
     .check_valid        (check_valid),
     .check_word         (check_word),
@@ -133,12 +133,13 @@ module chamoli_spb (
     .sync_request         (sync_request),
     .sync_value           (sync_value),
     .flush_request        (flush_request),
-    .release_delay_next   (release_delay_next),
+    .release_delay        (release_delay),
     .half_width_next      (half_width_next),
     .tolerance_next       (tolerance_next),
     .merge_radial_next    (merge_radial_next),
     .merge_x_next         (merge_x_next),
     .crossing_counter     (crossing_counter),
+    .window_base          (window_base),
     .flush                (flush),
     .release_valid        (release_valid),
     .release_crossing     (release_crossing),

@@ -38,6 +38,38 @@ module spb_top_dedupe (
   wire [23:0]  captured_valid;
   wire [1151:0] captured_word;
 
+  // Returns value <= base + limit, which holds when base + limit + ~value + 1 reaches 2^13. The sum
+  // is formed by a carry-save stage and a four-level carry tree, because the ripple chain that
+  // synthesis builds for an adder and a comparator is too slow for the cycle of the last pair.
+  function within_reach;
+    input [12:0] value;
+    input [12:0] base;
+    input [7:0]  limit;
+    reg   [12:0] sum_bits;
+    reg   [12:0] carry_bits;        // weight 2
+    reg   [15:0] generate_bits;
+    reg   [15:0] propagate_bits;
+    integer      width;
+    integer      index;
+    begin
+      sum_bits = base ^ {5'd0, limit} ^ ~value;
+      carry_bits = (base & {5'd0, limit}) | (base & ~value) | ({5'd0, limit} & ~value);
+
+      // position 0 takes the carry-in, and positions 13 to 15 only pass a carry on
+      generate_bits = {3'b000, sum_bits[12:1] & carry_bits[11:0], sum_bits[0]};
+      propagate_bits = {3'b111, sum_bits[12:1] | carry_bits[11:0], 1'b0};
+
+      for (width = 8; width >= 1; width = width / 2) begin
+        for (index = 0; index < width; index = index + 1) begin
+          generate_bits[index] = generate_bits[2*index + 1] | (propagate_bits[2*index + 1] & generate_bits[2*index]);
+          propagate_bits[index] = propagate_bits[2*index + 1] & propagate_bits[2*index];
+        end
+      end
+
+      within_reach = carry_bits[12] | generate_bits[0];
+    end
+  endfunction
+
   // Partition z sends only radials of zone z, so two points can be close only when the upper one
   // lies in the lowest 15 strips of its zone and the lower one in the highest 15 strips of its own.
   function duplicate_pair;
@@ -48,20 +80,20 @@ module spb_top_dedupe (
     reg   [11:0] upper_offset;
     reg   [11:0] lower_offset;
     reg   [4:0]  radial_distance;
-    reg   [13:0] upper_x;
-    reg   [13:0] lower_x;
+    reg   [12:0] upper_x;
+    reg   [12:0] lower_x;
     begin
       upper_offset = upper[31:20];
       lower_offset = lower[31:20];
       radial_distance = {1'b0, upper_offset[3:0]} + {1'b0, ~lower_offset[3:0]} + 5'd1;
       // Flipping the sign bit turns two's complement into an unsigned order
-      upper_x = {1'b0, !upper[19], upper[18:7]};
-      lower_x = {1'b0, !lower[19], lower[18:7]};
+      upper_x = {!upper[19], upper[18:7]};
+      lower_x = {!lower[19], lower[18:7]};
       duplicate_pair = (upper_offset[11:4] == 8'd0)
                     && (&lower_offset[11:4])
                     && (radial_distance <= {1'b0, limit_radial})
-                    && (upper_x <= lower_x + {6'd0, limit_x})
-                    && (lower_x <= upper_x + {6'd0, limit_x});
+                    && within_reach(upper_x, lower_x, limit_x)
+                    && within_reach(lower_x, upper_x, limit_x);
     end
   endfunction
 

@@ -5,8 +5,7 @@ module spb_top_input (
   input  wire         scan_en,
   input  wire [7:0]   plane_valid,
   input  wire [255:0] plane_word,
-  input  wire [11:0]  crossing_counter,
-  input  wire [6:0]   release_delay,
+  input  wire [11:0]  window_base,          // n - D
   input  wire         flush,
   output reg  [7:0]   check_valid,
   output wire [255:0] check_word,
@@ -69,7 +68,7 @@ module spb_top_input (
       wire [11:0] crossing = check_word[32*plane+29 : 32*plane+18];
       wire        hit = check_valid[plane] && (kind == KIND_HIT);
       wire        reserved = check_valid[plane] && (kind != KIND_HIT) && (kind != KIND_CONFIGURATION);
-      wire [11:0] offset = crossing - crossing_counter + {5'd0, release_delay};
+      wire [11:0] offset = crossing - window_base;
       wire        below_guard = (offset[11:7] == 5'd0) && (offset[6:0] < WINDOW_GUARD);
       wire        late = offset[11] || below_guard;
       wire        early = !offset[11] && (offset[10:7] != 4'd0);

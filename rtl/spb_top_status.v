@@ -10,18 +10,17 @@ module spb_top_status (
   input  wire [15:0] partition_row,
   input  wire [15:0] partition_band,
   input  wire [23:0] partition_flush,    // 6 bits per partition
-  input  wire [3:0]  overflow,           // cycle R+19
+  input  wire [3:0]  overflow,           // cycle R+20 for a drop in R+19
   input  wire [3:0]  select_index,
   output wire [15:0] select_count
 );
 
   localparam COUNTERS = 9;
 
-  reg  [3:0]   reserved_count;
-  reg  [3:0]   late_count;
-  reg  [3:0]   early_count;
-  reg  [3:0]   flush_count;
-  reg  [3:0]   overflow_count;
+  reg  [7:0]   reserved_flag;
+  reg  [7:0]   late_flag;
+  reg  [7:0]   early_flag;
+  reg  [7:0]   flush_flag;
   reg  [71:0]  increment;        // 8 bits per counter
   wire [71:0]  increment_next;
   wire [143:0] counter;          // 16 bits per counter
@@ -47,34 +46,34 @@ module spb_top_status (
     end
   endfunction
 
-  // OWN CAUSES
+  // CHECK DROPS
+  // The drop flags are registered before they are counted, because the window check that
+  // raises them already takes most of the check cycle
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reserved_count <= 4'd0;
-      late_count <= 4'd0;
-      early_count <= 4'd0;
-      flush_count <= 4'd0;
-      overflow_count <= 4'd0;
+      reserved_flag <= 8'd0;
+      late_flag <= 8'd0;
+      early_flag <= 8'd0;
+      flush_flag <= 8'd0;
     end else begin
-      reserved_count <= count_ones(reserved_drop);
-      late_count <= count_ones(late_drop);
-      early_count <= count_ones(early_drop);
-      flush_count <= count_ones(flush_drop);
-      overflow_count <= overflow;
+      reserved_flag <= reserved_drop;
+      late_flag <= late_drop;
+      early_flag <= early_drop;
+      flush_flag <= flush_drop;
     end
   end
 
   // INCREMENTS
-  // Own causes wait one stage here while the partitions' counts are added, so every drop lands at e+3
-  assign increment_next[7:0] = {4'd0, reserved_count};
-  assign increment_next[15:8] = {4'd0, late_count};
-  assign increment_next[23:16] = {4'd0, early_count};
-  assign increment_next[31:24] = {4'd0, flush_count};
+  // Every cause reaches this stage in e+1, so every drop lands at e+3
+  assign increment_next[7:0] = {4'd0, count_ones(reserved_flag)};
+  assign increment_next[15:8] = {4'd0, count_ones(late_flag)};
+  assign increment_next[23:16] = {4'd0, count_ones(early_flag)};
+  assign increment_next[31:24] = {4'd0, count_ones(flush_flag)};
   assign increment_next[39:32] = partition_sum({2'd0, partition_queue[3:0]}, {2'd0, partition_queue[7:4]}, {2'd0, partition_queue[11:8]}, {2'd0, partition_queue[15:12]});
   assign increment_next[47:40] = partition_sum({2'd0, partition_row[3:0]}, {2'd0, partition_row[7:4]}, {2'd0, partition_row[11:8]}, {2'd0, partition_row[15:12]});
   assign increment_next[55:48] = partition_sum({2'd0, partition_band[3:0]}, {2'd0, partition_band[7:4]}, {2'd0, partition_band[11:8]}, {2'd0, partition_band[15:12]});
   assign increment_next[63:56] = partition_sum(partition_flush[5:0], partition_flush[11:6], partition_flush[17:12], partition_flush[23:18]);
-  assign increment_next[71:64] = {4'd0, overflow_count};
+  assign increment_next[71:64] = {4'd0, overflow};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

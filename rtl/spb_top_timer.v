@@ -5,12 +5,13 @@ module spb_top_timer (
   input  wire        sync_request,
   input  wire [11:0] sync_value,
   input  wire        flush_request,
-  input  wire [6:0]  release_delay_next,
+  input  wire [6:0]  release_delay,
   input  wire [4:0]  half_width_next,
   input  wire [7:0]  tolerance_next,
   input  wire [3:0]  merge_radial_next,
   input  wire [7:0]  merge_x_next,
   output reg  [11:0] crossing_counter,
+  output reg  [11:0] window_base,       // n - D, for the window check
   output reg         flush,
   output reg         release_valid,
   output reg  [11:0] release_crossing,
@@ -22,6 +23,7 @@ module spb_top_timer (
 
   localparam [1:0] LAST_PHASE = 2'd2;
   localparam [4:0] FLUSH_LENGTH = 5'd30;
+  localparam [11:0] RESET_WINDOW_BASE = 12'd4080;   // crossing 0 less the reset release delay
 
   reg  [1:0]  phase;
   reg  [4:0]  flush_remaining;  // flush cycles left, this one included
@@ -29,6 +31,7 @@ module spb_top_timer (
   wire [11:0] counter_next;
   wire [4:0]  remaining_next;
   wire        flush_next;
+  wire [11:0] base_next;
   wire        release_next;
 
   // COUNTER AND PHASE
@@ -59,9 +62,25 @@ module spb_top_timer (
     end
   end
 
+  // WINDOW BASE
+  // The base is formed from registers alone, to keep the configuration decode off this path. After
+  // a sync or a write of D it is one cycle late, but that cycle lies in the flush, where every hit
+  // is dropped whatever its offset.
+  assign base_next = crossing_counter + {11'd0, phase == LAST_PHASE} - {5'd0, release_delay};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_base <= RESET_WINDOW_BASE;
+    end else begin
+      window_base <= base_next;
+    end
+  end
+
   // RELEASE
-  // The reset state is phase 0, so the first release falls three cycles after reset ends
-  assign release_next = (phase_next == 2'd0) && !flush_next;
+  // The reset state is phase 0, so the first release falls three cycles after reset ends. A sync or
+  // a write of D always starts a flush, so a release never sees either, and the released crossing
+  // is the next cycle's window base.
+  assign release_next = (phase == LAST_PHASE) && !flush_request && (flush_remaining < 5'd2);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -80,7 +99,7 @@ module spb_top_timer (
       release_merge_radial <= 4'd2;
       release_merge_x <= 8'd40;
     end else if (release_next) begin
-      release_crossing <= counter_next - {5'd0, release_delay_next};
+      release_crossing <= base_next;
       release_half_width <= half_width_next;
       release_tolerance <= tolerance_next;
       release_merge_radial <= merge_radial_next;
