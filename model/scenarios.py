@@ -3,9 +3,9 @@ import random
 from collections import defaultdict
 
 from spb_model import (CROSSINGS, HALF_WIDTH, MERGE_RADIAL, MERGE_X, RELEASE_DELAY,
-                       STATUS_REQUEST, SYNC, TOLERANCE, ZONE_STRIPS, Hit, Partition, Snapshot,
+                       STATUS_REQUEST, SYNC, TOLERANCE, ZONE_STRIPS, Entry, Hit, Partition, Snapshot,
                        close, config_word, difference, estimate_u, estimate_v, filter_targets,
-                       hit_word)
+                       hit_word, pair_hit, scaled_strip, zone_of)
 
 COSINE = math.cos(math.radians(1.5))
 SINE = math.sin(math.radians(1.5))
@@ -372,6 +372,8 @@ def pairing():
     crossing = merge_edges(run, crossing)
     crossing = boundary_edges(run, crossing)
     crossing = ties(run, crossing)
+    crossing = merge_positions(run, crossing + 16)
+    crossing = window_edges(run, crossing)
 
     # tilted hits of crossing c never pair with horizontal hits of c + 2
     for zone in range(4):
@@ -423,6 +425,7 @@ def track_hits(track, planes):
 # in the case one strip beyond them. Point x moves in steps of about 19
 # strips, so the limits are taken where the samples reach both x and x + 1.
 NO_MERGE = Snapshot(16, 40, 0, 0)
+DEFAULT_SNAPSHOT = Snapshot(16, 40, 2, 40)
 SAMPLES = 400
 
 
@@ -596,6 +599,184 @@ def ties(run, crossing):
     return crossing + 1
 
 
+# MERGE POSITIONS
+# Every pair of merge positions (earlier, later) in every partition, each
+# with its own MR and MX: the later radial one beyond MR above the earlier
+# one, or one beyond MR below it, exactly MR and MX, and x one beyond MX. In
+# the first two the lower radial has bit 1 clear, so that bit forced high
+# brings the pair within MR. One zone per crossing keeps every case out of
+# the others' candidate banks.
+POSITION_KINDS = ("above", "below", "merged", "sideways")
+FILLER_DISTANCE = 300
+
+
+def position_case(rng, zone, earlier, later, kind, crossing):
+    """Hits as (phase, plane, strip) and the MR and MX of one case."""
+    while True:
+        y, x = pick_track(rng, zone, [])
+        if kind in ("above", "below"):
+            merge_radial = rng.randint(0, 15)
+            low = y - (y & 2)
+            high = low + merge_radial + 1
+            y, second_y = (low, high) if kind == "above" else (high, low)
+        else:
+            merge_radial = rng.randint(1, 15)
+            distance = merge_radial if kind == "merged" else rng.randint(1, merge_radial)
+            second_y = y + rng.choice((-1, 1)) * distance
+        second_x = x + rng.randint(-60, 60)
+        if not (clean(y, x) and clean(second_y, second_x)):
+            continue
+        if zone_of(y) != zone or zone_of(second_y) != zone:
+            continue
+
+        # horizontal hits by lane, fillers in the slots the case leaves free
+        tracks = {earlier: (y, x), later: (second_y, second_x)}
+        lanes = {0: [], 1: []}
+        for position in range(6):
+            lane, slot = divmod(position, 3)
+            if position in tracks:
+                lanes[lane].append(tracks[position][0])
+            elif any(other // 3 == lane and other % 3 > slot for other in tracks):
+                filler = y
+                while abs(filler - y) < FILLER_DISTANCE or abs(filler - second_y) < FILLER_DISTANCE:
+                    filler = rng.randint(ZONE_STRIPS * zone + EDGE_MARGIN, ZONE_STRIPS * (zone + 1) - 1 - EDGE_MARGIN)
+                lanes[lane].append(filler)
+
+        hits = []
+        for lane, plane in ((0, 0), (1, 2)):
+            for phase, strip in enumerate(lanes[lane]):
+                hits.append((phase, plane, strip))
+        for (track_y, track_x), (u_plane, v_plane) in (((y, x), (4, 6)), ((second_y, second_x), (5, 7))):
+            u, v = tilted_strips(track_y, track_x)
+            hits += [(0, u_plane, u), (0, v_plane, v)]
+
+        ordered = sorted(hits, key=lambda hit: (hit[0], hit[1]))
+        points = sent_points([(plane, strip) for _, plane, strip in ordered], crossing, NO_MERGE)[zone]
+        by_radial = {point.radial: point for point in points}
+        if len(points) != 2 or set(by_radial) != {y, second_y}:
+            continue
+        spread = abs(by_radial[y].x - by_radial[second_y].x)
+        if kind in ("above", "below"):
+            merge_x = min(255, spread + rng.randint(0, 40))
+        elif kind == "merged":
+            merge_x = spread
+        else:
+            merge_x = spread - 1
+        if merge_x < 0 or merge_x > 255:
+            continue
+        final = Snapshot(16, 40, merge_radial, merge_x)
+        if close(by_radial[y], by_radial[second_y], final) != (kind == "merged"):
+            raise ValueError(f"merge position case {kind} misses its edge")
+        return hits, merge_radial, merge_x
+
+
+def merge_positions(run, crossing):
+    rng = run.rng
+    cases = [(earlier, later, kind) for earlier in range(6) for later in range(earlier + 1, 6)
+             for kind in POSITION_KINDS]
+    for round_index in range(4):
+        for position, (earlier, later, kind) in enumerate(cases):
+            zone = (round_index + position) % 4
+            hits, merge_radial, merge_x = position_case(rng, zone, earlier, later, kind, crossing)
+            for phase, plane, strip in hits:
+                run.hit(run.cycle_of(crossing, phase), plane, crossing, strip)
+            write = run.release_of(crossing) - 3
+            run.config(write, 1, MERGE_RADIAL, merge_radial)
+            run.config(write, 3, MERGE_X, merge_x)
+            crossing += 1
+    write = run.release_of(crossing) - 3
+    run.config(write, 1, MERGE_RADIAL, 2)
+    run.config(write, 3, MERGE_X, 40)
+    return crossing + 20
+
+
+# WINDOW AND TOLERANCE EDGES
+# One U and one V hit under test, each in an entry position of its own, with
+# far tilted hits in the other positions. A window case puts one of them
+# exactly 16 HW from the scaled strip, or one sixteenth beyond with the
+# partner just inside, so a window one step wider would give the point. A
+# tolerance case sets TOL to the pair's spread, or one below it.
+WINDOW_KINDS = ("edge_u", "edge_v", "beyond_u", "beyond_v", "tolerance", "below_tolerance")
+FAR_TILTED = 200
+BAND_REACH = 40
+
+
+def inside_strip(scaled, target, half_width):
+    """Tilted strip whose difference is inside the window and nearest target."""
+    centre = (scaled + target) // 16
+    inside = [strip for strip in range(centre - 2, centre + 3) if abs(16 * strip - scaled) <= 16 * half_width]
+    return min(inside, key=lambda strip: abs(16 * strip - scaled - target))
+
+
+def window_case(rng, zone, kind):
+    """Horizontal, U and V strips with the HW and TOL of one case."""
+    if kind in ("tolerance", "below_tolerance"):
+        while True:
+            y, x = pick_track(rng, zone, [])
+            u, _ = tilted_strips(y, x)
+            _, v = tilted_strips(y, x + rng.randint(-100, 100))
+            d_u = difference(y, u)
+            d_v = difference(y, v)
+            if max(abs(d_u), abs(d_v)) > 16 * TIE_WIDTH:
+                continue
+            spread = abs(estimate_u(d_u) - estimate_v(d_v))
+            tolerance = spread if kind == "tolerance" else spread - 1
+            if 0 <= tolerance <= 255:
+                return y, u, v, TIE_WIDTH, tolerance
+
+    half_width = rng.randint(1, 31)
+    sign = rng.choice((-1, 1))
+    offset = sign * (16 * half_width + (1 if kind.startswith("beyond") else 0))
+    while True:
+        y = rng.randint(ZONE_STRIPS * zone + EDGE_MARGIN, ZONE_STRIPS * (zone + 1) - 1 - EDGE_MARGIN)
+        scaled = scaled_strip(y)
+        if (scaled + offset) % 16 == 0:
+            break
+    edge = (scaled + offset) // 16
+    partner = inside_strip(scaled, -offset, half_width)
+    u, v = (edge, partner) if kind.endswith("_u") else (partner, edge)
+    return y, u, v, half_width, 40
+
+
+def window_edges(run, crossing):
+    rng = run.rng
+    cases = [(kind, lane, position) for kind in WINDOW_KINDS for lane in range(2) for position in range(3)]
+    for round_index in range(4):
+        for index, (kind, lane, position) in enumerate(cases):
+            zone = (round_index + index) % 4
+            y, u, v, half_width, tolerance = window_case(rng, zone, kind)
+            strips = {4: [], 6: []}
+            for plane, strip, place in ((4, u, position), (6, v, (position + round_index) % 3)):
+                for slot in range(3):
+                    if slot == place:
+                        strips[plane].append(strip)
+                        continue
+                    far = strip + rng.choice((-1, 1)) * rng.randint(FAR_TILTED, 2 * FAR_TILTED)
+                    if zone_of(far) != zone or zone_of(far - BAND_REACH) != zone or zone_of(far + BAND_REACH) != zone:
+                        far = strip - (far - strip)
+                    strips[plane].append(far)
+
+            entries_u = [Entry(strip, 1, crossing) for strip in strips[4]]
+            entries_v = [Entry(strip, 1, crossing) for strip in strips[6]]
+            found = pair_hit(y, entries_u, entries_v, half_width, tolerance)
+            wider = pair_hit(y, entries_u, entries_v, half_width + 1, tolerance + 1)
+            if (found is not None) != (kind in ("edge_u", "edge_v", "tolerance")) or wider is None:
+                raise ValueError(f"window case {kind} misses its edge")
+
+            for plane, values in strips.items():
+                for phase, strip in enumerate(values):
+                    run.hit(run.cycle_of(crossing, phase), plane, crossing, strip)
+            run.hit(run.cycle_of(crossing, 1), 2 * lane, crossing, y)
+            write = run.release_of(crossing) - 3
+            run.config(write, 1, HALF_WIDTH, half_width)
+            run.config(write, 3, TOLERANCE, tolerance)
+            crossing += 1
+    write = run.release_of(crossing) - 3
+    run.config(write, 1, HALF_WIDTH, 16)
+    run.config(write, 3, TOLERANCE, 40)
+    return crossing + 20
+
+
 # GATING
 def gating():
     run = Run("gating", 1005)
@@ -653,9 +834,64 @@ def gating():
             run.hit(cycle, plane, run.counter(cycle), y)
         run.sync(cycle + 8, step, run.counter(cycle + 8) + 1)
         cycle += 60
+    cycle = lone_band_slots(run, run.counter(cycle) + 2)
     cycle = run.statuses(cycle, ALL_COUNTERS)
     run.length = cycle + 12
     return run
+
+
+# A partition whose crossing holds nothing but band copies, each alone in
+# slot 2 of its tilted row, while the rest of the partition is idle. The next
+# crossing brings the horizontal and own tilted hits of the two tracks, whose
+# points need those band copies from the previous crossing's set. Partitions
+# 0 and 2 take band copies from above in a crossing of row 0, partitions 1
+# and 3 in row 0 again 128 crossings later, partition 3 from below.
+def band_track(rng, zone, family):
+    """Track (y, x) near a boundary whose family hit is a band copy into zone."""
+    from_above = zone < 3
+    edge = ZONE_STRIPS * (zone + 1 if from_above else zone)
+    while True:
+        y = edge - rng.randint(1, 6) if from_above else edge + rng.randint(0, 5)
+        x = rng.choice((-1, 1)) * rng.randint(40, 400)
+        strips = tilted_strips(y, x)
+        band = strips[family]
+        inside = edge <= band < edge + 37 if from_above else edge - 37 <= band < edge
+        if inside and zone_of(strips[1 - family]) == zone and clean(y, x):
+            return y, x
+
+
+def lone_band_point(zone, tracks, crossing):
+    """Radials of the points partition zone gives for the next crossing."""
+    partition = Partition(zone)
+    for (y, x), family in tracks:
+        strips = tilted_strips(y, x)
+        plane = 4 + 2 * family
+        partition.port({plane: Hit(plane, True, crossing, strips[family], 1)})
+    partition.release(crossing, DEFAULT_SNAPSHOT)
+    for (y, x), family in tracks:
+        strips = tilted_strips(y, x)
+        own = 6 - 2 * family
+        partition.port({0: Hit(0, False, crossing + 1, y, 1), own: Hit(own, False, crossing + 1, strips[1 - family], 1)})
+    return sorted(point.radial for point in partition.release(crossing + 1, DEFAULT_SNAPSHOT))
+
+
+def lone_band_slots(run, counter):
+    rng = run.rng
+    crossing = counter + ROWS - counter % ROWS
+    for zones in ((0, 2), (1, 3)):
+        for zone in zones:
+            while True:
+                tracks = [(band_track(rng, zone, family), family) for family in (0, 1)]
+                if lone_band_point(zone, tracks, crossing) == sorted(y for (y, _), _ in tracks):
+                    break
+            upper = zone >= 2
+            for phase, ((y, x), family) in enumerate(tracks):
+                strips = tilted_strips(y, x)
+                run.hit(run.cycle_of(crossing, phase), 4 + 2 * family + upper, crossing, strips[family])
+                run.hit(run.cycle_of(crossing + 1, phase), 2 * upper, crossing + 1, y)
+                run.hit(run.cycle_of(crossing + 1, phase), 6 - 2 * family + upper, crossing + 1, strips[1 - family])
+        crossing += ROWS
+    return run.release_of(crossing - ROWS + 1) + 30
 
 
 # CAPACITY
@@ -904,8 +1140,32 @@ def edges():
         run.status(cycle + wait, 6)
 
     cycle = run.statuses(run.cycle_of(4440), [0, 1, 2, 5, 6])
+    cycle = band_rows(run, run.counter(cycle) + 2)
     run.length = cycle + 12
     return run
+
+
+# Three passes over every row fill the tilted rows from both sides of
+# boundaries 1 and 3. The first pass leaves band copies alone in the rows of
+# partitions 0 and 2, the second fills those rows with own hits and leaves
+# band copies alone in partitions 1 and 3, and the third refills those. A
+# band count that a release failed to clear shows as a replaced band copy
+# under counter 6.
+BAND_OFFSETS = (2, 17, 35)
+
+
+def band_rows(run, first):
+    for step in range(3 * ROWS):
+        crossing = first + step
+        above = (step // ROWS) % 2 == 0
+        for phase, offset in enumerate(BAND_OFFSETS):
+            cycle = run.cycle_of(crossing, phase)
+            for planes, boundary in (((4, 6), 1), ((5, 7), 3)):
+                edge = ZONE_STRIPS * boundary
+                strip = edge + offset if above else edge - 1 - offset
+                for plane in planes:
+                    run.hit(cycle, plane, crossing, strip)
+    return run.statuses(run.release_of(first + 3 * ROWS) + 25, [5, 6])
 
 
 # STATUS
@@ -980,8 +1240,27 @@ def status():
 
     cycle = plane_probes(run, run.counter(cycle + 20) + 2)
     cycle = run.statuses(cycle, ALL_COUNTERS)
+    cycle = saturation(run, cycle)
     run.length = cycle + 12
     return run
+
+
+# Reserved words on every plane take counter 0 to its limit. Plane 7 carries
+# a request instead a few cycles before the count reaches 65,535, and again
+# after it.
+SATURATION_CYCLES = 8200
+
+
+def saturation(run, cycle):
+    rng = run.rng
+    for step in range(SATURATION_CYCLES):
+        request = step in (SATURATION_CYCLES - 12, SATURATION_CYCLES - 6)
+        for plane in range(7 if request else 8):
+            kind = rng.choice((0b00, 0b11))
+            run.put(cycle + step, plane, (kind << 30) | rng.getrandbits(30))
+        if request:
+            run.status(cycle + step, 0)
+    return run.statuses(cycle + SATURATION_CYCLES + 4, [0, 1])
 
 
 # Each write goes in phase 0 three cycles before the release it must reach,

@@ -35,6 +35,7 @@ step vectors_match vectors_match
 
 # FUNCTION AT BOTH LEVELS
 step top_function signoff run signoff/chamoli_spb.toml --only lock,design,bench,mutants -j 8 --out "$out/top_function"
+step coverage bash tests/coverage.sh
 step partition_function signoff run signoff/spb_partition.toml --only lock,design,bench -j 8 --out "$out/partition_function"
 
 # PARTITION THROUGH PLACEMENT
