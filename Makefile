@@ -46,11 +46,13 @@ spb_partition-stamps:
 	@$(call restart_stage,macros,,flow/spb_partition/floorplan.tcl,2_2_floorplan_macro.odb)
 	@$(call restart_stage,grid,,flow/spb_partition/pdn.tcl flow/spb_partition/pdn_pins.tcl,2_4_floorplan_pdn.odb)
 	@$(call restart_stage,place,PLACEMENT$(,),flow/spb_partition/place.tcl flow/spb_partition/place_detail.tcl flow/lib/scan.tcl,3_1_place_gp_skip_io.odb)
-	@$(call restart_stage,cts,CLOCK TREE$(,),flow/spb_partition/cts.tcl,4_1_cts.odb)
+	@$(call restart_stage,cts,CLOCK TREE$(,),flow/spb_partition/cts.tcl flow/spb_partition/useful_skew.tcl flow/lib/reset_tree.tcl,4_1_cts.odb)
+	@$(call restart_stage,grt,ROUTING$(,),flow/spb_partition/route.tcl,5_1_grt.odb)
 
 , := ,
 
 .PHONY: spb_partition-synth spb_partition-floorplan spb_partition-gp spb_partition-place spb_partition-cts
+.PHONY: spb_partition-grt spb_partition-route spb_partition-final
 spb_partition-synth: spb_partition-stamps
 	$(PARTITION_ORFS) synth
 	@grep -m1 -E "^ +[0-9]+ +[0-9.E+]+ +cells$$" $(PARTITION_BUILD)/reports/ihp-sg13g2/spb_partition/$(SPB_PARTITION_VARIANT)/synth_stat.txt
@@ -69,6 +71,15 @@ spb_partition-place: spb_partition-stamps
 
 spb_partition-cts: spb_partition-stamps
 	$(PARTITION_ORFS) cts
+
+spb_partition-grt: spb_partition-stamps
+	$(PARTITION_ORFS) grt
+
+spb_partition-route: spb_partition-stamps
+	$(PARTITION_ORFS) route
+
+spb_partition-final: spb_partition-stamps
+	$(PARTITION_ORFS) finish
 
 # REPORTS AND CHECKS
 PARTITION_SESSION = SPB_ROOT=$(CURDIR) $(OPENROAD) -threads 4 -no_init -exit
@@ -112,11 +123,15 @@ spb_partition-targets:
 # Each corner is written in a session of its own, because with several corners loaded every view gets the slow
 # clock-to-output.
 VIEW_ODB ?= $(PARTITION_BUILD)/placed.odb
-.PHONY: spb_partition-views
+VIEW_SPEF ?=
+.PHONY: spb_partition-views spb_partition-final-views
+spb_partition-final-views:
+	$(MAKE) --no-print-directory spb_partition-views VIEW_ODB=$(PARTITION_WORK)/6_final.odb VIEW_SPEF=$(PARTITION_WORK)/6_final.spef
+
 spb_partition-views:
 	@mkdir -p $(PARTITION_BUILD)/views
 	for corner in slow typ fast; do \
-	  VIEW_ODB=$(VIEW_ODB) VIEW_CORNER=$$corner VIEW_DIR=$(PARTITION_BUILD)/views SPB_VIEWS=1 SPB_SCAN_FREE=1 \
+	  VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(VIEW_SPEF) VIEW_CORNER=$$corner VIEW_DIR=$(PARTITION_BUILD)/views SPB_VIEWS=1 SPB_SCAN_FREE=1 \
 	    $(PARTITION_SESSION) flow/spb_partition/views.tcl > $(PARTITION_BUILD)/views/views_$$corner.log 2>&1 \
 	    || { tail -n 20 $(PARTITION_BUILD)/views/views_$$corner.log; exit 1; }; \
 	done
@@ -138,3 +153,34 @@ spb_partition-clean:
 
 # TOP LEVEL
 -include flow/chamoli_spb/chamoli_spb.mk
+
+# OWN CHECKS
+include flow/checks/checks.mk
+include flow/checks/sim/sim.mk
+include flow/power/power.mk
+include flow/checks/power/power_checks.mk
+
+# FULL BUILD AND SIGN-OFF
+# Both levels from a clean checkout to GDS, then sign-off and the project's own checks. Every step runs, and the
+# target fails at the end if any did.
+SIGNOFF_OUT = build/signoff
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	run() { name=$$1; shift; echo "== $$name"; \
+	  if "$$@" > $(SIGNOFF_OUT)/$$name.log 2>&1; then echo "PASS $$name"; \
+	  else echo "FAIL $$name"; tail -n 5 $(SIGNOFF_OUT)/$$name.log; status=1; fi; }; \
+	run partition_layout $(MAKE) --no-print-directory spb_partition-final NUM_CORES=8; \
+	run partition_views $(MAKE) --no-print-directory spb_partition-final-views; \
+	run top_layout $(MAKE) --no-print-directory top-final NUM_CORES=8; \
+	run partition_signoff $(SIGNOFF) run signoff/spb_partition.toml -j 4 --out $(SIGNOFF_OUT)/spb_partition; \
+	run top_signoff $(SIGNOFF) run signoff/chamoli_spb.toml -j 4 --out $(SIGNOFF_OUT)/chamoli_spb; \
+	run flat_timing $(MAKE) --no-print-directory check-flat; \
+	run clock_tree $(MAKE) --no-print-directory check-clock; \
+	run area $(MAKE) --no-print-directory check-area; \
+	run simulation $(MAKE) --no-print-directory sim-checks SIM_STAGE=final; \
+	run power_ratio $(MAKE) --no-print-directory power-ratio; \
+	run ir_flat $(MAKE) --no-print-directory ir-flat; \
+	grep -h "^SIGNOFF\|^CHECK" $(SIGNOFF_OUT)/*.log; \
+	exit $$status

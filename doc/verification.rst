@@ -177,7 +177,7 @@ Results
 -------
 
 All ten runs pass on the RTL under sign-off (``--only lock,design,bench``),
-in about 22 s of simulation together on the shared machine. The workload
+in about 22 s of simulation together on the build machine. The workload
 figures are 24.0 hits and 12.0 points per crossing over 385 steady
 crossings, with a release latency of 22 cycles.
 
@@ -364,7 +364,7 @@ These points stay uncovered:
   ``scan_mode`` at 0, so scan mode is left to the scan shift simulation on
   the netlist.
 
-On the shared machine the build takes about 80 s and the ten runs about
+On the build machine the build takes about 80 s and the ten runs about
 20 s, so the script ends within two minutes. With ``COVERAGE_MIN=99`` it
 ended with ``CHECK FAIL coverage lines 98.3% branches 99.0% (below 99%: top
 lines 98.7%, top branches 98.3%, partition lines 98.0%)`` on an earlier

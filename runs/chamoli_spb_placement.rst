@@ -187,6 +187,52 @@ the spine as well.
 The target check passed on place-10, and the early sign-off check was not
 rerun on it.
 
+Runs place-11 and place-12: the output path and the reset tree
+--------------------------------------------------------------
+
+Two causes were fixed before these runs. The reset from the synchronizer was
+buffered by ``repair_design`` as strings of ``sg13g2_buf_1`` (ten in a row,
+7 ns), so ``flow/lib/reset_tree.tcl`` now takes those buffers out after global
+placement and builds a tree instead: the sinks are cut into groups of eight
+across their longer extent, with a buffer at each group's centre, and the
+same again up to the driver (4,644 sinks, 666 buffers in four levels at
+place-12). The merge's rank logic was moved out of the cycle that loads the
+lanes (commit 9e57ad3).
+
+Place-11 had the first RTL step only (slots registered in the dedupe), and
+its worst path moved into the dedupe's last cycle:
+
+.. code-block:: text
+
+   wns max -1.24
+   u_dedupe.merge_x[3]$_DFFE_PN0P_  ->  u_dedupe.group_slot[36]$_DFFE_PN1P_  -1.236 (VIOLATED)
+   u_clock_root.u_reset_sync.stage2$_DFF_PN0_  ->  u_input.accepted_plane[4].word[14]  recovery +2.846
+
+Place-12 has the RTL of 9e57ad3, where the first output cycle is selected
+from saturating counts of the kept flags and the later cycles' slots are
+registered in R+19, and the partition views of its clock tree run with the
+rebuilt partition reset tree (partition variant ``reset``, 4_cts).
+
+.. code-block:: text
+
+   wns max -0.02
+   tns max -0.02
+   worst slack min 0.25
+   standard cells 30549, area 532574 um2
+   u_dedupe.newest_zone[1].newest_lane[1].word[11]  ->  u_dedupe.history_zone[1].history_entry[3].duplicate  -0.023 (VIOLATED)
+   u_clock_root.u_reset_sync.stage2$_DFF_PN0_  ->  u_part0 (rst_n)  +0.018
+
+==========  ========  ==========  ========  =========================
+run         WNS ns    TNS ns      hold ns   worst endpoint
+==========  ========  ==========  ========  =========================
+place-10    -2.68     -563.04     0.14      merge output lanes
+place-11    -1.24     -30.97      0.16      dedupe slots (R+18)
+place-12    -0.02     -0.02       0.25      dedupe history duplicate
+==========  ========  ==========  ========  =========================
+
+Place-12 is within the trial bound of -0.42 ns. Synthesis gave 26,576
+cells.
+
 Not run
 -------
 

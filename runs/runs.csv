@@ -24,3 +24,5 @@ top-place-9,chamoli_spb,,detailed placement (failed DPL-0036),,,,,,,,,chamoli_sp
 top-place-10,chamoli_spb,25221,placement timing repair,-2.68,-563.04,0.14,,,557249,32144,,chamoli_spb_placement.rst
 top-place-10-grt,chamoli_spb,25221,global route on the placement,,,,6525,,557249,32144,,chamoli_spb_spine_congestion.rst
 place-7-repair,spb_partition,49465,placement timing repair,0.103,0.000,0.004,,,713389,47122,47.3,spb_partition_placement.rst
+top-place-11,chamoli_spb,26375,placement timing repair,-1.24,-30.97,0.16,,,580091,35069,,chamoli_spb_placement.rst
+top-place-12,chamoli_spb,26576,placement timing repair,-0.02,-0.02,0.25,,,532574,30549,,chamoli_spb_placement.rst

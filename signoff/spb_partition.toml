@@ -29,6 +29,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["sp_word[47]", "sp_word[95]", "sp_word[6]", "sp_word[54]"]
+reason = "bit 47 is the high bit of the point kind 01, and bit 6 the top bit of a quality of at most 45, so both are 0 in each lane"
+
+[[allow]]
+what = "unread_input"
+names = ["hit_word[30]", "hit_word[31]", "hit_word[62]", "hit_word[63]", "hit_word[94]", "hit_word[95]", "hit_word[126]", "hit_word[127]", "hit_word[158]", "hit_word[159]", "hit_word[190]", "hit_word[191]", "hit_word[222]", "hit_word[223]", "hit_word[254]", "hit_word[255]"]
+reason = "bits 31:30 of each plane word hold its kind, and the top's zone filters pass only hits (kind 01), so the partition reads the other fields"
+
 # PORT BUDGETS
 # The partition's own budgets, derived in doc/physical.rst from the top's port registers
 [[timing.port]]

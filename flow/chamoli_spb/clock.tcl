@@ -1,7 +1,13 @@
-# PORT BUDGETS ON THE BUILT TREE
-# The SDC is read again once the tree exists, so that at_mean_arrival takes a
-# reference register at the mean arrival.
+# CLOCK BALANCE
 set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $::env(SPB_ROOT)/flow/chamoli_spb/latency.tcl
+source $::env(SPB_ROOT)/flow/chamoli_spb/reset_skew.tcl
+
+# PORT BUDGETS ON THE BUILT TREE
+# The SDC is read again once the tree is balanced, so that at_mean_arrival takes a reference register at the mean
+# arrival.
 read_sdc $::env(TOP_FLOW_SDC)
 estimate_parasitics -placement
 

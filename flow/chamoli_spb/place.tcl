@@ -56,6 +56,10 @@ foreach chain {0 1 4 5 2 3 6 7} {
   utl::info FLW 933 "chain $chain: [$partition getName] then [llength $order] top flops"
 }
 
+# RESET TREE
+source $::env(SPB_ROOT)/flow/lib/reset_tree.tcl
+reset_tree_build [reset_tree_unbuffer [reset_tree_net]] reset_tree sg13g2_buf_4 sg13g2_buf_8
+
 # SUPPLIES
-# Port, repair and scan buffers added so far are not on the supply nets yet.
+# Port, repair, scan and reset tree buffers added so far are not on the supply nets yet.
 global_connect

@@ -1,4 +1,4 @@
-// Testbench wrapper that dumps the activity of partition zone 0 from a given time on.
+// Testbench wrapper that dumps the activity of partition zone 0, or of the top's own cells, from a given time on.
 `timescale 1ns/1ps
 module chamoli_spb_power;
 
@@ -14,7 +14,10 @@ module chamoli_spb_power;
     end
     #(dump_start_ns);
     $dumpfile(dump_file);
-    $dumpvars(0, bench.dut.u_part0);
+    if ($test$plusargs("dump_top"))
+      $dumpvars(2, bench.dut);
+    else
+      $dumpvars(0, bench.dut.u_part0);
   end
 
 endmodule

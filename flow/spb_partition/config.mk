@@ -66,3 +66,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 export POST_CTS_TCL = $(PART_DIR)/cts.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(PART_DIR)/route.tcl
+# Decap cells as fill break the routing rules next to routed Metal1, so fill uses filler cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

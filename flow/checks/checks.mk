@@ -1,0 +1,99 @@
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+STA ?= sta
+
+# STAGES
+# place, cts, grt, route or final at each level. The levels can be checked at different stages while the top is
+# behind the partition.
+CHECKS_STAGE ?= final
+CHECKS_TOP_STAGE ?= $(CHECKS_STAGE)
+CHECKS_PARTITION_STAGE ?= $(CHECKS_STAGE)
+CHECKS_LABEL = $(if $(filter $(CHECKS_TOP_STAGE),$(CHECKS_PARTITION_STAGE)),$(CHECKS_TOP_STAGE),$(CHECKS_TOP_STAGE)-$(CHECKS_PARTITION_STAGE))
+checks_stem = $(subst final,6_final,$(subst route,5_route,$(subst grt,5_1_grt,$(subst cts,4_cts,$(subst place,3_place,$(1))))))
+
+# DATABASES, NETLISTS AND PARASITICS
+CHECKS_BUILD = build/checks
+CHECKS_TOP_RESULTS = build/chamoli_spb/results/ihp-sg13g2/chamoli_spb/base
+CHECKS_PARTITION_RESULTS = build/spb_partition/results/ihp-sg13g2/spb_partition/$(or $(SPB_PARTITION_VARIANT),base)
+CHECKS_TOP_ODB = $(CHECKS_TOP_RESULTS)/$(call checks_stem,$(CHECKS_TOP_STAGE)).odb
+CHECKS_PARTITION_ODB = $(CHECKS_PARTITION_RESULTS)/$(call checks_stem,$(CHECKS_PARTITION_STAGE)).odb
+CHECKS_TOP_SPEF = $(CHECKS_TOP_RESULTS)/$(call checks_stem,$(CHECKS_TOP_STAGE)).spef
+CHECKS_PARTITION_SPEF = $(CHECKS_PARTITION_RESULTS)/$(call checks_stem,$(CHECKS_PARTITION_STAGE)).spef
+# The finish stage writes its own netlist. Earlier stages have none, so one is written from the database.
+CHECKS_TOP_NETLIST = $(or $(wildcard $(CHECKS_TOP_RESULTS)/$(call checks_stem,$(CHECKS_TOP_STAGE)).v),$(CHECKS_BUILD)/netlist/chamoli_spb_$(CHECKS_TOP_STAGE).v)
+CHECKS_PARTITION_NETLIST = $(or $(wildcard $(CHECKS_PARTITION_RESULTS)/$(call checks_stem,$(CHECKS_PARTITION_STAGE)).v),$(CHECKS_BUILD)/netlist/spb_partition_$(CHECKS_PARTITION_STAGE).v)
+
+define checks_write_netlist
+@mkdir -p $(@D)
+@[ -s "$(1)" ] || { echo "CHECK FAIL inputs: no database $(1)"; exit 1; }
+NETLIST_ODB=$(1) NETLIST_FILE=$@ $(OPENROAD) -threads 4 -no_init -no_splash -exit flow/checks/netlist.tcl > $@.log 2>&1 \
+  || { tail -n 5 $@.log; rm -f $@; echo "CHECK FAIL inputs: no netlist from $(1)"; exit 1; }
+endef
+
+$(CHECKS_BUILD)/netlist/chamoli_spb_$(CHECKS_TOP_STAGE).v: $(wildcard $(CHECKS_TOP_ODB))
+	$(call checks_write_netlist,$(CHECKS_TOP_ODB))
+
+$(CHECKS_BUILD)/netlist/spb_partition_$(CHECKS_PARTITION_STAGE).v: $(wildcard $(CHECKS_PARTITION_ODB))
+	$(call checks_write_netlist,$(CHECKS_PARTITION_ODB))
+
+CHECKS_SESSION = FLOW_HOME=$(FLOW_HOME) \
+  CHECK_TOP_STAGE=$(CHECKS_TOP_STAGE) CHECK_PARTITION_STAGE=$(CHECKS_PARTITION_STAGE) \
+  CHECK_TOP_NETLIST=$(CHECKS_TOP_NETLIST) CHECK_PARTITION_NETLIST=$(CHECKS_PARTITION_NETLIST) \
+  CHECK_TOP_SPEF=$(CHECKS_TOP_SPEF) CHECK_PARTITION_SPEF=$(CHECKS_PARTITION_SPEF)
+
+.PHONY: check-flat check-clock check-clock-partition check-area
+
+# FLAT TIMING
+# Six sessions, one for each mode and corner, run one after another. Every session runs even when an earlier one
+# failed, and the target fails if any did.
+CHECKS_MODES = func shift
+CHECKS_CORNERS = slow typ fast
+check-flat: $(CHECKS_TOP_NETLIST) $(CHECKS_PARTITION_NETLIST)
+	@mkdir -p $(CHECKS_BUILD)/flat
+	@status=0; \
+	for mode in $(CHECKS_MODES); do \
+	  for corner in $(CHECKS_CORNERS); do \
+	    name=$(CHECKS_BUILD)/flat/$(CHECKS_LABEL)_$${mode}_$${corner}; \
+	    $(CHECKS_SESSION) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=constraints/chamoli_spb.$$mode.sdc \
+	      CHECK_REPORT=$$name.rpt $(STA) -threads 4 -no_splash -exit flow/checks/flat_timing.tcl > $$name.log 2>&1 \
+	      || status=1; \
+	    grep -h "^CHECK\|^no parasitics\|^clocks" $$name.log || { echo "CHECK FAIL session/$$mode/$$corner: see $$name.log"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+# CLOCK TREE
+check-clock: $(CHECKS_TOP_NETLIST) $(CHECKS_PARTITION_NETLIST)
+	@mkdir -p $(CHECKS_BUILD)/clock
+	@status=0; \
+	for corner in $(CHECKS_CORNERS); do \
+	  name=$(CHECKS_BUILD)/clock/$(CHECKS_LABEL)_$${corner}; \
+	  $(CHECKS_SESSION) CHECK_CORNER=$$corner CHECK_SDC=constraints/chamoli_spb.func.sdc CHECK_REPORT=$$name.rpt \
+	    $(STA) -threads 4 -no_splash -exit flow/checks/clock_tree.tcl > $$name.log 2>&1 || status=1; \
+	  grep -h "^CHECK\|^level\|^no parasitics" $$name.log || { echo "CHECK FAIL session/$$corner: see $$name.log"; status=1; }; \
+	done; \
+	exit $$status
+
+# The partition's own tree, linked alone, while the top has none yet. The flat run above is the one that counts.
+check-clock-partition: $(CHECKS_PARTITION_NETLIST)
+	@mkdir -p $(CHECKS_BUILD)/clock
+	@status=0; \
+	for corner in $(CHECKS_CORNERS); do \
+	  name=$(CHECKS_BUILD)/clock/spb_partition_$(CHECKS_PARTITION_STAGE)_$${corner}; \
+	  $(CHECKS_SESSION) CHECK_DESIGN=spb_partition CHECK_CORNER=$$corner CHECK_SDC=constraints/spb_partition.func.sdc \
+	    CHECK_REPORT=$$name.rpt $(STA) -threads 4 -no_splash -exit flow/checks/clock_tree.tcl > $$name.log 2>&1 || status=1; \
+	  grep -h "^CHECK\|^level\|^no parasitics" $$name.log || { echo "CHECK FAIL session/$$corner: see $$name.log"; status=1; }; \
+	done; \
+	exit $$status
+
+# AREA AND CHANNELS
+check-area:
+	@mkdir -p $(CHECKS_BUILD)/area
+	@status=0; \
+	for level in spb_partition,$(CHECKS_PARTITION_STAGE),$(CHECKS_PARTITION_ODB) chamoli_spb,$(CHECKS_TOP_STAGE),$(CHECKS_TOP_ODB); do \
+	  design=$${level%%,*}; stage=$${level#*,}; odb=$${stage#*,}; stage=$${stage%%,*}; \
+	  name=$(CHECKS_BUILD)/area/$${design}_$${stage}; \
+	  CHECK_ODB=$$odb $(OPENROAD) -threads 4 -no_init -no_splash -exit flow/checks/area.tcl > $$name.log 2>&1 || status=1; \
+	  grep -h "^CHECK\|^utilization\|^hold buffers" $$name.log || { echo "CHECK FAIL session/$$design: see $$name.log"; status=1; }; \
+	done; \
+	exit $$status
