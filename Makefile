@@ -139,10 +139,12 @@ spb_partition-views:
 
 .PHONY: spb_partition-image
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+IMAGE_STAGE ?= placed
+IMAGE_ODB ?= $(PARTITION_BUILD)/placed.odb
 spb_partition-image:
-	IMAGE_ODB=$(PARTITION_BUILD)/placed.odb IMAGE_DEF=$(PARTITION_BUILD)/placed.def \
+	IMAGE_ODB=$(IMAGE_ODB) IMAGE_DEF=$(PARTITION_BUILD)/$(IMAGE_STAGE).def \
 	  $(OPENROAD) -no_init -exit flow/lib/image.tcl
-	IMAGE_DEF=$(PARTITION_BUILD)/placed.def IMAGE_PNG=$(PARTITION_BUILD)/placed.png IMAGE_LEFS=$(SRAM_LEF) \
+	IMAGE_DEF=$(PARTITION_BUILD)/$(IMAGE_STAGE).def IMAGE_PNG=$(PARTITION_BUILD)/$(IMAGE_STAGE).png IMAGE_LEFS=$(SRAM_LEF) \
 	  klayout -zz -r flow/lib/image.py
 
 .PHONY: spb_partition-clean

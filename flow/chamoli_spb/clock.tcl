@@ -13,6 +13,8 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 repair_timing_helper
+source $::env(SPB_ROOT)/flow/chamoli_spb/launch_skew.tcl
+repair_timing_helper
 detailed_placement
 check_placement -verbose
 global_connect
