@@ -31,8 +31,22 @@ runs/spb_partition_placement.rst):
   1360.80 um), so that the outer rails stay inside the die and the ports have
   a free row beneath them. The SRAMs stand flush with the die edges.
 
-This is a trial derivation. The outline is fixed at RTL freeze from the
-routed area.
+The partition of this pass is built on that outline. At RTL freeze the
+outline was derived again from the routed partition (route-3,
+``flow/lib/outline.tcl``):
+
+* 0.808 mm2 of standard cells (fill left out) and 0.603 mm2 of SRAMs give
+  2.713 mm2 of core at 52%;
+* at 1.5:1 on whole sites and rows that is 4206 sites by 356 rows, a core of
+  2018.88 x 1345.68 um, and with the free row below and above, a die of
+  2018.88 x 1353.24 um (2.732 mm2);
+* the top's die follows from it by the rules below: 2 x 2018.88 + 36 + 2 x 20
+  rounded up to sites gives 4114.08 um, and 2 x 1353.24 + 330 rounded up to
+  rows gives 3039.12 um, or 12.50 mm2.
+
+The built partition (2048.64 x 1364.58 um) holds the routed cells at 50.8%.
+Moving both levels to the derived outline needs the whole flow again and is
+open, so the die of this pass stays 4173.60 x 3061.80 um (12.78 mm2).
 
 SRAMs
 ~~~~~
@@ -147,10 +161,28 @@ path keeps at least 0.3 ns of slack at the slow corner. After the tree the
 SDC is read again, so that the port budgets count from a register at the mean
 arrival.
 
-A trial of the tree on the placed partition gave a mean register arrival of
-2.65 ns at the slow corner and read slacks of 0.59 to 0.77 ns, but it put
-h23's clock pin 0.06 ns after its capture flops and v's level with them. The
-clock hook must still balance each SRAM against its capture branch.
+The stock tree balances the SRAM clock pins and the clock gates against the
+gated register branches with strings of delay buffers. On the first routed
+partition that left every SRAM clock 0.3 to 0.4 ns behind its capture flops
+and the clock gates early, so that their enables lost the tree's latency. The
+clock tree hook therefore does three things before the final repair:
+
+* the reset from ``rst_n`` is rebuilt as a tree of its own
+  (``flow/lib/reset_tree.tcl``): the sinks are cut into groups of eight across
+  their longer extent, each group gets a buffer at its centre, and the same is
+  done again up to the port buffer. The strings that repair had built took
+  4.9 ns from ``rst_n`` to the last flop;
+* each clock gate that still misses its enable check after the first repair
+  is moved to the net of its own clock domain whose arrival is later by the
+  miss and 0.1 ns;
+* each SRAM moves both clock pins to the ungated net whose arrival is 0.25 ns
+  ahead of the mean of its capture flops (the registers that ``B_DOUT``
+  reaches).
+
+A domain is every net that the pin's present root reaches through buffers
+alone, so no sink changes its gating (``flow/spb_partition/useful_skew.tcl``).
+The routed partition has each SRAM clock 0.21 to 0.29 ns ahead of its capture
+flops at the slow corner.
 
 Scan
 ~~~~
@@ -230,9 +262,13 @@ floorplan   fixed outline, our tracks (0.48 um x, 0.42 um y on Metal1 to
 placement   density 0.60, timing and routability driven, chains stitched after
             global placement, supplies connected after each placement step,
             timing repair after detailed placement (half the failing endpoints)
-clock tree  clusters of 8, buffers every 100 um, timing repair in our own
-            hook after the SDC is read again
-all         corners slow and fast with the SRAM's views, 4 threads
+clock tree  clusters of 8, buffers every 100 um, reset tree, repair, useful
+            skew for clock gates and SRAMs, repair again, in our own hook
+            after the SDC is read again
+routing     Metal2 to Metal5, derates 0.65 (Metal2), 0.5 (Metal3) and 0.15
+            above, filler cells only (no decap as fill)
+all         corners slow and fast with the SRAM's views, 4 threads (8 for
+            detailed routing)
 ==========  ===================================================================
 
 Top
@@ -378,9 +414,16 @@ floorplan   die from the partition LEF, our tracks, scan flops, partitions,
 placement   density 0.60, timing and routability driven, scan segments after
             global placement, setup repair after detailed placement with
             rebuffer strings removed, resizing across footprints
-clock tree  clusters of 8, buffers every 100 um, SDC read again, repair in
-            our own hook
-routing     Metal2 to TopMetal1, Metal2 derated by 0.3 and the rest by 0.15
+clock tree  clusters of 8, buffers every 100 um; in our own hook the
+            delay-buffer strings are trimmed so the top's registers sit at the
+            partition pins' arrival plus the middle of the view's insertion,
+            the reset synchronizer is clocked 1.5 ns ahead of the registers,
+            the SDC is read again, and after a first repair each register
+            whose output misses setup and whose input has the time is clocked
+            earlier by the miss
+routing     Metal2 to TopMetal1, Metal2 derated by 0.3 and the rest kept whole
+            (at 0.15 the spine overflowed), global route stops after 10 extra
+            iterations and leaves the rest to the detailed router
 all         corners slow and fast, 4 threads
 ==========  ==================================================================
 
@@ -404,24 +447,24 @@ Partition results
 -----------------
 
 The runs are listed in ``runs/runs.csv``, with a record of each one that
-decided something. The latest placed partition (run place-5-repair, window
-depth 6, derived outline) gives:
+decided something. The routed partition (route-3, RTL of 9e57ad3, window
+depth 6) gives, at sign-off:
 
-=====================================  ==============================
+=====================================  ====================================
 figure                                 value
-=====================================  ==============================
-cells at synthesis (ABC buffers in)    48,521
-placed instances                       46,649
-standard cell area                     0.705 mm2
-utilization of the core                47.0% placed, 52.1% projected
-scan flops, clock gates                5,330 and 592
-scan chains                            2,665 flops each
-setup WNS, TNS at slow (ideal clocks)  +0.191 ns, 0 ns
-hold WNS at fast (ideal clocks)        +0.003 ns
-SRAM read slack (ideal clocks)         0.812 ns at worst
-=====================================  ==============================
+=====================================  ====================================
+cells at synthesis (ABC buffers in)    49,465
+standard cell area, routed             0.812 mm2 (hold buffers 1.8%)
+utilization of the core                50.9%
+scan flops, clock gates                5,336 and 649
+scan chains                            2,668 flops each, both flushed
+setup WNS, TNS at slow                 -0.90 ns, -12.7 ns (50 endpoints)
+hold WNS at fast                       -0.095 ns (11 endpoints)
+insertion, skew at slow                3.49 ns, 0.93 ns
+SRAM clock lead at slow                -0.07 to +0.10 ns
+detailed route                         0 violations, antenna check clean
+=====================================  ====================================
 
-``make spb_partition-views`` writes the abstract and one timing view per
-corner from the placed database. These views rest on ideal clocks and
-estimated wires, so their figures are estimates until the partition is
-routed.
+``make spb_partition-final-views`` writes the abstract and one timing view
+per corner, each in its own session, from the routed database with its
+extracted SPEF and propagated clocks.

@@ -26,3 +26,10 @@ top-place-10-grt,chamoli_spb,25221,global route on the placement,,,,6525,,557249
 place-7-repair,spb_partition,49465,placement timing repair,0.103,0.000,0.004,,,713389,47122,47.3,spb_partition_placement.rst
 top-place-11,chamoli_spb,26375,placement timing repair,-1.24,-30.97,0.16,,,580091,35069,,chamoli_spb_placement.rst
 top-place-12,chamoli_spb,26576,placement timing repair,-0.02,-0.02,0.25,,,532574,30549,,chamoli_spb_placement.rst
+route-1,spb_partition,49465,detailed route (stock tree),-0.279,,-0.009,0,0,,,,spb_partition_route.rst
+route-3-cts,spb_partition,49465,clock tree with reset tree and useful skew,0.002,,0.050,,,,,,spb_partition_route.rst
+route-3-grt,spb_partition,49465,global route,-0.292,-0.3,-0.009,0,,,,,spb_partition_route.rst
+route-3,spb_partition,49465,detailed route and sign-off timing,-0.899,-12.71,-0.095,0,0,812189,,50.9,spb_partition_route.rst
+top-cts-1,chamoli_spb,26576,clock tree (stock balance),-4.078,,,,,,,,chamoli_spb_route.rst
+top-cts-2,chamoli_spb,26576,clock tree (delay strings trimmed),-0.784,-2.3,0.050,,,,,,chamoli_spb_route.rst
+top-cts-3,chamoli_spb,26576,clock tree (launch registers early),-0.059,-0.1,0.050,,,,,,chamoli_spb_route.rst

@@ -1,0 +1,112 @@
+Top, clock tree and routing
+===========================
+
+All runs start from top place-12 (RTL of 9e57ad3) with the partition's views
+of its clock tree run (route-3 at 4_cts; the abstract obstructs Metal1 to
+TopMetal1 over the whole partition, the same as the routed partition's).
+
+Run top-cts-1: the stock balance
+--------------------------------
+
+.. code-block:: text
+
+   after the tree and repair   setup -4.078 ns   u_part1/rst_n
+
+The tree put a string of 40 ``sg13g2_buf_16`` delay buffers ahead of the
+register tree, so that the top's registers arrived at 7.5 to 8.3 ns against
+3.2 ns at the partitions' clock pins: the tree builder balances them against
+the partition view's latest insertion (3.5 ns) plus the root. The partition's
+``rst_n`` setup arc was 5.43 ns at the time (its reset ran through strings of
+``sg13g2_buf_1``). Both were fixed before the next run: the partition got its
+reset tree (partition route-3, arc 2.57 ns), and the top's clock hook now
+trims the delay-buffer strings and clocks the reset synchronizer early.
+
+Run top-cts-2: balance by hook
+------------------------------
+
+``flow/chamoli_spb/latency.tcl`` shortens each string of delay buffers by the
+time its own registers lie past the partition pins' arrival plus the middle of
+the view's earliest and latest insertion (3.02 ns at the slow corner), and
+``flow/chamoli_spb/reset_skew.tcl`` clocks the synchronizer's second stage
+from the net 1.5 ns ahead of the registers.
+
+.. code-block:: text
+
+   top registers 7.485 ns, target 6.650 ns (pins plus 3.019 ns), 183 delay buffers removed from 58 strings, now 6.463 ns
+   reset synchronizer clock 6.614 ns, registers 6.463 ns, moved to delaynet_86_clk at 4.965 ns
+   after repair   setup -0.784 ns   u_part1/cfg_flush   (4 endpoints)
+
+The miss is the budget of the partition's configuration inputs. Its view
+takes 3.47 ns of the period for ``cfg_flush`` after the pin, so a top
+register at the mean arrival with 0.4 ns of clock-to-output and 1 ns of
+spine wire is late.
+
+Run top-cts-3: launch registers clocked early
+---------------------------------------------
+
+``flow/chamoli_spb/launch_skew.tcl`` runs after the first repair: every top
+register whose output misses setup, and whose own input has the miss and
+0.4 ns to spare, moves to the net of its clock domain that is earlier by the
+miss and 0.1 ns (``flow/lib/skew.tcl``), and the repair runs again.
+
+.. code-block:: text
+
+   u_timer.flush$_DFF_PN0_: output slack -0.784 ns, input slack 2.980 ns, clock 7.312 ns moved to clknet_4_1_0_root_clk_regs at 6.372 ns
+   launch registers moved: 3
+   after the second repair   setup -0.059 ns (1 endpoint, u_part1/cfg_flush)   hold +0.050 ns
+
+==============  ==========  ===========  ==========
+run             setup ns    endpoint     hold ns
+==============  ==========  ===========  ==========
+top-cts-1       -4.078      u_part1/rst_n      --
+top-cts-2       -0.784      u_part1/cfg_flush  +0.05
+top-cts-3       -0.059      u_part1/cfg_flush  +0.05
+==============  ==========  ===========  ==========
+
+Global route
+------------
+
+Three attempts on the database of top-cts-3:
+
+* layer derate 0.15 on Metal3 to TopMetal1 and diodes beside every partition
+  pin and every gate that a partition drives (1,744): still overflowing after
+  22 extra iterations, stopped;
+* derate 0 on Metal3 to TopMetal1: a trial outside the flow, without the
+  diodes, ended with no overflow, but in the flow the router kept iterating
+  (17 extra iterations) with the diodes in the pin rows, which were then
+  taken out;
+* derate 0, no diodes: the router dropped the tree's non-default rules one
+  net at a time, ten extra iterations each. A trial with the rules taken off
+  all 318 clock nets left one overflowing edge after ten iterations.
+
+The flow now takes the rules off before the global route
+(``flow/chamoli_spb/route.tcl``) and passes what still overflows to the
+detailed router. In the flow that run ended with far more overflow than the
+trial:
+
+.. code-block:: text
+
+   non-default rules taken off 318 clock nets
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          289002        119643           41.40%             1 /  2 / 480
+   Metal3          418570        280551           67.03%             5 /  1 / 5860
+   Metal4          349788         48646           13.91%             1 /  1 / 206
+   Metal5          408663        232096           56.79%             5 /  0 / 2315
+   Total          1518090        680938           44.85%            12 /  4 / 8861
+
+The flow's router saw 18% fewer Metal3 and Metal5 resources than the trial
+(418,570 against 509,145 on Metal3) although both read our derate of 0, and
+its timing repair after the global route added cells in the spine. Which of
+the two moves the overflow is not yet settled. Detailed routing with 8,861
+overflowing edges would not have ended within this pass, so it was not
+started.
+
+Not run
+-------
+
+Detailed routing, GDS and the top's sign-off. Without the diodes the nets
+across the partitions' edges are not judged for antennas
+(``signoff/pending``, ``top_antennas``). The next steps are to find the
+missing resources, to place the zone filters of the east partitions east of
+the spine's centre (so that the broadcast bus crosses it once instead of two
+filtered copies), and to route.

@@ -1,0 +1,103 @@
+Own checks on the final partition
+=================================
+
+These are the project's checks under ``flow/checks/``, run on the routed
+partition (route-3, ``6_final`` with its extracted SPEF) and, where a check
+needs the top, on the top after its clock tree (top-cts-3), because the top
+had not reached GDS. Each check was first seen to fail on a bad input; those
+runs are listed in ``flow/checks/README.rst`` and
+``flow/checks/sim/README.rst``.
+
+Clock tree, flat over the partition
+-----------------------------------
+
+``make check-clock-partition CHECKS_PARTITION_STAGE=final``:
+
+.. code-block:: text
+
+   CHECK PASS insertion/slow: 3.485 ns at u_counts.g_pair[2].g_row[71].g_band.band[1]$_DFF_PN0_/CLK, limit 5.100
+   CHECK FAIL skew/slow: 0.929 ns, from 2.556 at u_sram_h23.u_macro/A_CLK to 3.485, limit 0.700
+   CHECK FAIL sram/slow/u_sram_h01.u_macro: B_CLK 2.708 ns, 18 capture registers lead by -0.030 to -0.020, window 0.000 to 0.500
+   CHECK PASS sram/slow/u_sram_h23.u_macro: B_CLK 2.557 ns, 18 capture registers lead by 0.087 to 0.102
+   CHECK PASS sram/slow/u_sram_u.u_macro: B_CLK 2.653 ns, 18 capture registers lead by 0.011 to 0.027
+   CHECK FAIL sram/slow/u_sram_v.u_macro: B_CLK 2.701 ns, 18 capture registers lead by -0.067 to -0.057
+   CHECK PASS skew/typ: 0.591 ns          CHECK PASS skew/fast: 0.388 ns
+
+The SRAM clocks were moved 0.21 to 0.29 ns ahead of their capture flops at the
+clock tree stage, on placement parasitics. With the routed clock nets two of
+them came out up to 0.07 ns behind. The moves should be made again on the
+routed database, or aimed at the middle of the window with margin for the
+routing. The skew at the slow corner spans the SRAM clock pins (earliest)
+and the band rows of the hit counts (latest).
+
+Area
+----
+
+``make check-area CHECKS_TOP_STAGE=cts CHECKS_PARTITION_STAGE=final``:
+
+.. code-block:: text
+
+   CHECK PASS hold_buffers/spb_partition: 1.82% (14811 of 812189 um2 of standard cells), limit under 10.0%
+   CHECK PASS utilization/spb_partition: 50.9% (cells 812189 um2, macros 602601 um2, core 2780045 um2), target 52.0 +- 5.0
+   CHECK PASS hold_buffers/chamoli_spb: 4.34% (28822 of 663922 um2 of standard cells), limit under 10.0%
+   CHECK PASS channel/u_part0-u_part1: 36.32 um, limit 40.0      (and u_part2-u_part3)
+   CHECK PASS channel/u_part0-west-edge: 20.00 um, limit 40.0     (and the other edges, 0 to 20 um)
+
+The top's figure is at its clock tree stage, before routing.
+
+Gate-level simulation
+---------------------
+
+``make sim-checks SIM_STAGE=final``:
+
+.. code-block:: text
+
+   CHECK PASS reset_x spb_partition busy, sp_valid, sp_word, stat_* and scan_out known for 216 cycles
+   CHECK PASS scan_shift spb_partition lengths 0:2668 1:2668 match the netlist
+   CHECK FAIL reset_x chamoli_spb no database .../chamoli_spb/base/6_final.odb
+   CHECK FAIL scan_shift chamoli_spb no database .../chamoli_spb/base/6_final.odb
+
+The top's two checks fail because the top has no final database. On the
+placed top they passed (eight chains of 3,231 to 3,233 flops, each flushed).
+
+Power ratios
+------------
+
+``make power-ratio`` (typical corner, 6_final with its SPEF, the bench's
+workload, quarter and idle runs with the partition netlist in all four
+places):
+
+.. code-block:: text
+
+   CHECK FAIL power_ratio spb_partition 6_final quarter: 14.5526 of 34.6699 mW, 42.0% (at most 40%)
+   CHECK PASS power_ratio spb_partition 6_final idle: 0.0328 of 34.6699 mW, 0.1% (at most 15%)
+   power_ratio chamoli_spb: not run, no final top netlist
+
+At quarter load the tree ahead of the leaf gates costs the same 3.0 mW as at
+full load, about a fifth of the quarter figure.
+
+Static IR drop at 1.25 times full load
+--------------------------------------
+
+``make ir-flat`` (partition 6_final, top placed database of place-12,
+1.25 times the full-load power of the workload run, sources at the chip's
+five taps per rail):
+
+.. code-block:: text
+
+   method: two solutions added, not one flat network
+   CHECK PASS ir_flat 6_final VDD: 12.420 mV, 1.03% of 1.2 V (at most 2.0%), at the top cell output324 (4171.1700, 1576.0920) Metal1
+   CHECK PASS ir_flat 6_final VSS: 22.374 mV, 1.86% of 1.2 V (at most 2.0%), at the top cell u_clock_root.u_root_mux.u_cell (4.0460, 1429.1680) Metal1
+
+The worst drop is at top cells on the east and west edges at mid-height,
+farthest from the north and south taps. The figure adds two solutions (the
+top with each partition as one load, and the partition alone), so it is not
+a strict bound; the top's grid is that of its placement, with no routed
+signals, since the top had no final database.
+
+Not run
+-------
+
+Flat timing across both levels (``make check-flat``) and the flat clock
+check of the top need the top's final netlist and SPEF, which this pass did
+not reach.

@@ -9,39 +9,65 @@ to the track fitter on four 48-bit lanes. It runs at 120.24 MHz in IHP SG13G2,
 as a top level (`chamoli_spb`) with four copies of one hardened partition
 (`spb_partition`), one per radial zone.
 
-![placed partition](runs/spb_partition_placed.png)
+![routed partition](runs/spb_partition_routed.png)
 
-The placed partition (run place-7): SRAMs in the corners with their pin
-edges facing the logic band, ports on the north edge between the north SRAMs.
+The routed partition (run route-3): SRAMs in the corners with their pin edges
+facing the logic band, ports on the north edge, Metal5 and TopMetal1 shown.
+
+## Status
+
+The RTL is frozen at commit 9e57ad3 (see below). Both levels are placed and
+have their clock trees at 120.24 MHz. The partition is routed to GDS and has
+had a full sign-off run, which ends SIGNOFF FAIL on setup, hold and slew items
+listed in `signoff/pending` with their figures and causes
+(`runs/spb_partition_signoff.rst`). The top is **not routed**: its global
+route ends with 8,861 overflowing edges in the spine
+(`runs/chamoli_spb_route.rst`), so it has no GDS and no sign-off run. The
+design is **not signed off**.
+
+| work | state |
+|---|---|
+| specification, interface, design review table | done, `doc/` |
+| reference model and vectors | done, `model/`, `tests/cases/` |
+| RTL, both levels, full size (W = 6) | done and frozen, `rtl/` |
+| testbench, ten runs, mutants, coverage | done, `tb/`; mutants 28 of 30 and 19 of 20 (top), coverage 98.9% of lines and 99.3% of branches |
+| constraints, func and shift, both levels | done, `constraints/` |
+| partition: floorplan, scan, placement, tree, routing, GDS, views | done, `flow/spb_partition/`; setup, hold and slew misses open |
+| top: floorplan, scan segments, placement, tree | done, `flow/chamoli_spb/`; placed -0.02 ns, -0.06 ns after the tree |
+| top: routing, GDS, views | open: global route overflows in the spine |
+| full sign-off, both levels | partition: run in full, misses listed; top: not run (no GDS) |
+| own checks: flat timing, clock tree, area, reset X, scan flush, power ratios, flat IR | written and each seen to fail on a bad input, `flow/checks/`; results in `runs/own_checks.rst` (partition final; the top's need its final database) |
+| RTL freeze, outline at freeze | freeze declared; the outline derived from the routed area differs from the built one (open) |
 
 ## Targets and results
 
 Figures come from the runs named, recorded in `runs/` (`runs/runs.csv` has
-the table). Every figure was measured on the RTL of commit b9c6b52, which is
-the RTL of this commit too; the flow scripts of this commit differ from the
-measured runs only in a supply connection after the placement's timing
-repair, which changes no timing figure (partition place-6 and place-7 give the
-same figures). Placed figures use ideal clocks and placement parasitics.
+the table). The RTL of every layout figure is that of commit 9e57ad3 (the
+partition's RTL is unchanged since b9c6b52). The partition's routed figures
+come from the flow scripts of commit 02d5774, which this commit keeps. The
+top's placement (place-12) was made with the spine layers derated by 0.15,
+which this commit sets to 0, and its tree runs with the hooks of this commit.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | hits accepted per crossing | at least 24 | 24 | bench, workload run |
 | space points per crossing | at least 12 | 12 | bench, workload run |
 | release latency | at most 24 cycles | 22 cycles | bench, workload run |
-| partition setup at slow, 8.3167 ns | no negative slack | +0.103 ns (placed, ideal clocks) | place-7 |
-| partition hold at fast | no negative slack | +0.004 ns (placed, ideal clocks) | place-7 |
-| SRAM read slack at slow | at least 0.3 ns | 0.804 ns (placed, ideal clocks) | place-7 |
-| top setup at slow | no negative slack | -2.68 ns (placed, ideal clocks); -0.16 ns on the earlier partition views | top place-10; place-7 |
-| partition outline | 1.5:1 at 52% | 2048.64 x 1364.58 um (1.501), 47.3% placed, 52% projected after the tree | place-7 |
-| channels between partitions | at most 40 um | 36.32 um | top place-10 |
-| partition cells | 34,000 in the limits (17,000 planned) | 47,122 placed, 49,465 at synthesis with ABC buffers | place-7 |
-| top cells | 20,000 in the limits (10,000 planned) | 32,144 placed, 25,221 at synthesis | top place-10 |
-| idle power | at most 15% of full load | 0.1% placed, 0.1% with a trial tree (estimate) | power estimate, place-6 |
-| quarter-load power | at most 40% of full load | 34.9% placed, 42.3% with a trial tree (estimate) | power estimate, place-6 |
-| insertion delay, skew | at most 5.1 ns, 0.7 ns | not measured, no tree yet | open |
-| hold buffers | under 10% of cell area | not measured | open |
-| static IR drop | at most 2% at 1.25 times full load | not run | open |
-| scan | full scan, 8 chains | partition: 2 chains of 2,668 flops traced; top: 8 segments stitched | target checks |
+| partition setup at slow, 8.3167 ns | no negative slack | -0.90 ns, 50 endpoints (routed, sign-off) | partition sign-off, route-3 |
+| partition hold | no negative slack | -0.095 ns at fast, 11 endpoints (routed, sign-off) | partition sign-off, route-3 |
+| SRAM clock ahead of capture flops | 0 to 0.5 ns | 0.21 to 0.29 ns (clock tree stage, slow) | route-3 |
+| partition outline | 1.5:1 at 52% | built 2048.64 x 1364.58 um (50.9%); derived at freeze 2018.88 x 1353.24 um | route-3, `flow/lib/outline.tcl` |
+| die | from the outline | 4173.60 x 3061.80 um (12.78 mm2) built; 4114.08 x 3039.12 um (12.50 mm2) from the outline derived at freeze | `doc/physical.rst` |
+| top setup at slow | no negative slack | -0.02 ns placed; -0.059 ns after the tree | top place-12, top-cts-3 |
+| channels between partitions | at most 40 um | 36.32 um | `make check-area` |
+| hold buffers | under 10% of cell area | partition 1.8%, top 4.3% (after the tree) | `make check-area` |
+| insertion delay, skew | at most 5.1 ns, 0.7 ns | partition 3.49 ns, 0.93 ns at slow (0.59 typ, 0.39 fast); top registers about 6.5 ns | `make check-clock-partition`, top-cts-3 |
+| static IR drop at 1.25 times full load | at most 2% | VDD 1.03%, VSS 1.86% (partition routed, top placed; two solutions added) | `make ir-flat` |
+| partition cells | 34,000 in the limits (17,000 planned) | 49,465 at synthesis with ABC buffers | synthesis |
+| top cells | 20,000 in the limits (10,000 planned) | 26,576 at synthesis, 30,549 placed | top place-12 |
+| idle power | at most 15% of full load | 0.1% (partition, routed, with SPEF) | `make power-ratio` |
+| quarter-load power | at most 40% of full load | 42.0% (partition, routed, with SPEF) | `make power-ratio` |
+| scan | full scan, 8 chains | partition 2 x 2,668 flops (routed); top chains 3,231 to 3,233 flops (placed), each flushed | `make sim-checks` |
 
 Both levels are over their planned size. The window depth W, the one sizing
 parameter, is at its smallest allowed value; the hit-count table, which W
@@ -49,29 +75,12 @@ does not move, is about 12,600 cells per partition
 (`runs/spb_partition_first_synthesis.rst`). No function was cut to reach the
 estimate.
 
-## Status
+## RTL freeze
 
-The RTL of both levels, its specification, reference model and testbench are
-complete, and both levels are placed at 120.24 MHz. The partition meets
-setup and hold at placement. The top does not yet: with the partition's
-current views its placed setup slack is -2.68 ns, and its spine overflows at
-global route (runs/chamoli_spb_placement.rst,
-runs/chamoli_spb_spine_congestion.rst). The design is **not signed off**:
-clock trees, routing, GDS and the full sign-off run have not been done at
-either level.
-
-| work | state |
-|---|---|
-| specification, interface, design review table | done, `doc/` |
-| reference model and vectors | done, `model/`, `tests/cases/` |
-| RTL, both levels, full size (W = 6) | done, `rtl/` |
-| testbench, ten runs, mutants | done, `tb/`; 27 of 30 and 18 of 20 mutants caught |
-| constraints, func and shift, both levels | done, `constraints/` |
-| partition floorplan, grid, scan, placement | done, `flow/spb_partition/` |
-| top floorplan, grid, scan segments, placement | placed, timing and spine congestion open, `flow/chamoli_spb/` |
-| clock trees, routing, GDS, views for hand-off | open |
-| full sign-off, flat timing, IR, power on the routed design | open |
-| RTL freeze and final outline | open |
+The RTL is frozen at commit 9e57ad3, the last change being the top's output
+path (a report-driven change: top place-10 and place-11 missed setup in the
+lane merge and the dedupe). Later RTL changes need a reason from a report, a
+review or a failing test, and are recorded in `runs/`.
 
 ## Layout of the repository
 
@@ -81,9 +90,9 @@ either level.
 | `rtl/` | Verilog, one module per file; SRAM, clock gate, clock mux and reset synchronizer behind wrappers |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the cycle-exact reference model and the generator of `tests/cases/` |
-| `tests/cases/` | stimulus and expected outputs, generated by `model/generate.py` |
+| `tests/` | generated vectors (`tests/cases/`), the CI script and the coverage script |
 | `constraints/` | SDC by level and mode |
-| `flow/` | the Tcl library and per-level setup, floorplan, grid, scan, placement and clock scripts, the target check and the power estimate |
+| `flow/` | Tcl library, per-level flow scripts, target check, power estimate and the project's own checks (`flow/checks/`) |
 | `signoff/` | sign-off configurations; the `*.limits.toml` files are the specification's limits |
 | `runs/` | run table, run records and layout pictures |
 
@@ -98,16 +107,16 @@ only its SIGNOFF PASS signs the design off.
 ## Use
 
     make ci                      # the test command, as .ci/run calls it
-    python3 model/generate.py --out tests/cases
-    make spb_partition-place     # partition through placement
-    make spb_partition-views     # its abstract and timing views for the top
-    make top-place top-report    # the top through placement
-    signoff run signoff/chamoli_spb.toml --only lock,design,bench
+    make signoff                 # both levels to GDS, sign-off and the own checks
+    make spb_partition-final     # partition through routing and GDS
+    make spb_partition-final-views   # its abstract and one timing view per corner
+    make top-final               # the top through routing and GDS
+    make check-flat check-clock check-area sim-checks power-ratio ir-flat
 
 `make ci` runs the model's unit checks, checks that the committed vectors
 equal a fresh generation, runs `signoff --only lock,design,bench,mutants` at
-the top and `lock,design,bench` at the partition, takes the partition
-through placement with its constraint, target and early sign-off checks, and
-runs the early sign-off check of the top on its synthesized netlist.
-`build/` may be a link to a cache folder; every result is rebuilt from the
-committed files.
+the top, the coverage script, `lock,design,bench` at the partition, takes the
+partition through placement with its constraint, target and early sign-off
+checks, and runs the early sign-off check of the top on its synthesized
+netlist. `build/` may be a link to a cache folder; every result is rebuilt
+from the committed files.
