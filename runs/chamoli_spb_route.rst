@@ -95,18 +95,32 @@ trial:
    Total          1518090        680938           44.85%            12 /  4 / 8861
 
 The flow's router saw 18% fewer Metal3 and Metal5 resources than the trial
-(418,570 against 509,145 on Metal3) although both read our derate of 0, and
-its timing repair after the global route added cells in the spine. Which of
-the two moves the overflow is not yet settled. Detailed routing with 8,861
-overflowing edges would not have ended within this pass, so it was not
-started.
+(418,570 against 509,145 on Metal3). The cause: the floorplan stage sources
+``layers.tcl`` and stores its derates in the database, so the change to 0
+never reached this run. The global-route hook now sets them again, and the
+next run (top-grt-4) had no overflow:
+
+.. code-block:: text
+
+   non-default rules taken off 318 clock nets
+   Total          1810682        641502           35.43%             0 /  0 /  0
+   repair after the global route   setup -0.147 ns (1 endpoint, u_merge.output_lane[2].u_gate.u_cell/GATE)
+                                   hold -0.002 ns (u_input.check_valid[6]/SCD)
+   antenna violations 341, 130, 13, 6, 0 over the repair rounds
+
+==============  ==========  ==========  ==========
+run             overflow    setup ns    hold ns
+==============  ==========  ==========  ==========
+top-grt-3       8,861       --          --
+top-grt-4       0           -0.147      -0.002
+==============  ==========  ==========  ==========
+
+Detailed routing of top-grt-4 was started at the end of this pass and had
+not finished when it was recorded.
 
 Not run
 -------
 
-Detailed routing, GDS and the top's sign-off. Without the diodes the nets
-across the partitions' edges are not judged for antennas
-(``signoff/pending``, ``top_antennas``). The next steps are to find the
-missing resources, to place the zone filters of the east partitions east of
-the spine's centre (so that the broadcast bus crosses it once instead of two
-filtered copies), and to route.
+Detailed routing to the end, GDS and the top's sign-off. Without the diodes
+the nets across the partitions' edges are not judged for antennas
+(``signoff/pending``, ``top_antennas``).

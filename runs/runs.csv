@@ -33,3 +33,5 @@ route-3,spb_partition,49465,detailed route and sign-off timing,-0.899,-12.71,-0.
 top-cts-1,chamoli_spb,26576,clock tree (stock balance),-4.078,,,,,,,,chamoli_spb_route.rst
 top-cts-2,chamoli_spb,26576,clock tree (delay strings trimmed),-0.784,-2.3,0.050,,,,,,chamoli_spb_route.rst
 top-cts-3,chamoli_spb,26576,clock tree (launch registers early),-0.059,-0.1,0.050,,,,,,chamoli_spb_route.rst
+top-grt-3,chamoli_spb,26576,global route (floorplan derate 0.15),,,,8861,,,,,chamoli_spb_route.rst
+top-grt-4,chamoli_spb,26576,global route (derate 0 set at global route),-0.147,-0.1,-0.002,0,,,,,chamoli_spb_route.rst

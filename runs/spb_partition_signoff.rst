@@ -1,0 +1,63 @@
+Partition sign-off, route-3
+===========================
+
+``signoff run signoff/spb_partition.toml -j 4`` on the routed partition of
+route-3 (RTL of 9e57ad3, flow of 02d5774), both modes, every corner.
+
+Results
+-------
+
+=============  =======  ==========================================================
+check          verdict  note
+=============  =======  ==========================================================
+lock, design   PASS
+size           PASS
+structure      PASS     4 constant outputs and 16 unread inputs listed with reasons
+equiv, rtl     PASS     compared with scan_en = 0
+crossings      PASS
+placement      PASS
+grid, macros   PASS
+routing        PASS
+antenna        PASS
+lvs            PASS     the SRAM is a black box
+parasitics     PASS
+corners        PASS     max and min RC are the nominal rules' capacitance x 1.12 and 0.88
+clocks         PASS     port skew within 0.5 ns (0.52 ns on route-1)
+sdc            PASS
+constrained    PASS
+exceptions     PASS
+bench          PASS     through the top, as u_part0 to u_part3
+coverage       PASS
+power          PASS
+ir             PASS     supplies at the partition's own TopMetal1 pins
+electrical     FAIL     slew: 12 pins at up to 2.632 ns against 2.507 ns at slow
+slack          FAIL     setup -0.899 ns at slow (50 endpoints, TNS -12.71 ns);
+                        hold -0.095 ns at fast, -0.034 ns at typical
+=============  =======  ==========================================================
+
+The run's remaining checks (drc, gatesim, mutants, levels, goals, record,
+faults) were still running when this record was written; drc had been
+running for about 50 minutes on the kit's decks.
+
+Misses
+------
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.89937 ns (at least 0), u_flush.flush_active$_DFF_PN0_/Q to u_counts.g_pair[2].g_group[5].u_gate.u_cell/GATE; 50 of 11537 endpoints miss, by 12.71 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.094883 ns (at least 0), u_merge.delay_point_2[47]$_DFF_PN0_/Q to u_reader.hit_delay[7]$_DFF_PN0_/SCD; 11 of 11537 endpoints miss, by 0.2884 ns in all
+   fail slew/func/slow_1p08V_125C: 12 pins over; worst place13538/A 2.632 ns (at most 2.507), place13555/A 2.632 ns (at most 2.507)
+
+The setup misses are the enables of the hit counts' clock gates. The path
+from ``u_flush.flush_active`` runs through ``sg13g2_buf_1``, ``nor3_1`` and
+``inv_1`` cells driving 60 to 134 fF with about 1 ns each. The repair after
+the global route saw -0.29 ns on its own parasitics, and the extracted wires
+with sign-off's 1.12 capacitance factor make it -0.90 ns. The hold misses
+are scan inputs (SCD) of the reader's delay registers, where the flow's hold
+margin of 0.05 ns at the global route was too small. Both need a timing ECO
+on the routed database, which this pass did not have (``spb_partition_route.rst``).
+
+Compared with route-1 (the stock tree, no reset tree), the recovery miss
+(-0.276 ns), the SRAM input hold misses (-0.187 ns) and the port skew item are
+gone, and the worst setup miss moved from the SRAM address gates
+(-1.140 ns) to the count gates (-0.899 ns).

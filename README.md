@@ -20,8 +20,9 @@ The RTL is frozen at commit 9e57ad3 (see below). Both levels are placed and
 have their clock trees at 120.24 MHz. The partition is routed to GDS and has
 had a full sign-off run, which ends SIGNOFF FAIL on setup, hold and slew items
 listed in `signoff/pending` with their figures and causes
-(`runs/spb_partition_signoff.rst`). The top is **not routed**: its global
-route ends with 8,861 overflowing edges in the spine
+(`runs/spb_partition_signoff.rst`). The top is globally routed with no
+overflow (setup -0.147 ns and hold -0.002 ns after the repair at that stage),
+but its detailed routing had not finished when this pass ended
 (`runs/chamoli_spb_route.rst`), so it has no GDS and no sign-off run. The
 design is **not signed off**.
 
@@ -34,7 +35,7 @@ design is **not signed off**.
 | constraints, func and shift, both levels | done, `constraints/` |
 | partition: floorplan, scan, placement, tree, routing, GDS, views | done, `flow/spb_partition/`; setup, hold and slew misses open |
 | top: floorplan, scan segments, placement, tree | done, `flow/chamoli_spb/`; placed -0.02 ns, -0.06 ns after the tree |
-| top: routing, GDS, views | open: global route overflows in the spine |
+| top: routing, GDS, views | global route done with no overflow; detailed routing, GDS and views open |
 | full sign-off, both levels | partition: run in full, misses listed; top: not run (no GDS) |
 | own checks: flat timing, clock tree, area, reset X, scan flush, power ratios, flat IR | written and each seen to fail on a bad input, `flow/checks/`; results in `runs/own_checks.rst` (partition final; the top's need its final database) |
 | RTL freeze, outline at freeze | freeze declared; the outline derived from the routed area differs from the built one (open) |
@@ -58,7 +59,7 @@ which this commit sets to 0, and its tree runs with the hooks of this commit.
 | SRAM clock ahead of capture flops | 0 to 0.5 ns | 0.21 to 0.29 ns (clock tree stage, slow) | route-3 |
 | partition outline | 1.5:1 at 52% | built 2048.64 x 1364.58 um (50.9%); derived at freeze 2018.88 x 1353.24 um | route-3, `flow/lib/outline.tcl` |
 | die | from the outline | 4173.60 x 3061.80 um (12.78 mm2) built; 4114.08 x 3039.12 um (12.50 mm2) from the outline derived at freeze | `doc/physical.rst` |
-| top setup at slow | no negative slack | -0.02 ns placed; -0.059 ns after the tree | top place-12, top-cts-3 |
+| top setup at slow | no negative slack | -0.02 ns placed; -0.059 ns after the tree; -0.147 ns at global route | top place-12, top-cts-3, top-grt-4 |
 | channels between partitions | at most 40 um | 36.32 um | `make check-area` |
 | hold buffers | under 10% of cell area | partition 1.8%, top 4.3% (after the tree) | `make check-area` |
 | insertion delay, skew | at most 5.1 ns, 0.7 ns | partition 3.49 ns, 0.93 ns at slow (0.59 typ, 0.39 fast); top registers about 6.5 ns | `make check-clock-partition`, top-cts-3 |
