@@ -431,17 +431,20 @@ Results
 ~~~~~~~
 
 ==========================  ===============  ==================================
-quantity                    target           place-7 (estimate, partition views)
+quantity                    target           value (run)
 ==========================  ===============  ==================================
-setup WNS, slow corner      -0.42 ns or      -0.16 ns (TNS -1.14 ns)
-                            better
-cells                       20,000 at most   32,863 (25,612 at synthesis)
-spine rows filled           not set          41.9%
+setup WNS, slow corner      -0.42 ns or      -0.02 ns placed (place-12),
+                            better           -0.059 ns after the tree
+                                             (top-cts-3), -0.147 ns at global
+                                             route (top-grt-4)
+cells                       20,000 at most   26,576 at synthesis, 30,549 placed
+global-route overflow       none             0 (top-grt-4)
 centre channel              40 um at most    36.32 um
+hold buffers                under 10%        4.3% of cell area after the tree
 ==========================  ===============  ==================================
 
-The remaining failures are logic depth in the boundary dedupe. The size is
-3.3 times the plan, and the spine congestion report is in ``runs/``.
+The size is 2.7 times the plan at synthesis. Detailed routing of the top did
+not finish in this pass (``runs/chamoli_spb_route.rst``).
 
 Partition results
 -----------------

@@ -38,6 +38,7 @@ design is **not signed off**.
 | top: routing, GDS, views | global route done with no overflow; detailed routing, GDS and views open |
 | full sign-off, both levels | partition: run in full, misses listed; top: not run (no GDS) |
 | own checks: flat timing, clock tree, area, reset X, scan flush, power ratios, flat IR | written and each seen to fail on a bad input, `flow/checks/`; results in `runs/own_checks.rst` (partition final; the top's need its final database) |
+| `make signoff` (both levels from a clean checkout, sign-off, own checks) | written; not yet run end to end |
 | RTL freeze, outline at freeze | freeze declared; the outline derived from the routed area differs from the built one (open) |
 
 ## Targets and results
