@@ -28,6 +28,7 @@ constrained    PASS
 exceptions     PASS
 bench          PASS     through the top, as u_part0 to u_part3
 coverage       PASS
+gatesim        PASS     20 of 20 items, synthesized and final netlists
 power          PASS
 ir             PASS     supplies at the partition's own TopMetal1 pins
 electrical     FAIL     slew: 12 pins at up to 2.632 ns against 2.507 ns at slow
@@ -35,9 +36,9 @@ slack          FAIL     setup -0.899 ns at slow (50 endpoints, TNS -12.71 ns);
                         hold -0.095 ns at fast, -0.034 ns at typical
 =============  =======  ==========================================================
 
-The run's remaining checks (drc, gatesim, mutants, levels, goals, record,
-faults) were still running when this record was written; drc had been
-running for about 50 minutes on the kit's decks.
+The run's remaining checks (drc, mutants, levels, goals, record, faults) were
+still running when this record was written; drc had been running for about
+75 minutes on the kit's decks.
 
 Misses
 ------
