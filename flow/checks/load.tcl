@@ -23,6 +23,8 @@ proc setting {name {default ""}} {
   return $default
 }
 
+source [file dirname [info script]]/../lib/session.tcl
+
 # STAGES
 # A stage from cts on has its clock tree, and route and final have wires that need a SPEF.
 set stages {place cts grt route final}
@@ -120,9 +122,14 @@ foreach {level stage spef paths} $spefs {
     check 0 parasitics "$level at stage $stage has no SPEF ([expr {$spef eq "" ? "unset" : $spef}])"
     continue
   }
+  # Wire capacitance scaled to the corner, as sign-off extracts it (session_corner_spef).
+  if {[catch {session_corner_spef $spef $corner [file rootname $spef]} scaled]} {
+    check 0 parasitics "$level [file tail $spef]: $scaled"
+    continue
+  }
   foreach path $paths {
     set options [expr {$path eq "" ? {} : [list -path $path]}]
-    if {[catch {read_spef {*}$options $spef} message]} {
+    if {[catch {read_spef {*}$options $scaled} message]} {
       check 0 parasitics "$level [file tail $spef] $path: $message"
     }
   }

@@ -23,3 +23,23 @@ proc session_load {odb corner sdc} {
   source $platform/setRC.tcl
   estimate_parasitics -placement
 }
+
+# WIRE CAPACITANCE AT EACH CORNER
+# The flow extracts nominal parasitics. Sign-off times the slow corner with the maximum wire capacitance and the fast
+# one with the minimum, 12% either side of nominal, so a copy of the SPEF with its capacitance unit scaled stands in
+# for each corner. The copy is written beside OUT and its path returned.
+set ::session_cap_scale {slow 1.12 typ 1 fast 0.88}
+proc session_corner_spef {spef corner out} {
+  set scale [dict get $::session_cap_scale $corner]
+  set in [open $spef]
+  set text [read $in]
+  close $in
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+    error "$spef has no line '*C_UNIT 1 PF' to scale"
+  }
+  set copy $out.$corner.spef
+  set channel [open $copy w]
+  puts -nonewline $channel $text
+  close $channel
+  return $copy
+}

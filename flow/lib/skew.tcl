@@ -86,3 +86,54 @@ proc skew_move {iterms target window} {
   }
   return [list [$net getName] $time]
 }
+
+# The capture flops of an SRAM: the registers that its read data (B_DOUT) reaches through buffers and delay cells.
+# Returns their clock pins, empty for a block without read data.
+proc skew_sram_captures {inst} {
+  set captures [dict create]
+  set pending {}
+  foreach iterm [$inst getITerms] {
+    if {[string match B_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} { lappend pending [$iterm getNet] }
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set load_inst [$load getInst]
+      if {[skew_is_buffer $load_inst] || [string match sg13g2_dlygate* [[$load_inst getMaster] getName]]} {
+        set output [[$load_inst findITerm X] getNet]
+        if {$output ne "NULL"} { lappend pending $output }
+      } elseif {[$load_inst findITerm CLK] ne "NULL"} {
+        dict set captures [$load_inst getName] [get_pins [$load_inst getName]/CLK]
+      }
+    }
+  }
+  dict values $captures
+}
+
+# Moves the clock pins of each SRAM whose capture flops' lead has left lead_min to lead_max (ns) to the net of its
+# own clock domain nearest lead ahead of their mean arrival. Arrivals come from the search as it stands.
+proc skew_sram_leads {lead lead_min lead_max} {
+  set moves 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set captures [skew_sram_captures $inst]
+    if {![llength $captures]} continue
+    set arrivals [lmap pin $captures {skew_arrival $pin}]
+    set clock [skew_arrival [get_pins [$inst getName]/B_CLK]]
+    set earliest [expr {[tcl::mathfunc::min {*}$arrivals] - $clock}]
+    set latest [expr {[tcl::mathfunc::max {*}$arrivals] - $clock}]
+    if {$earliest >= $lead_min && $latest <= $lead_max} {
+      utl::info FLW 946 [format "%s: clock %.3f ns, capture flops lead by %.3f to %.3f ns" \
+        [$inst getName] $clock $earliest $latest]
+      continue
+    }
+    set mean [expr {[tcl::mathfunc::double [tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
+    lassign [skew_move [list [$inst findITerm A_CLK] [$inst findITerm B_CLK]] [expr {$mean - $lead}] 0.1] net time
+    sta::worst_slack -max
+    utl::info FLW 947 [format "%s: clock %.3f ns, capture flops lead by %.3f to %.3f ns; moved to %s at %.3f ns" \
+      [$inst getName] $clock $earliest $latest $net $time]
+    incr moves
+  }
+  return $moves
+}

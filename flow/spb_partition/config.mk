@@ -71,5 +71,6 @@ export POST_CTS_TCL = $(PART_DIR)/cts.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(PART_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PART_DIR)/route_repair.tcl
 # Decap cells as fill break the routing rules next to routed Metal1, so fill uses filler cells only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -7,11 +7,12 @@ set sdc $::env(SPB_ROOT)/constraints/spb_partition.func.sdc
 # Read with SPB_VIEWS and SPB_SCAN_FREE set: no port drivers, and scan_en timed like any input so that one view serves
 # both modes of the top. A routed database comes with its extracted parasitics and its built tree, and the SDC is read
 # after them, so that the port budgets take the propagated mean arrival.
+# The SPEF's wire capacitance is scaled to the corner (session_corner_spef).
 # A database with a tree but no wires (VIEW_TREE) is timed with propagated clocks on placement estimates.
 if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
   set ::clock_tree_built 1
   session_load $::env(VIEW_ODB) $corner ""
-  read_spef $::env(VIEW_SPEF)
+  read_spef [session_corner_spef $::env(VIEW_SPEF) $corner $directory/parasitics]
   read_sdc $sdc
 } else {
   set ::clock_tree_built [info exists ::env(VIEW_TREE)]

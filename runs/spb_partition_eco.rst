@@ -1,0 +1,88 @@
+Partition, timing ECO on the routed database (stopped)
+======================================================
+
+Starting point: route-3 (``runs/spb_partition_route.rst``), routed with no
+violation, whose sign-off run failed setup (-0.899 ns at the slow corner, 50
+endpoints, TNS -12.71 ns), hold (-0.095 ns at fast, scan inputs) and slew (12
+pins at up to 2.63 ns). The aim was a scripted ECO stage on the routed
+database: repair against extracted parasitics, legalize only the new and
+resized cells, and route only the nets whose pins changed.
+
+Why the flow read -0.29 ns where sign-off read -0.90 ns
+-------------------------------------------------------
+
+The worst path, ``u_flush.flush_active`` to the clock-gate enable of
+``u_counts.g_pair[2].g_group[5]``, was timed in one session on the routed
+database three ways:
+
+.. code-block:: text
+
+   SDC of the flow, SPEF of the flow (6_final.spef)         -0.321 ns
+   SDC of the flow, SPEF of the sign-off run (slow corner)  -0.899 ns
+   SDC as sign-off reads it, SPEF of the sign-off run       -0.899 ns
+
+The two SPEF files hold the same resistances and capacitances net for net
+(same extraction rules, same totals on the nets compared); they differ in one
+line, ``*C_UNIT 1 PF`` in the flow's against ``*C_UNIT 1.12 PF`` at the slow
+corner and ``0.88 PF`` at the fast one. Sign-off times the slow corner with the
+maximum wire capacitance and the fast one with the minimum; the flow's
+estimates and its final SPEF are nominal. On this path the 12% of wire
+capacitance is 0.58 ns, because its cells are small (``nor3_1`` and ``inv_1``
+driving 60 to 134 fF with 0.8 to 1.2 ns slews).
+
+The other cause on the paths of the read enables was a string of 27
+``rebuffer`` cells in series (2.9 ns) that the flow's repair had left on
+``u_reader.read_enable[2]``; with it, repair could not get that endpoint above
+-0.23 ns.
+
+What the ECO did
+----------------
+
+The script read the routed database, extracted it, scaled the capacitance
+unit per corner as above, took the rebuffer chain out, moved the clock pins of
+the three SRAMs whose lead had left 0.1 to 0.4 ns, and repaired slew, setup
+(margin 0.1 ns) and hold (margin 0.05 ns) at both corners. Before routing,
+with the changed nets estimated, it read setup +0.105 ns and hold +0.050 ns
+(67 cells resized, 180 hold buffers, 250 cells new or changed).
+
+.. code-block:: text
+
+   before      setup -0.899 ns   TNS -13.096 ns   hold -0.095 ns
+   repaired    setup +0.105 ns   TNS  0.000 ns    hold +0.050 ns   (margins included, before routing)
+
+Why it stopped
+--------------
+
+The incremental detailed route did not work on this database, in five
+attempts:
+
+- ``DRT-1010`` (non-orthogonal wire) on three nets the ECO had not touched,
+  tie cells at SRAM pins. The router misreads a wire in which a path turns
+  into a point with an extension. The 1,618 wires with such points were
+  removed and routed again.
+- ``DRT-0222`` (pin not visited by any guide) on the three SRAM clock nets:
+  their pins had been moved before the incremental global route started, so
+  it drew no new guides for them. The moves went after its start.
+- ``EST-0104`` (inconsistent parasitics state) on the repair after changes
+  made in the database itself; the parasitics were estimated afresh and the
+  extracted SPEF read over them.
+- The router then began on every net that had guides, over the wires that
+  stood; with the guides of the kept nets cleared it routed only the 1,958
+  nets without wires (11,500 guide segments), but its first iteration ended
+  with 504,301 violations (Metal3 shorts 161,746, Metal2 minimum area
+  126,833) and total wire length that of the whole partition. A check of the
+  route-3 database with the router's own checker (``drt::check_drc``) wrote
+  an empty report, so the violations came from the ECO's route and not from
+  the database as read.
+
+The ECO stage was taken out of the flow. Its findings went into the flow
+itself (route-4): the layer and wire RC of each corner are set with the
+capacitance scaled 1.12 and 0.88 before global routing
+(``flow/lib/corner_rc.tcl``), so the flow's repair after global routing sees
+sign-off's parasitics; rebuffer chains of four or more are taken out after it
+(``flow/lib/chains.tcl``); SRAM clocks outside 0.1 to 0.4 ns of lead are
+moved back to 0.25 ns on global-route parasitics (``skew_sram_leads`` in
+``flow/lib/skew.tcl``); and setup and hold are repaired once more with 0.1 ns
+margins (``flow/spb_partition/route_repair.tcl``). The partition's views
+and the flat checks read the SPEF with the same per-corner scale
+(``session_corner_spef`` in ``flow/lib/session.tcl``).
