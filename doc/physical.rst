@@ -266,7 +266,14 @@ clock tree  clusters of 8, buffers every 100 um, reset tree, repair, useful
             skew for clock gates and SRAMs, repair again, in our own hook
             after the SDC is read again
 routing     Metal2 to Metal5, derates 0.65 (Metal2), 0.5 (Metal3) and 0.15
-            above, filler cells only (no decap as fill)
+            above, filler cells only (no decap as fill); from global routing
+            on, the layer and wire capacitance of each corner scaled as
+            sign-off extracts it (1.12 slow, 0.88 fast); after the flow's
+            repair, rebuffer chains of four or more taken out, SRAM clocks
+            outside 0.1 to 0.4 ns of lead moved back to 0.25 ns, and setup
+            and hold repaired again with 0.1 ns margins (route-4)
+views       one session per corner, the SPEF's capacitance scaled to the
+            corner
 all         corners slow and fast with the SRAM's views, 4 threads (8 for
             detailed routing)
 ==========  ===================================================================
@@ -443,8 +450,13 @@ centre channel              40 um at most    36.32 um
 hold buffers                under 10%        4.3% of cell area after the tree
 ==========================  ===============  ==================================
 
-The size is 2.7 times the plan at synthesis. Detailed routing of the top did
-not finish in this pass (``runs/chamoli_spb_route.rst``).
+The size is 2.7 times the plan at synthesis. Detailed routing of the top
+(top-route-1) reached 0 violations after 32 iterations; the flow's antenna
+repair then added 489 diodes, and the second route it started was stopped at
+21,810 violations after its first iteration, so the top has no routed
+database yet (``runs/chamoli_spb_route.rst``). Its setup and hold above are
+on nominal parasitics; sign-off's slow corner has 12% more wire capacitance
+(``runs/spb_partition_eco.rst``), which the top's flow does not yet apply.
 
 Partition results
 -----------------

@@ -115,8 +115,41 @@ top-grt-3       8,861       --          --
 top-grt-4       0           -0.147      -0.002
 ==============  ==========  ==========  ==========
 
-Detailed routing of top-grt-4 was started at the end of this pass and had
-not finished when it was recorded.
+Run top-route-1: detailed routing of top-grt-4
+----------------------------------------------
+
+Detailed routing (8 threads) started from top-grt-4 with the partition's
+route-3 abstract. Violations after each iteration:
+
+.. code-block:: text
+
+   iteration   0       1       2       3      4      5     6     7     8     9
+   violations  55,730  27,185  24,636  3,140  1,064  592   441   362   285   216
+
+From the fifth iteration on each one took 10 to 16 minutes on one or two busy
+threads: the violations stand in a few windows of the spine (in the report
+after iteration 5, 232 of 592 within 100 um of x = 3100 um, y = 1400 um, and
+most of the rest at x = 2400 to 2800 um), Metal2 shorts and spacing between
+the top's logic and the partition-pin nets (``group_word``). The spine's
+Metal3 to TopMetal1 carry no global-route derate (set to 0 to remove the
+overflow), so the global route filled them to their last track there.
+
+The router reached 0 violations at its 32nd iteration, 3 h 50 min after it
+started (violations 78, 64, 64, 10, 9, 9, 3 and then 2 or 1 from the tenth
+iteration on). The flow's antenna check then found 197 violations, and its
+repair inserted 489 diodes and routed again: the first iteration of that
+second route ended with 21,810 violations. The run was stopped there, since a
+second convergence of that length could not be followed by the finish step
+and a sign-off run within this pass; the flow writes no database between the
+two routes, so the top has no routed database.
+
+For the next run: the antenna repair at global route (341, 130, 13, 6, 0
+violations over its rounds in top-grt-4) left 197 nets for the router to
+find; a repair there with a ratio margin, so that the router's check finds
+few or none, avoids the second route. The spine windows need less than a full
+track load in the global route, which its overflow (top-grt-3) shows a
+uniform derate cannot give; soft keep-outs for the top's logic at the two
+windows above are the next thing to try at global route.
 
 Not run
 -------

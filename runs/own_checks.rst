@@ -30,6 +30,21 @@ routed database, or aimed at the middle of the window with margin for the
 routing. The skew at the slow corner spans the SRAM clock pins (earliest)
 and the band rows of the hit counts (latest).
 
+The same check with the SPEF's wire capacitance scaled to each corner as
+sign-off extracts it (``session_corner_spef``, 1.12 at slow, 0.88 at fast),
+on the same route-3 database:
+
+.. code-block:: text
+
+   CHECK PASS insertion/slow: 3.577 ns                    CHECK FAIL skew/slow: 0.964 ns, from 2.614 at u_sram_h23.u_macro/A_CLK
+   CHECK FAIL sram/slow/u_sram_h01.u_macro: lead -0.001 to 0.010
+   CHECK FAIL sram/slow/u_sram_v.u_macro:   lead -0.051 to -0.039
+   CHECK PASS skew/fast: 0.379 ns                         CHECK FAIL sram/fast/u_sram_h01 (-0.011 to -0.007) and u_sram_v (-0.021 to -0.017)
+   CHECK FAIL sram/typ/u_sram_v.u_macro:    lead -0.017 to -0.010
+
+Route-4 moves the SRAM clocks again after global routing
+(``runs/spb_partition_eco.rst``).
+
 Area
 ----
 

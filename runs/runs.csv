@@ -35,3 +35,5 @@ top-cts-2,chamoli_spb,26576,clock tree (delay strings trimmed),-0.784,-2.3,0.050
 top-cts-3,chamoli_spb,26576,clock tree (launch registers early),-0.059,-0.1,0.050,,,,,,chamoli_spb_route.rst
 top-grt-3,chamoli_spb,26576,global route (floorplan derate 0.15),,,,8861,,,,,chamoli_spb_route.rst
 top-grt-4,chamoli_spb,26576,global route (derate 0 set at global route),-0.147,-0.1,-0.002,0,,,,,chamoli_spb_route.rst
+top-route-1,chamoli_spb,26576,detailed route (0 violations at iteration 32; stopped in the route after the antenna repair),,,,0,21810,,,,chamoli_spb_route.rst
+route-4-grt,spb_partition,49465,global route with per-corner wire RC and second repair,0.005,0.0,0.086,0,,,,,spb_partition_eco.rst

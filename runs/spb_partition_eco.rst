@@ -86,3 +86,29 @@ moved back to 0.25 ns on global-route parasitics (``skew_sram_leads`` in
 margins (``flow/spb_partition/route_repair.tcl``). The partition's views
 and the flat checks read the SPEF with the same per-corner scale
 (``session_corner_spef`` in ``flow/lib/session.tcl``).
+
+Run route-4: the fixes in the flow
+----------------------------------
+
+From the clock tree database of route-3 (its stage is unchanged), global
+routing with the per-corner wire RC and the new hook
+(``flow/spb_partition/route_repair.tcl``):
+
+.. code-block:: text
+
+   wire capacitance scaled per corner: 14 settings
+   flow's repair after global route                 clock slack -0.128 ns (route-3 read -0.358 ns here on nominal RC)
+   chain of 24 buffers from rebuffer19327 to rebuffer19261 taken out
+   u_sram_h01: clock 3.005 ns, capture flops lead by 0.080 to 0.098 ns; moved to delaynet_224_clk at 2.878 ns
+   u_sram_h23: clock 2.956 ns, capture flops lead by 0.247 to 0.269 ns (kept)
+   u_sram_u:   clock 3.039 ns, capture flops lead by 0.049 to 0.073 ns; moved to delaynet_256_clk at 2.817 ns
+   u_sram_v:   clock 3.188 ns, capture flops lead by -0.020 to 0.002 ns; moved to delaynet_108_clk at 2.870 ns
+   second repair (margins 0.1 ns)                   setup +0.005 ns, TNS 0, hold +0.086 ns
+   overflow                                         0
+
+The first attempt of this hook stopped with ``EST-0104`` as the ECO had: an
+estimate from placement before the global-route estimate clears it.
+
+Detailed routing (8 threads) reached 0 violations after its first pass
+(16,831 violations at the first iteration, as route-3's 16,633), and the
+antenna rounds that followed added one diode each and routed again.

@@ -1,5 +1,7 @@
 include = "signoff/chamoli_spb.limits.toml"
 design = "design.json"
+# Sign-off reads the top flat with its four partitions: each tool gets three times its usual time.
+patience = 3
 
 [vars]
 top_results = "build/chamoli_spb/results/ihp-sg13g2/chamoli_spb/base"

@@ -17,27 +17,37 @@ facing the logic band, ports on the north edge, Metal5 and TopMetal1 shown.
 ## Status
 
 The RTL is frozen at commit 9e57ad3 (see below). Both levels are placed and
-have their clock trees at 120.24 MHz. The partition is routed to GDS and has
-had a full sign-off run, which ends SIGNOFF FAIL on setup, hold and slew items
-listed in `signoff/pending` with their figures and causes
-(`runs/spb_partition_signoff.rst`). The top is globally routed with no
-overflow (setup -0.147 ns and hold -0.002 ns after the repair at that stage),
-but its detailed routing had not finished when this pass ended
-(`runs/chamoli_spb_route.rst`), so it has no GDS and no sign-off run. The
-design is **not signed off**.
+have their clock trees at 120.24 MHz. The design is **not signed off**.
+
+- Partition: routed to GDS in run route-3 and signed off in full on it, which
+  ends SIGNOFF FAIL on setup (-0.90 ns), hold (-0.095 ns) and slew, listed in
+  `signoff/pending` (`runs/spb_partition_signoff.rst`). The cause of the setup
+  miss was found: sign-off times the slow corner with 12% more wire
+  capacitance than the flow's nominal estimates and SPEF
+  (`runs/spb_partition_eco.rst`). A timing ECO on the routed database closed
+  it before routing (+0.105 ns setup, +0.050 ns hold with margins) but its
+  incremental detailed route failed, so the fix went into the flow instead:
+  per-corner wire capacitance from global routing on, rebuffer chains taken
+  out, SRAM clock leads reset and a second repair (run route-4, this commit's
+  flow). Route-4 routed with 0 violations; its antenna rounds and finish step were running when this was written, and its sign-off figures are not yet recorded.
+- Top: global route without overflow (top-grt-4). Its detailed route reached
+  0 violations after 32 iterations (3 h 50 min); the flow's antenna repair
+  then inserted 489 diodes and its second route began at 21,810 violations,
+  and was stopped, so the top has no routed database, no GDS and no layout
+  sign-off (`runs/chamoli_spb_route.rst`). The top's sign-off checks that
+  need no layout were run: lock, design, bench, coverage and mutants pass.
 
 | work | state |
 |---|---|
 | specification, interface, design review table | done, `doc/` |
 | reference model and vectors | done, `model/`, `tests/cases/` |
 | RTL, both levels, full size (W = 6) | done and frozen, `rtl/` |
-| testbench, ten runs, mutants, coverage | done, `tb/`; mutants 28 of 30 and 19 of 20 (top), coverage 98.9% of lines and 99.3% of branches |
+| testbench, ten runs, mutants, coverage | done, `tb/`; mutants pass at both levels (top 2 of 2 items, partition 2 of 2), coverage 98.9% of lines and 99.3% of branches |
 | constraints, func and shift, both levels | done, `constraints/` |
-| partition: floorplan, scan, placement, tree, routing, GDS, views | done, `flow/spb_partition/`; setup, hold and slew misses open |
-| top: floorplan, scan segments, placement, tree | done, `flow/chamoli_spb/`; placed -0.02 ns, -0.06 ns after the tree |
-| top: routing, GDS, views | global route done with no overflow; detailed routing, GDS and views open |
-| full sign-off, both levels | partition: run in full, misses listed; top: not run (no GDS) |
-| own checks: flat timing, clock tree, area, reset X, scan flush, power ratios, flat IR | written and each seen to fail on a bad input, `flow/checks/`; results in `runs/own_checks.rst` (partition final; the top's need its final database) |
+| partition: floorplan, scan, placement, tree, routing, GDS, views | done, `flow/spb_partition/`; route-3 signed off with setup, hold and slew misses; route-4 (flow of this commit) through detailed routing, no sign-off figures yet |
+| top: floorplan, scan segments, placement, tree, global route | done, `flow/chamoli_spb/`; placed -0.02 ns, -0.147 ns at global route (nominal parasitics) |
+| top: detailed routing, GDS, views, layout sign-off | open: the second route after the antenna repair was stopped within this pass |
+| own checks: flat timing, clock tree, area, reset X, scan flush, power ratios, flat IR | written and each seen to fail on a bad input, `flow/checks/`; results in `runs/own_checks.rst` for the partition; the top's need its final database |
 | `make signoff` (both levels from a clean checkout, sign-off, own checks) | written; not yet run end to end |
 | RTL freeze, outline at freeze | freeze declared; the outline derived from the routed area differs from the built one (open) |
 
