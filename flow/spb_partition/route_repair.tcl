@@ -17,6 +17,9 @@ set moves [skew_sram_leads 0.25 0.1 0.4]
 global_route -end_incremental
 utl::info FLW 948 "after global routing: $removed chain buffers taken out, $moves SRAM clocks moved"
 
+# The estimator refuses a repair after changes made in the database itself (EST-0104) until a placement estimate
+# has cleared them; the global-route estimate then stands again.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap
