@@ -29,7 +29,7 @@ have their clock trees at 120.24 MHz. The design is **not signed off**.
   incremental detailed route failed, so the fix went into the flow instead:
   per-corner wire capacitance from global routing on, rebuffer chains taken
   out, SRAM clock leads reset and a second repair (run route-4, this commit's
-  flow). Route-4 routed with 0 violations; its antenna rounds and finish step were running when this was written, and its sign-off figures are not yet recorded.
+  flow). Route-4's detailed route reached 0 violations; the flow's antenna rounds (14 diodes, then one a round, up to its limit of five) and its finish step were still running when this pass ended, so route-4 has no GDS or sign-off figures yet (`runs/spb_partition_eco.rst`).
 - Top: global route without overflow (top-grt-4). Its detailed route reached
   0 violations after 32 iterations (3 h 50 min); the flow's antenna repair
   then inserted 489 diodes and its second route began at 21,810 violations,
@@ -44,7 +44,7 @@ have their clock trees at 120.24 MHz. The design is **not signed off**.
 | RTL, both levels, full size (W = 6) | done and frozen, `rtl/` |
 | testbench, ten runs, mutants, coverage | done, `tb/`; mutants pass at both levels (top 2 of 2 items, partition 2 of 2), coverage 98.9% of lines and 99.3% of branches |
 | constraints, func and shift, both levels | done, `constraints/` |
-| partition: floorplan, scan, placement, tree, routing, GDS, views | done, `flow/spb_partition/`; route-3 signed off with setup, hold and slew misses; route-4 (flow of this commit) through detailed routing, no sign-off figures yet |
+| partition: floorplan, scan, placement, tree, routing, GDS, views | done, `flow/spb_partition/`; route-3 signed off with setup, hold and slew misses; route-4 (flow of this commit) through detailed routing in its antenna rounds, no GDS or sign-off figures yet |
 | top: floorplan, scan segments, placement, tree, global route | done, `flow/chamoli_spb/`; placed -0.02 ns, -0.147 ns at global route (nominal parasitics) |
 | top: detailed routing, GDS, views, layout sign-off | open: the second route after the antenna repair was stopped within this pass |
 | own checks: flat timing, clock tree, area, reset X, scan flush, power ratios, flat IR | written and each seen to fail on a bad input, `flow/checks/`; results in `runs/own_checks.rst` for the partition; the top's need its final database |
@@ -56,9 +56,13 @@ have their clock trees at 120.24 MHz. The design is **not signed off**.
 Figures come from the runs named, recorded in `runs/` (`runs/runs.csv` has
 the table). The RTL of every layout figure is that of commit 9e57ad3 (the
 partition's RTL is unchanged since b9c6b52). The partition's routed figures
-come from the flow scripts of commit 02d5774, which this commit keeps. The
-top's placement (place-12) was made with the spine layers derated by 0.15,
-which this commit sets to 0, and its tree runs with the hooks of this commit.
+(route-3) come from the flow scripts of commit 02d5774; route-4, with the
+per-corner wire capacitance of commit c1e069b, has figures only from its
+global route so far. The top's figures come from its placement (place-12),
+tree (top-cts-3) and global route (top-grt-4), made with the hooks of commit
+8f9074b. Setup and hold from the flow before route-4 are on nominal
+parasitics, against which sign-off's slow corner adds 12% of wire
+capacitance.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -67,7 +71,7 @@ which this commit sets to 0, and its tree runs with the hooks of this commit.
 | release latency | at most 24 cycles | 22 cycles | bench, workload run |
 | partition setup at slow, 8.3167 ns | no negative slack | -0.90 ns, 50 endpoints (routed, sign-off) | partition sign-off, route-3 |
 | partition hold | no negative slack | -0.095 ns at fast, 11 endpoints (routed, sign-off) | partition sign-off, route-3 |
-| SRAM clock ahead of capture flops | 0 to 0.5 ns | 0.21 to 0.29 ns (clock tree stage, slow) | route-3 |
+| SRAM clock ahead of capture flops | 0 to 0.5 ns | route-3 routed, slow: -0.051 to +0.135 ns (two SRAMs behind); route-4 at global route: 0.22 to 0.31 ns after three moves | `make check-clock-partition` (scaled SPEF), route-4-grt |
 | partition outline | 1.5:1 at 52% | built 2048.64 x 1364.58 um (50.9%); derived at freeze 2018.88 x 1353.24 um | route-3, `flow/lib/outline.tcl` |
 | die | from the outline | 4173.60 x 3061.80 um (12.78 mm2) built; 4114.08 x 3039.12 um (12.50 mm2) from the outline derived at freeze | `doc/physical.rst` |
 | top setup at slow | no negative slack | -0.02 ns placed; -0.059 ns after the tree; -0.147 ns at global route | top place-12, top-cts-3, top-grt-4 |
