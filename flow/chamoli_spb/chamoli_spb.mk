@@ -6,7 +6,7 @@ TOP_OBJECTS = $(TOP_WORK)/objects/ihp-sg13g2/chamoli_spb/base
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(TOP_ROOT)/flow/chamoli_spb/config.mk WORK_HOME=$(TOP_WORK)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-antenna top-final
 .PHONY: top-check top-early top-early-synth top-report top-congestion top-image top-clean
 
 # FLOW
@@ -30,6 +30,15 @@ top-route:
 
 top-final:
 	$(TOP_ORFS) finish
+
+# Antenna repair as a stage of its own (flow/chamoli_spb/antenna.tcl), on a copy of the routed database in the
+# variant `antenna`; then fill, the final report and the GDS there.
+TOP_ANTENNA_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/chamoli_spb/antenna
+top-antenna:
+	mkdir -p $(TOP_ANTENNA_RESULTS)
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ANTENNA_RESULTS)/
+	$(TOP_ORFS) FLOW_VARIANT=antenna run RUN_SCRIPT=$(TOP_ROOT)/flow/chamoli_spb/antenna.tcl RUN_LOG_NAME_STEM=5_2_antenna
+	$(TOP_ORFS) FLOW_VARIANT=antenna do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # CHECKS
 top-check: top-place

@@ -96,5 +96,9 @@ export MAX_ROUTING_LAYER = TopMetal1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route.tcl
+# The flow's antenna loop after the detailed route writes no database between its routes, and at the top its
+# first round (489 diodes, top-route-1) started a second route at 21,810 violations. The detailed route is saved
+# without it; `make top-antenna` repairs round by round on a copy (flow/chamoli_spb/antenna.tcl).
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The global route stops after 10 extra iterations and leaves what overflows to the detailed router.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
