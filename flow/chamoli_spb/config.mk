@@ -96,6 +96,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
 # The flow's antenna loop after the detailed route writes no database between its routes, and at the top its
 # first round (489 diodes, top-route-1) started a second route at 21,810 violations. The detailed route is saved
 # without it; `make top-antenna` repairs round by round on a copy (flow/chamoli_spb/antenna.tcl).

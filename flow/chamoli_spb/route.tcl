@@ -14,3 +14,8 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 995 "non-default rules taken off $ndr_nets clock nets"
+
+# WIRE RC BY CORNER
+# As in the partition (route-4): the flow's repair after global routing sees sign-off's slow-corner maximum and
+# fast-corner minimum wire capacitance, not the platform's nominal value. Top-grt-4 read -0.147 ns on nominal RC.
+source $::env(SPB_ROOT)/flow/lib/corner_rc.tcl

@@ -75,6 +75,6 @@ export POST_GLOBAL_ROUTE_TCL = $(PART_DIR)/route_repair.tcl
 # Decap cells as fill break the routing rules next to routed Metal1, so fill uses filler cells only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # Route-4: the first antenna round after the detailed route took 12 violations to 1 in about 25 minutes at
-# 7 threads; the rounds after it inserted one diode each and rerouted for as long. Two rounds are kept; what
-# is left is reported by the final check_antennas and by signoff's antenna check.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# 7 threads; the rounds after it inserted one diode each and rerouted for as long. One round is kept; what is
+# left is reported by the final check_antennas and by signoff's antenna check.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
