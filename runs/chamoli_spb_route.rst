@@ -151,6 +151,28 @@ track load in the global route, which its overflow (top-grt-3) shows a
 uniform derate cannot give; soft keep-outs for the top's logic at the two
 windows above are the next thing to try at global route.
 
+Run top-route-2: detailed routing without the flow's antenna loop
+-----------------------------------------------------------------
+
+The same global route (top-grt-4) was routed again with the flow's antenna
+loop after the detailed route switched off (``SKIP_ANTENNA_REPAIR_POST_DRT``),
+so that the route to 0 violations is saved and antennas are repaired round by
+round on a copy (``make top-antenna``, ``flow/chamoli_spb/antenna.tcl``). Its
+first iterations followed top-route-1 (47,832, 27,185, 24,634 and 3,131
+violations); the machine that held the run was replaced before the long tail
+of the spine windows had ended, and the build folder was lost with it.
+
+Run top-route-3: the top rebuilt with per-corner wire RC
+--------------------------------------------------------
+
+The top is rebuilt from synthesis on partition views of the rebuilt
+partition (route-5). Two changes come from the runs above: the global route
+sees sign-off's wire capacitance at each corner (``flow/lib/corner_rc.tcl``,
+as in the partition's route-4), and a hook after it
+(``flow/chamoli_spb/route_repair.tcl``) repairs setup and hold once more with
+0.05 ns margins and repairs antennas with a ratio margin of 30, so that the
+detailed router's own check finds few nets to repair after it.
+
 Not run
 -------
 

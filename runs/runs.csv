@@ -37,3 +37,5 @@ top-grt-3,chamoli_spb,26576,global route (floorplan derate 0.15),,,,8861,,,,,cha
 top-grt-4,chamoli_spb,26576,global route (derate 0 set at global route),-0.147,-0.1,-0.002,0,,,,,chamoli_spb_route.rst
 top-route-1,chamoli_spb,26576,detailed route (0 violations at iteration 32; stopped in the route after the antenna repair),,,,0,21810,,,,chamoli_spb_route.rst
 route-4-grt,spb_partition,49465,global route with per-corner wire RC and second repair,0.005,0.0,0.086,0,,,,,spb_partition_eco.rst
+route-4,spb_partition,49465,detailed route (0 violations; lost with its machine in the second antenna round),,,,,0,,,,spb_partition_eco.rst
+top-route-2,chamoli_spb,26576,detailed route without the antenna loop (lost with its machine at iteration 4),,,,,3131,,,,chamoli_spb_route.rst

@@ -112,3 +112,20 @@ estimate from placement before the global-route estimate clears it.
 Detailed routing (8 threads) reached 0 violations after its first pass
 (16,831 violations at the first iteration, as route-3's 16,633), and the
 antenna rounds that followed added one diode each and routed again.
+
+Detailed routing reached 0 violations in about 85 minutes at 7 threads
+(10,250, 4,497, 3,472, 119, 2, 2 and 0 violations over its iterations). The
+flow's antenna check then found 12 violating nets; its first round of repair
+and rerouting (118, 24, 8 and 0 violations, about 25 minutes) left one, and
+the second round was still running when the machine that held the run was
+replaced. Its build folder was lost with it, so route-4 has no routed
+database, GDS or sign-off figures.
+
+Run route-5: route-4's flow rebuilt from a clean build folder
+------------------------------------------------------------
+
+Route-5 runs the flow of route-4 from synthesis on a new machine, at 12
+threads, with one change: a single antenna round after the detailed route
+(``MAX_REPAIR_ANTENNAS_ITER_DRT = 1``), since route-4's later rounds each
+inserted one diode for about 25 minutes of rerouting. What that round leaves
+is reported by the flow's final antenna check and by signoff.
