@@ -97,3 +97,24 @@ check-area:
 	  grep -h "^CHECK\|^utilization\|^hold buffers" $$name.log || { echo "CHECK FAIL session/$$design: see $$name.log"; status=1; }; \
 	done; \
 	exit $$status
+
+# STRICT ANTENNAS
+# The top's GDS with the partitions' layouts merged, through a copy of the kit's antenna deck that counts only
+# diodes on the judged layer's net (flow/checks/antenna/strict.sh). ANTENNA_LEVEL=spb_partition runs it on the
+# partition alone, whose input pins have no driver or diode inside it.
+ANTENNA_LEVEL ?= chamoli_spb
+ANTENNA_GDS ?= build/$(ANTENNA_LEVEL)/results/ihp-sg13g2/$(ANTENNA_LEVEL)/base/6_final.gds
+.PHONY: check-antenna-strict
+check-antenna-strict:
+	bash flow/checks/antenna/strict.sh $(ANTENNA_GDS) $(ANTENNA_LEVEL) $(CHECKS_BUILD)/antenna
+
+# The check must fail on a GDS with a known fault (flow/checks/antenna/bad_case.py).
+.PHONY: check-antenna-strict-fault
+check-antenna-strict-fault:
+	@mkdir -p $(CHECKS_BUILD)/antenna_fault
+	klayout -b -r flow/checks/antenna/bad_case.py -rd out=$(CHECKS_BUILD)/antenna_fault/antenna_fault.gds
+	@bash flow/checks/antenna/strict.sh $(CHECKS_BUILD)/antenna_fault/antenna_fault.gds antenna_fault \
+	  $(CHECKS_BUILD)/antenna_fault > $(CHECKS_BUILD)/antenna_fault/result.txt; cat $(CHECKS_BUILD)/antenna_fault/result.txt
+	@if grep -q "^CHECK FAIL antenna_strict antenna_fault: [1-9][0-9]* items" $(CHECKS_BUILD)/antenna_fault/result.txt; \
+	then echo "CHECK PASS antenna_strict_fault: the check failed the faulty GDS on its antenna items"; \
+	else echo "CHECK FAIL antenna_strict_fault: the check did not report the fault of a 400 um wire on a gate without a diode"; exit 1; fi
