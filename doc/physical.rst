@@ -430,7 +430,13 @@ clock tree  clusters of 8, buffers every 100 um; in our own hook the
             earlier by the miss
 routing     Metal2 to TopMetal1, Metal2 derated by 0.3 and the rest kept whole
             (at 0.15 the spine overflowed), global route stops after 10 extra
-            iterations and leaves the rest to the detailed router
+            iterations and leaves the rest to the detailed router; from global
+            routing on, each corner's wire capacitance scaled as sign-off
+            extracts it (1.12 slow, 0.88 fast), then setup and hold repaired
+            again with 0.05 ns margins and antennas repaired with a ratio
+            margin of 30 (top-route-3); the flow's antenna loop after the
+            detailed route is off, and ``make top-antenna`` repairs what the
+            router's check finds, round by round on a copy
 all         corners slow and fast, 4 threads
 ==========  ==================================================================
 
@@ -443,9 +449,11 @@ quantity                    target           value (run)
 setup WNS, slow corner      -0.42 ns or      -0.02 ns placed (place-12),
                             better           -0.059 ns after the tree
                                              (top-cts-3), -0.147 ns at global
-                                             route (top-grt-4)
+                                             route (top-grt-4, nominal RC);
+                                             +0.058 ns at global route
+                                             (top-route-3, sign-off's RC)
 cells                       20,000 at most   26,576 at synthesis, 30,549 placed
-global-route overflow       none             0 (top-grt-4)
+global-route overflow       none             0 (top-grt-4, top-route-3)
 centre channel              40 um at most    36.32 um
 hold buffers                under 10%        4.3% of cell area after the tree
 ==========================  ===============  ==================================
@@ -453,31 +461,35 @@ hold buffers                under 10%        4.3% of cell area after the tree
 The size is 2.7 times the plan at synthesis. Detailed routing of the top
 (top-route-1) reached 0 violations after 32 iterations; the flow's antenna
 repair then added 489 diodes, and the second route it started was stopped at
-21,810 violations after its first iteration, so the top has no routed
-database yet (``runs/chamoli_spb_route.rst``). Its setup and hold above are
-on nominal parasitics; sign-off's slow corner has 12% more wire capacitance
-(``runs/spb_partition_eco.rst``), which the top's flow does not yet apply.
+21,810 violations after its first iteration. Top-route-3 rebuilt the top
+with sign-off's wire capacitance at each corner from global routing on:
++0.058 ns setup and +0.050 ns hold there, no overflow, no antenna violation.
+Its detailed route had not converged when the pass ended (675 violations
+after iteration 7), so the top has no routed database yet
+(``runs/chamoli_spb_route.rst``).
 
 Partition results
 -----------------
 
 The runs are listed in ``runs/runs.csv``, with a record of each one that
-decided something. The routed partition (route-3, RTL of 9e57ad3, window
-depth 6) gives, at sign-off:
+decided something. The routed partition (route-5, RTL of 9e57ad3, window
+depth 6, flow of commit f8b9fae) gives, at sign-off:
 
 =====================================  ====================================
 figure                                 value
 =====================================  ====================================
 cells at synthesis (ABC buffers in)    49,465
-standard cell area, routed             0.812 mm2 (hold buffers 1.8%)
-utilization of the core                50.9%
-scan flops, clock gates                5,336 and 649
+standard cell area, routed             0.818 mm2 (hold buffers 2.5%)
+utilization of the core                51.1%
+scan flops                             5,336
 scan chains                            2,668 flops each, both flushed
-setup WNS, TNS at slow                 -0.90 ns, -12.7 ns (50 endpoints)
-hold WNS at fast                       -0.095 ns (11 endpoints)
-insertion, skew at slow                3.49 ns, 0.93 ns
-SRAM clock lead at slow                -0.07 to +0.10 ns
-detailed route                         0 violations, antenna check clean
+setup WNS, TNS at slow                 -0.60 ns, -5.37 ns (17 endpoints)
+hold WNS at fast                       -0.006 ns (1 endpoint)
+slew at slow                           15 pins up to 2.774 ns (2.507)
+insertion, skew at slow                3.58 ns, 1.06 ns
+SRAM clock lead at slow                +0.079 to +0.230 ns
+detailed route                         0 violations; one antenna net at
+                                       an input (hit_word[184])
 =====================================  ====================================
 
 ``make spb_partition-final-views`` writes the abstract and one timing view

@@ -173,6 +173,43 @@ as in the partition's route-4), and a hook after it
 0.05 ns margins and repairs antennas with a ratio margin of 30, so that the
 detailed router's own check finds few nets to repair after it.
 
+The partition views for the top came from route-5 as it went: placement
+(synthesis, floorplan and placement of the top) and the clock tree (the
+top's tree and global route), each corner in a session of its own. The top's
+netlist was synthesized with the partition as a black box; it has 26,617
+cells (26,576 in place-12, synthesized against the views).
+
+.. code-block:: text
+
+   placement, after timing repair        wns -0.04 ns, tns -0.06 ns (4 threads, 18 min)
+   scan segments                         580 top flops behind each partition chain (574 on chain 7)
+   reset tree                            4,644 sinks, 666 buffers in 4 levels
+   clock tree                            top registers 7.342 ns, target 6.495 ns (partition pins plus 3.019 ns
+                                         of the view's insertion), 165 delay buffers taken out, now 6.276 ns
+   global route, flow's repair           clock slack -1.050 ns with sign-off's wire capacitance, repaired
+   antennas at global route              388, 83, 7, 2, 1, 0 (373 jumpers on 314 nets, 91 diodes);
+                                         the repair with ratio margin 30 found nothing more
+   second repair (margins 0.05 ns)       setup -0.061 to +0.060 ns, hold -0.005 to +0.050 ns
+   after the hook                        setup +0.058 ns, TNS 0, hold +0.050 ns
+   overflow                              0 (Metal3 52.9%, Metal5 38.8%, TopMetal1 unused)
+
+The setup read at global route (-1.05 ns before repair) is the per-corner
+capacitance at work: top-grt-4 read -0.147 ns on nominal RC.
+
+Detailed routing started at 12:50 at 8 threads, beside the partition's
+detailed route (12 threads) for its first hour. Violations after each
+iteration:
+
+.. code-block:: text
+
+   iteration   0       1       2       3      4      5      6     7
+   violations  51,172  25,559  24,502  3,697  1,777  1,172  842   675
+
+It follows top-route-1 (55,730, 27,185, 24,636, 3,140, 1,064, 592, 441, 362)
+a few iterations behind in the tail, and was still converging, at one
+iteration in about 15 minutes, when this pass ended. The top has no routed
+database, GDS or layout sign-off from it.
+
 Not run
 -------
 

@@ -8,8 +8,77 @@ had not reached GDS. Each check was first seen to fail on a bad input; those
 runs are listed in ``flow/checks/README.rst`` and
 ``flow/checks/sim/README.rst``.
 
+Route-5
+-------
+
+The same checks on route-5's final partition (``6_final`` with its SPEF, the
+capacitance scaled per corner) and, where a check needs the top, on the
+top's placed or global-route database of top-route-3, since the top had no
+final database in this pass.
+
+``make check-clock-partition CHECKS_PARTITION_STAGE=final``:
+
+.. code-block:: text
+
+   CHECK PASS insertion/slow: 3.578 ns at u_counts.g_pair[2].g_row[71].g_band.band[1]$_DFF_PN0_/CLK, limit 5.100
+   CHECK FAIL skew/slow: 1.057 ns, from 2.521 at u_sram_u.u_macro/B_CLK to 3.578, limit 0.700
+   CHECK PASS sram/slow/u_sram_h01.u_macro: B_CLK 2.673 ns, 18 capture registers lead by 0.079 to 0.091, window 0.000 to 0.500
+   CHECK PASS sram/slow/u_sram_h23.u_macro: B_CLK 2.603 ns, 18 capture registers lead by 0.113 to 0.129
+   CHECK PASS sram/slow/u_sram_u.u_macro: B_CLK 2.521 ns, 18 capture registers lead by 0.211 to 0.230
+   CHECK PASS sram/slow/u_sram_v.u_macro: B_CLK 2.523 ns, 18 capture registers lead by 0.193 to 0.204
+   CHECK PASS skew/typ: 0.654 ns          CHECK PASS skew/fast: 0.426 ns
+   CHECK PASS sram/typ and sram/fast: every SRAM 0.023 to 0.152 ns ahead
+
+Every SRAM clock now arrives ahead of its capture flops at every corner
+(design review R10); route-3 had two behind. The skew at slow grew from
+0.93 to 1.06 ns, since the SRAM clocks, the earliest sinks, were moved
+earlier after global routing.
+
+``make check-area CHECKS_TOP_STAGE=grt CHECKS_PARTITION_STAGE=final``:
+
+.. code-block:: text
+
+   CHECK PASS hold_buffers/spb_partition: 2.51% (20575 of 818387 um2 of standard cells), limit under 10.0%
+   CHECK PASS utilization/spb_partition: 51.1% (cells 818387 um2, macros 602601 um2, core 2780045 um2), target 52.0 +- 5.0
+   CHECK PASS hold_buffers/chamoli_spb: 4.42% (28446 of 643452 um2 of standard cells), limit under 10.0%
+   CHECK PASS channel/u_part0-u_part1: 36.32 um, limit 40.0      (and u_part2-u_part3; edges 0 to 20 um)
+
+``make power-ratio`` (workload, quarter and idle runs of the bench on the
+final partition netlist with its SPEF):
+
+.. code-block:: text
+
+   CHECK FAIL power_ratio spb_partition 6_final quarter: 14.6033 of 34.7947 mW, 42.0% (at most 40%)
+   CHECK PASS power_ratio spb_partition 6_final idle: 0.0345 of 34.7947 mW, 0.1% (at most 15%)
+   power_ratio chamoli_spb: not run, no final top netlist
+
+``make ir-flat`` (partition route-5 final, top placed from top-route-3):
+
+.. code-block:: text
+
+   CHECK PASS ir_flat 6_final VDD: 11.481 mV, 0.96% of 1.2 V (at most 2.0%), at the top cell output480 (4169.7300, 1599.1070) Metal1
+   CHECK PASS ir_flat 6_final VSS: 21.480 mV, 1.79% of 1.2 V (at most 2.0%), at the top cell input320 (2.8450, 1526.9070) Metal1
+
+``make sim-reset-x SIM_STAGE=final`` and ``make sim-scan-shift SIM_STAGE=final``:
+
+.. code-block:: text
+
+   CHECK PASS reset_x spb_partition busy, sp_valid, sp_word, stat_* and scan_out known for 216 cycles
+   CHECK PASS scan_shift spb_partition lengths 0:2668 1:2668 match the netlist
+   CHECK FAIL reset_x chamoli_spb / scan_shift chamoli_spb: no database .../chamoli_spb/base/6_final.odb
+
+The flat timing check (``make check-flat``) and the top's clock, reset and
+scan checks need the top's final database and did not run on route-5.
+
+``make check-antenna-strict`` (new) was seen to fail its fault case (a
+400 um Metal2 wire on an inverter input, 12 items) and to pass the bare
+inverter (``make check-antenna-strict-fault``); it has not run on a top GDS.
+
+Route-3
+-------
+
 Clock tree, flat over the partition
------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make check-clock-partition CHECKS_PARTITION_STAGE=final``:
 
@@ -46,7 +115,7 @@ Route-4 moves the SRAM clocks again after global routing
 (``runs/spb_partition_eco.rst``).
 
 Area
-----
+~~~~
 
 ``make check-area CHECKS_TOP_STAGE=cts CHECKS_PARTITION_STAGE=final``:
 
@@ -61,7 +130,7 @@ Area
 The top's figure is at its clock tree stage, before routing.
 
 Gate-level simulation
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 ``make sim-checks SIM_STAGE=final``:
 
@@ -76,7 +145,7 @@ The top's two checks fail because the top has no final database. On the
 placed top they passed (eight chains of 3,231 to 3,233 flops, each flushed).
 
 Power ratios
-------------
+~~~~~~~~~~~~
 
 ``make power-ratio`` (typical corner, 6_final with its SPEF, the bench's
 workload, quarter and idle runs with the partition netlist in all four
@@ -92,7 +161,7 @@ At quarter load the tree ahead of the leaf gates costs the same 3.0 mW as at
 full load, about a fifth of the quarter figure.
 
 Static IR drop at 1.25 times full load
---------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make ir-flat`` (partition 6_final, top placed database of place-12,
 1.25 times the full-load power of the workload run, sources at the chip's
@@ -111,7 +180,7 @@ a strict bound; the top's grid is that of its placement, with no routed
 signals, since the top had no final database.
 
 Not run
--------
+~~~~~~~
 
 Flat timing across both levels (``make check-flat``) and the flat clock
 check of the top need the top's final netlist and SPEF, which this pass did

@@ -114,7 +114,7 @@ Detailed routing (8 threads) reached 0 violations after its first pass
 antenna rounds that followed added one diode each and routed again.
 
 Detailed routing reached 0 violations in about 85 minutes at 7 threads
-(10,250, 4,497, 3,472, 119, 2, 2 and 0 violations over its iterations). The
+(16,831, 4,497, 3,472, 119, 2, 2 and 0 violations over its iterations). The
 flow's antenna check then found 12 violating nets; its first round of repair
 and rerouting (118, 24, 8 and 0 violations, about 25 minutes) left one, and
 the second round was still running when the machine that held the run was
@@ -129,3 +129,22 @@ threads, with one change: a single antenna round after the detailed route
 (``MAX_REPAIR_ANTENNAS_ITER_DRT = 1``), since route-4's later rounds each
 inserted one diode for about 25 minutes of rerouting. What that round leaves
 is reported by the flow's final antenna check and by signoff.
+
+Route-5 repeated route-4 stage for stage: the same cell count, the same
+global-route figures (chain of 24 buffers taken out, three SRAM clocks moved,
+setup +0.005 ns, hold +0.086 ns, no overflow) and the same first detailed
+route iteration (16,831 violations). On this machine, at 12 threads (the top
+routed beside it at 8 threads from 12:50):
+
+.. code-block:: text
+
+   synthesis to placed        12:00 to 12:10
+   clock tree                 12:17
+   global route and hook      12:40
+   detailed route             16,831, 4,497, 3,475, 119, 2, 2, 0 violations, 13:52
+   antenna round              12 nets, 14 diodes, rerouted: 163, 24, 8, 0 violations; 1 net left
+   fill, final report, GDS    14:08
+
+The one net left is ``hit_word[184]``, a partition input whose pin wire
+reaches a hold buffer (ratio 339 on Metal2 against 200). Sign-off of route-5
+is in ``runs/spb_partition_signoff.rst``.

@@ -1,11 +1,86 @@
-Partition sign-off, route-3
-===========================
+Partition sign-off
+==================
+
+Route-5
+-------
+
+``signoff run signoff/spb_partition.toml -j 4 --record`` on the routed
+partition of route-5 (RTL of 9e57ad3, flow of commit f8b9fae: route-4's flow
+with one antenna round after the detailed route), both modes, every corner.
+The run started at 14:11 and its figures below were read at 16:05 and later.
+
+=============  =======  ==========================================================
+check          verdict  note
+=============  =======  ==========================================================
+lock, design   PASS
+size           PASS
+structure      PASS
+placement      PASS
+grid           PASS
+crossings      PASS
+antenna        FAIL     hit_word[184] on Metal2 at hold20829/A, ratio 339.32
+                        against 200: a partition input with a hold buffer at
+                        its pin and no diode; the flow's one round did not
+                        clear it; route-4 also had one net left after its first round
+bench          PASS     through the top, as u_part0 to u_part3
+parasitics     PASS
+corners        PASS     max and min RC are the nominal rules' capacitance x 1.12 and 0.88
+electrical     FAIL     slew: 15 pins at up to 2.774 ns against 2.507 ns at slow
+                        (listed, open)
+slack          FAIL     setup -0.602 ns at slow (17 endpoints, TNS -5.37 ns);
+                        hold -0.006 ns at fast (1 endpoint), both modes
+                        (listed, open)
+exceptions     PASS
+equiv          PASS
+constrained    PASS
+clocks         PASS
+sdc            PASS
+routing        PASS
+lvs            PASS
+coverage       PASS
+rtl            PASS
+macros         PASS
+power          PASS
+ir             PASS
+gatesim        PASS     20 of 20 items
+mutants        PASS
+=============  =======  ==========================================================
+
+DRC_PLACEHOLDER
+
+Compared with route-3, the per-corner wire capacitance and the second repair
+(route-4's flow) took the worst setup miss from -0.90 ns (50 endpoints) to
+-0.60 ns (17) and hold from -0.095 ns (11) to -0.006 ns (1). The misses that
+are left have other causes:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.60194 ns, rst_n to g_lane[0].u_lane.u_valid_gate.u_cell/GATE; 17 of 11537 endpoints miss, by 5.366 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.006148 ns, u_merge.delay_point_1[33]$_DFF_PN0_/Q to u_reader.hit_delay[15]$_DFF_PN0_/SCD; 1 of 11537 endpoints miss
+   fail slew/func/slow_1p08V_125C: 15 pins over; worst place13538/A 2.774 ns (at most 2.507)
+
+- Setup: rst_n enters a lane's clock-gate enable through two NAND gates. Its
+  path holds a hold buffer (``hold20952``, ``sg13g2_dlygate4sd3_1``, 0.89 ns)
+  inside the reset tree, put there by the second hold repair after global
+  routing (margin 0.1 ns) for the removal checks of the flops whose clocks
+  arrive latest: at the fast corner those removal checks pass by 0.084 ns.
+  The NAND2 after the tree drives 258 fF at 1.26 ns of slew. Without the
+  delay cell the path would have +0.29 ns. The next run keeps hold buffers
+  out of the reset tree's shared nets (removal is met at the leaves, or by
+  the tree's own balance) and repairs slew and capacitance once more after
+  the second repair; neither has been run yet.
+- Hold: one scan input (SCD) by 6 ps after extraction.
+- Slew: the same placement buffers of the hit counts' enable nets as in
+  route-3 (``place13538``, ``place13555``), now at 2.774 ns.
+
+Route-3
+-------
 
 ``signoff run signoff/spb_partition.toml -j 4`` on the routed partition of
 route-3 (RTL of 9e57ad3, flow of 02d5774), both modes, every corner.
 
 Results
--------
+~~~~~~~
 
 =============  =======  ==========================================================
 check          verdict  note
@@ -41,7 +116,7 @@ still running when this record was written; drc had been running for about
 75 minutes on the kit's decks.
 
 Misses
-------
+~~~~~~
 
 .. code-block:: text
 

@@ -1,0 +1,26 @@
+# AFTER GLOBAL ROUTING
+# The flow's repair after global routing has run with the wire capacitance of each corner (flow/lib/corner_rc.tcl).
+# Setup and hold are repaired once more with margins for what extraction adds, and antennas are repaired with a
+# ratio margin: in top-route-1 the flow's own repair here left 197 nets that the detailed router's check found, and
+# their diodes cost a second full detailed route. The margin makes this repair stricter than that check.
+set margin [expr {[info exists ::env(TOP_ANTENNA_RATIO_MARGIN)] ? $::env(TOP_ANTENNA_RATIO_MARGIN) : 30}]
+
+# The estimator refuses a repair after changes made in the database itself (EST-0104) until a placement estimate
+# has cleared them; the global-route estimate then stands again.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+repair_antennas -ratio_margin $margin -iterations 3
+check_placement -verbose
+set left [check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log]
+utl::info FLW 983 "antenna repair at global route with ratio margin $margin: $left nets still violate"
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3

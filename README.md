@@ -11,7 +11,7 @@ as a top level (`chamoli_spb`) with four copies of one hardened partition
 
 ![routed partition](runs/spb_partition_routed.png)
 
-The routed partition (run route-3): SRAMs in the corners with their pin edges
+The routed partition (run route-5): SRAMs in the corners with their pin edges
 facing the logic band, ports on the north edge, Metal5 and TopMetal1 shown.
 
 ## Status
@@ -19,23 +19,25 @@ facing the logic band, ports on the north edge, Metal5 and TopMetal1 shown.
 The RTL is frozen at commit 9e57ad3 (see below). Both levels are placed and
 have their clock trees at 120.24 MHz. The design is **not signed off**.
 
-- Partition: routed to GDS in run route-3 and signed off in full on it, which
-  ends SIGNOFF FAIL on setup (-0.90 ns), hold (-0.095 ns) and slew, listed in
-  `signoff/pending` (`runs/spb_partition_signoff.rst`). The cause of the setup
-  miss was found: sign-off times the slow corner with 12% more wire
-  capacitance than the flow's nominal estimates and SPEF
-  (`runs/spb_partition_eco.rst`). A timing ECO on the routed database closed
-  it before routing (+0.105 ns setup, +0.050 ns hold with margins) but its
-  incremental detailed route failed, so the fix went into the flow instead:
-  per-corner wire capacitance from global routing on, rebuffer chains taken
-  out, SRAM clock leads reset and a second repair (run route-4, this commit's
-  flow). Route-4's detailed route reached 0 violations; the flow's antenna rounds (14 diodes, then one a round, up to its limit of five) and its finish step were still running when this pass ended, so route-4 has no GDS or sign-off figures yet (`runs/spb_partition_eco.rst`).
-- Top: global route without overflow (top-grt-4). Its detailed route reached
-  0 violations after 32 iterations (3 h 50 min); the flow's antenna repair
-  then inserted 489 diodes and its second route began at 21,810 violations,
-  and was stopped, so the top has no routed database, no GDS and no layout
-  sign-off (`runs/chamoli_spb_route.rst`). The top's sign-off checks that
-  need no layout were run: lock, design, bench, coverage and mutants pass.
+- Partition: routed to GDS in run route-5 (the flow of commit f8b9fae, rebuilt
+  from synthesis on a clean build folder) and signed off in full on it
+  (`runs/spb_partition_signoff.rst`). The per-corner wire capacitance and the
+  second repair after global routing took the worst setup miss from -0.90 ns
+  (route-3) to -0.60 ns and hold from -0.095 to -0.006 ns; sign-off ends
+  FAIL on setup (-0.60 ns, rst_n into the lanes' clock-gate enables through
+  a hold buffer that the second repair put in the reset tree), hold
+  (-0.006 ns, one scan input), slew (15 pins, 2.77 ns against 2.51) and one
+  antenna net at a partition input, each listed in `signoff/pending` with its
+  cause. Every SRAM clock now arrives 0.02 to 0.23 ns ahead of its capture
+  flops at every corner (design review R10).
+- Top: rebuilt in run top-route-3 on the partition's views from route-5,
+  with the same per-corner wire capacitance and a second repair at global
+  route: +0.058 ns setup and +0.050 ns hold there, no overflow, no antenna
+  violation. Its detailed route was still converging (675 violations after
+  iteration 7, in the spine's windows as in top-route-1) when this pass
+  ended, so the top has no routed database, GDS or layout sign-off
+  (`runs/chamoli_spb_route.rst`). The top's sign-off checks that need no
+  layout (lock, design, bench, coverage and mutants) pass in CI.
 
 | work | state |
 |---|---|
@@ -44,10 +46,10 @@ have their clock trees at 120.24 MHz. The design is **not signed off**.
 | RTL, both levels, full size (W = 6) | done and frozen, `rtl/` |
 | testbench, ten runs, mutants, coverage | done, `tb/`; mutants pass at both levels (top 2 of 2 items, partition 2 of 2), coverage 98.9% of lines and 99.3% of branches |
 | constraints, func and shift, both levels | done, `constraints/` |
-| partition: floorplan, scan, placement, tree, routing, GDS, views | done, `flow/spb_partition/`; route-3 signed off with setup, hold and slew misses; route-4 (flow of this commit) through detailed routing in its antenna rounds, no GDS or sign-off figures yet |
-| top: floorplan, scan segments, placement, tree, global route | done, `flow/chamoli_spb/`; placed -0.02 ns, -0.147 ns at global route (nominal parasitics) |
-| top: detailed routing, GDS, views, layout sign-off | open: the second route after the antenna repair was stopped within this pass |
-| own checks: flat timing, clock tree, area, reset X, scan flush, power ratios, flat IR | written and each seen to fail on a bad input, `flow/checks/`; results in `runs/own_checks.rst` for the partition; the top's need its final database |
+| partition: floorplan, scan, placement, tree, routing, GDS, views | done, `flow/spb_partition/`; route-5 signed off in full with setup, hold, slew and one antenna miss |
+| top: floorplan, scan segments, placement, tree, global route | done, `flow/chamoli_spb/`; top-route-3 at global route +0.058 ns setup, +0.050 ns hold with sign-off's wire capacitance |
+| top: detailed routing, GDS, views, layout sign-off | open: top-route-3's detailed route had not converged within this pass; antenna repair after it is a stage of its own (`make top-antenna`) |
+| own checks: flat timing, clock tree, area, reset X, scan flush, power ratios, flat IR, strict antennas | written and each seen to fail on a bad input, `flow/checks/`; results in `runs/own_checks.rst` for the partition; the top's need its final database |
 | `make signoff` (both levels from a clean checkout, sign-off, own checks) | written; not yet run end to end |
 | RTL freeze, outline at freeze | freeze declared; the outline derived from the routed area differs from the built one (open) |
 
@@ -56,34 +58,36 @@ have their clock trees at 120.24 MHz. The design is **not signed off**.
 Figures come from the runs named, recorded in `runs/` (`runs/runs.csv` has
 the table). The RTL of every layout figure is that of commit 9e57ad3 (the
 partition's RTL is unchanged since b9c6b52). The partition's routed figures
-(route-3) come from the flow scripts of commit 02d5774; route-4, with the
-per-corner wire capacitance of commit c1e069b, has figures only from its
-global route so far. The top's figures come from its placement (place-12),
-tree (top-cts-3) and global route (top-grt-4), made with the hooks of commit
-8f9074b. Setup and hold from the flow before route-4 are on nominal
-parasitics, against which sign-off's slow corner adds 12% of wire
-capacitance.
+come from route-5 and the top's from top-route-3, both run with the flow of
+commit f8b9fae; the strict antenna check and the records came later
+(commit fcd4af0 and this one). Figures of earlier runs (route-3, place-12,
+top-cts-3) name them. From global routing on, both levels' flows see
+sign-off's wire capacitance at each corner (1.12 times nominal at slow, 0.88
+at fast).
 
 | target | specification | measured | source |
 |---|---|---|---|
 | hits accepted per crossing | at least 24 | 24 | bench, workload run |
 | space points per crossing | at least 12 | 12 | bench, workload run |
 | release latency | at most 24 cycles | 22 cycles | bench, workload run |
-| partition setup at slow, 8.3167 ns | no negative slack | -0.90 ns, 50 endpoints (routed, sign-off) | partition sign-off, route-3 |
-| partition hold | no negative slack | -0.095 ns at fast, 11 endpoints (routed, sign-off) | partition sign-off, route-3 |
-| SRAM clock ahead of capture flops | 0 to 0.5 ns | route-3 routed, slow: -0.051 to +0.135 ns (two SRAMs behind); route-4 at global route: 0.22 to 0.31 ns after three moves | `make check-clock-partition` (scaled SPEF), route-4-grt |
-| partition outline | 1.5:1 at 52% | built 2048.64 x 1364.58 um (50.9%); derived at freeze 2018.88 x 1353.24 um | route-3, `flow/lib/outline.tcl` |
+| partition setup at slow, 8.3167 ns | no negative slack | -0.602 ns, 17 endpoints (routed, sign-off) | partition sign-off, route-5 |
+| partition hold | no negative slack | -0.006 ns at fast, 1 endpoint (routed, sign-off) | partition sign-off, route-5 |
+| partition slew | at most 2.507 ns at slow | 15 pins up to 2.774 ns | partition sign-off, route-5 |
+| partition antennas | none | 1 net (hit_word[184], ratio 339 against 200) | partition sign-off, route-5 |
+| SRAM clock ahead of capture flops | 0 to 0.5 ns | 0.079 to 0.230 ns at slow, 0.023 to 0.152 ns at typical and fast, every SRAM | `make check-clock-partition` (scaled SPEF), route-5 |
+| partition outline | 1.5:1 at 52% | built 2048.64 x 1364.58 um (51.1%); derived at freeze 2018.88 x 1353.24 um | route-5, `flow/lib/outline.tcl` |
 | die | from the outline | 4173.60 x 3061.80 um (12.78 mm2) built; 4114.08 x 3039.12 um (12.50 mm2) from the outline derived at freeze | `doc/physical.rst` |
-| top setup at slow | no negative slack | -0.02 ns placed; -0.059 ns after the tree; -0.147 ns at global route | top place-12, top-cts-3, top-grt-4 |
+| top setup at slow | no negative slack | -0.04 ns placed; +0.058 ns at global route with sign-off's wire capacitance | top-route-3 |
+| top hold | no negative slack | +0.050 ns at global route | top-route-3 |
 | channels between partitions | at most 40 um | 36.32 um | `make check-area` |
-| hold buffers | under 10% of cell area | partition 1.8%, top 4.3% (after the tree) | `make check-area` |
-| insertion delay, skew | at most 5.1 ns, 0.7 ns | partition 3.49 ns, 0.93 ns at slow (0.59 typ, 0.39 fast); top registers about 6.5 ns | `make check-clock-partition`, top-cts-3 |
-| static IR drop at 1.25 times full load | at most 2% | VDD 1.03%, VSS 1.86% (partition routed, top placed; two solutions added) | `make ir-flat` |
+| hold buffers | under 10% of cell area | partition 2.51% (route-5), top 4.42% (top-route-3 at global route) | `make check-area` |
+| insertion delay, skew | at most 5.1 ns, 0.7 ns | partition alone 3.58 ns, skew 1.06 ns at slow (0.65 typ, 0.43 fast); flat across both levels with the top at global route (its wires left out) 4.95 ns and 1.63 ns at slow; the flow's estimate with wires puts the top's registers at 6.28 ns | `make check-clock-partition`, `make check-clock`, top-route-3 |
+| static IR drop at 1.25 times full load | at most 2% | VDD 0.96%, VSS 1.79% (partition route-5, top placed) | `make ir-flat` |
 | partition cells | 34,000 in the limits (17,000 planned) | 49,465 at synthesis with ABC buffers | synthesis |
-| top cells | 20,000 in the limits (10,000 planned) | 26,576 at synthesis, 30,549 placed | top place-12 |
-| idle power | at most 15% of full load | 0.1% (partition, routed, with SPEF) | `make power-ratio` |
-| quarter-load power | at most 40% of full load | 42.0% (partition, routed, with SPEF) | `make power-ratio` |
-| scan | full scan, 8 chains | partition 2 x 2,668 flops (routed); top chains 3,231 to 3,233 flops (placed), each flushed | `make sim-checks` |
+| top cells | 20,000 in the limits (10,000 planned) | 26,617 at synthesis (top-route-3); 30,549 placed in place-12 | synthesis, place-12 |
+| idle power | at most 15% of full load | 0.1% (partition, routed, with SPEF) | `make power-ratio`, route-5 |
+| quarter-load power | at most 40% of full load | 42.0% (partition, routed, with SPEF: 14.60 of 34.79 mW) | `make power-ratio`, route-5 |
+| scan | full scan, 8 chains | partition 2 x 2,668 flops (routed, route-5), flushed; top chains 3,231 to 3,233 flops (placed, place-12), each flushed | `make sim-checks` |
 
 Both levels are over their planned size. The window depth W, the one sizing
 parameter, is at its smallest allowed value; the hit-count table, which W
