@@ -173,7 +173,9 @@ as in the partition's route-4), and a hook after it
 0.05 ns margins and repairs antennas with a ratio margin of 30, so that the
 detailed router's own check finds few nets to repair after it.
 
-The partition views for the top came from route-5 as it went: placement
+The run used the flow of commit 1355103 (the hook's file landed there; the
+settings came in f8b9fae). The partition views for the top came from route-5
+as it went: placement
 (synthesis, floorplan and placement of the top) and the clock tree (the
 top's tree and global route), each corner in a session of its own. The top's
 netlist was synthesized with the partition as a black box; it has 26,617

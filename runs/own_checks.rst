@@ -67,8 +67,46 @@ final partition netlist with its SPEF):
    CHECK PASS scan_shift spb_partition lengths 0:2668 1:2668 match the netlist
    CHECK FAIL reset_x chamoli_spb / scan_shift chamoli_spb: no database .../chamoli_spb/base/6_final.odb
 
-The flat timing check (``make check-flat``) and the top's clock, reset and
-scan checks need the top's final database and did not run on route-5.
+The flat checks ran with the partition's final netlist and SPEF in all four
+places and the top at its global route (top-route-3). Sta has no wire
+estimate, so the top's wires, its long spine clock nets among them, are left
+out: these figures show the partitions' paths in place and the shape of the
+tree, not the top's own timing, which the flow read at +0.058 ns setup and
++0.050 ns hold on its estimates.
+
+``make check-clock CHECKS_TOP_STAGE=grt CHECKS_PARTITION_STAGE=final``:
+
+.. code-block:: text
+
+   CHECK PASS insertion/slow: 4.946 ns at u_input.accepted_plane[5].word[9]$_DFF_PN0_/CLK, limit 5.100
+   CHECK FAIL skew/slow: 1.625 ns, from 3.322 at u_clock_root.u_reset_sync.stage2$_DFF_PN0_/CLK to 4.946, limit 0.700
+   level chamoli_spb     4634 sinks, arrival 3.322 to 4.946 ns
+   level u_part0         5344 sinks, arrival 3.870 to 4.927 ns      (u_part1 to u_part3 within 0.18 ns of it)
+   CHECK PASS insertion/typ: 3.143 ns      CHECK FAIL skew/typ: 1.035 ns
+   CHECK PASS insertion/fast: 2.175 ns     CHECK FAIL skew/fast: 0.713 ns
+   CHECK PASS sram/*/u_partN/*: all 16 SRAMs 0.023 to 0.230 ns ahead of their capture flops at every corner
+
+The earliest sink is the reset synchronizer, clocked 1.5 ns ahead of the
+top's registers on purpose (``doc/physical.rst``); without it the spread at
+slow is that of the partitions' own trees (1.06 ns).
+
+``make check-flat CHECKS_TOP_STAGE=grt CHECKS_PARTITION_STAGE=final``:
+
+.. code-block:: text
+
+   CHECK FAIL setup/func/slow: wns -0.522 ns, tns -19.394 ns, limit 0.000
+   CHECK FAIL hold/func/fast: wns -0.276 ns, tns -62.521 ns, limit 0.000
+   CHECK PASS setup/shift/slow: wns 27.597 ns, tns 0.000 ns, limit 0.000
+   CHECK FAIL hold/shift/fast: wns -0.276 ns, tns -22.036 ns, limit 0.000
+
+The setup misses lie inside each partition (``u_reader.port_crossing[4]`` to
+a hit-count clock gate, -0.522 ns in all four), the paths of route-5's own
+sign-off misses. The hold misses are between the top's own registers
+(``u_filter2`` to ``u_input``, ``u_dedupe``), where the top's clock wires are
+missing; they are to be read again on the top's routed database.
+
+The top's reset, scan-shift and power-ratio checks need its final database
+and did not run.
 
 ``make check-antenna-strict`` (new) was seen to fail its fault case (a
 400 um Metal2 wire on an inverter input, 12 items) and to pass the bare

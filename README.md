@@ -58,9 +58,11 @@ have their clock trees at 120.24 MHz. The design is **not signed off**.
 Figures come from the runs named, recorded in `runs/` (`runs/runs.csv` has
 the table). The RTL of every layout figure is that of commit 9e57ad3 (the
 partition's RTL is unchanged since b9c6b52). The partition's routed figures
-come from route-5 and the top's from top-route-3, both run with the flow of
-commit f8b9fae; the strict antenna check and the records came later
-(commit fcd4af0 and this one). Figures of earlier runs (route-3, place-12,
+come from route-5 (flow of commit f8b9fae) and the top's from top-route-3,
+whose flow is that of commit 1355103: f8b9fae set the top's hook after
+global routing, and its file (`flow/chamoli_spb/route_repair.tcl`) landed
+with the records in 1355103. The strict antenna check (commit fcd4af0) is
+not yet run on a layout. Figures of earlier runs (route-3, place-12,
 top-cts-3) name them. From global routing on, both levels' flows see
 sign-off's wire capacitance at each corner (1.12 times nominal at slow, 0.88
 at fast).
