@@ -69,6 +69,12 @@ are left have other causes:
   out of the reset tree's shared nets (removal is met at the leaves, or by
   the tree's own balance) and repairs slew and capacitance once more after
   the second repair; neither has been run yet.
+- Setup, the other 16 endpoints: ``u_reader.port_crossing`` to the hit
+  counts' clock-gate enables (-0.47 to -0.53 ns), route-3's path class. The
+  time goes in single-drive cells on loaded nets after extraction: an
+  ``a21oi_1`` into 129 fF (1.66 ns of slew, 1.34 ns) and an ``inv_1`` into
+  169 fF (1.19 ns of slew, 1.62 ns). A repair of slew and capacitance with
+  margins after the second repair is the fix for the next run.
 - Hold: one scan input (SCD) by 6 ps after extraction.
 - Slew: the same placement buffers of the hit counts' enable nets as in
   route-3 (``place13538``, ``place13555``), now at 2.774 ns.

@@ -81,6 +81,7 @@ at fast).
 | die | from the outline | 4173.60 x 3061.80 um (12.78 mm2) built; 4114.08 x 3039.12 um (12.50 mm2) from the outline derived at freeze | `doc/physical.rst` |
 | top setup at slow | no negative slack | -0.04 ns placed; +0.058 ns at global route with sign-off's wire capacitance | top-route-3 |
 | top hold | no negative slack | +0.050 ns at global route | top-route-3 |
+| flat timing across both levels | no negative slack | setup -0.522 ns at slow (paths inside the partitions); hold -0.276 ns at fast between the top's registers, read with the top at global route and its wires left out | `make check-flat`, route-5 and top-route-3 |
 | channels between partitions | at most 40 um | 36.32 um | `make check-area` |
 | hold buffers | under 10% of cell area | partition 2.51% (route-5), top 4.42% (top-route-3 at global route) | `make check-area` |
 | insertion delay, skew | at most 5.1 ns, 0.7 ns | partition alone 3.58 ns, skew 1.06 ns at slow (0.65 typ, 0.43 fast); flat across both levels with the top at global route (its wires left out) 4.95 ns and 1.63 ns at slow; the flow's estimate with wires puts the top's registers at 6.28 ns | `make check-clock-partition`, `make check-clock`, top-route-3 |
