@@ -37,6 +37,7 @@ clocks         PASS
 sdc            PASS
 routing        PASS
 lvs            PASS
+drc            open     not ended; 103 items in the back-end deck (below)
 coverage       PASS
 rtl            PASS
 macros         PASS
@@ -46,7 +47,25 @@ gatesim        PASS     20 of 20 items
 mutants        PASS
 =============  =======  ==========================================================
 
-DRC_PLACEHOLDER
+The drc check had not ended when this record was written (two of its
+decks, ``extra0`` and ``extra4``, still running after more than two hours).
+The decks that had ended give:
+
+.. code-block:: text
+
+   front    0 items
+   back     103 items: TV1.a (TopVia1 width) 22, TV1.b (TopVia1 space) 80, M5.b (Metal5 space) 1
+   extra1, extra2, extra3, extra5    0 items
+
+Every one of the 103 lies at x = 1353 to 1356 um, along the west edge of the
+east SRAMs. There the core grid's via stacks from Metal1 to its 16 um
+TopMetal1 strap and the SRAM grid, whose Metal5 straps are drawn over the
+macros' boundary, each put TopVia1 arrays under the same strap, offset from
+each other, so that they merge into odd shapes and stand too close. The
+grid needs one owner for the vias there (``flow/spb_partition/pdn.tcl``):
+a fix for the next run, not made in this one. Route-3's drc never ended
+either, so it is not known from sign-off whether route-3 had the same
+faults; its grid was the same.
 
 Compared with route-3, the per-corner wire capacitance and the second repair
 (route-4's flow) took the worst setup miss from -0.90 ns (50 endpoints) to
