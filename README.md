@@ -20,7 +20,7 @@ The RTL is frozen at commit 9e57ad3 (see below). Both levels are placed and
 have their clock trees at 120.24 MHz. The design is **not signed off**.
 
 - Partition: routed to GDS in run route-5 (the flow of commit f8b9fae, rebuilt
-  from synthesis on a clean build folder) and signed off in full on it
+  from synthesis on a clean build folder), with a full sign-off run on it
   (`runs/spb_partition_signoff.rst`). The per-corner wire capacitance and the
   second repair after global routing took the worst setup miss from -0.90 ns
   (route-3) to -0.60 ns and hold from -0.095 to -0.006 ns; sign-off ends
@@ -31,8 +31,9 @@ have their clock trees at 120.24 MHz. The design is **not signed off**.
   cause. Its drc had not ended when this pass closed; the decks that had
   ended found 103 TopVia1 and Metal5 spacing faults in one column of the
   power grid, where the core grid's via stacks and the SRAM grid's straps
-  meet under one TopMetal1 strap (listed; the grid fix is open). Every SRAM clock now arrives 0.02 to 0.23 ns ahead of its capture
-  flops at every corner (design review R10).
+  meet under one TopMetal1 strap (listed; the grid fix is open). Every
+  SRAM clock now arrives 0.02 to 0.23 ns ahead of its capture flops at
+  every corner (design review R10).
 - Top: rebuilt in run top-route-3 on the partition's views from route-5,
   with the same per-corner wire capacitance and a second repair at global
   route: +0.058 ns setup and +0.050 ns hold there, no overflow, no antenna
@@ -49,7 +50,7 @@ have their clock trees at 120.24 MHz. The design is **not signed off**.
 | RTL, both levels, full size (W = 6) | done and frozen, `rtl/` |
 | testbench, ten runs, mutants, coverage | done, `tb/`; mutants pass at both levels (top 2 of 2 items, partition 2 of 2), coverage 98.9% of lines and 99.3% of branches |
 | constraints, func and shift, both levels | done, `constraints/` |
-| partition: floorplan, scan, placement, tree, routing, GDS, views | done, `flow/spb_partition/`; route-5 signed off in full with setup, hold, slew, one antenna and grid-via DRC misses (drc not ended) |
+| partition: floorplan, scan, placement, tree, routing, GDS, views | done, `flow/spb_partition/`; route-5 through a full sign-off run: setup, hold, slew, one antenna and grid-via DRC misses (drc not ended) |
 | top: floorplan, scan segments, placement, tree, global route | done, `flow/chamoli_spb/`; top-route-3 at global route +0.058 ns setup, +0.050 ns hold with sign-off's wire capacitance |
 | top: detailed routing, GDS, views, layout sign-off | open: top-route-3's detailed route had not converged within this pass; antenna repair after it is a stage of its own (`make top-antenna`) |
 | own checks: flat timing, clock tree, area, reset X, scan flush, power ratios, flat IR, strict antennas | written and each seen to fail on a bad input, `flow/checks/`; results in `runs/own_checks.rst` for the partition; the top's need its final database |
