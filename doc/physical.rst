@@ -271,11 +271,12 @@ routing     Metal2 to Metal5, derates 0.65 (Metal2), 0.5 (Metal3) and 0.15
             sign-off extracts it (1.12 slow, 0.88 fast); after the flow's
             repair, rebuffer chains of four or more taken out, SRAM clocks
             outside 0.1 to 0.4 ns of lead moved back to 0.25 ns, and setup
-            and hold repaired again with 0.1 ns margins (route-4)
+            and hold repaired again with 0.1 ns margins (route-4); one
+            antenna round after the detailed route (route-5)
 views       one session per corner, the SPEF's capacitance scaled to the
             corner
-all         corners slow and fast with the SRAM's views, 4 threads (8 for
-            detailed routing)
+all         corners slow and fast with the SRAM's views; NUM_CORES set on
+            make's command line (route-5: 12)
 ==========  ===================================================================
 
 Top
