@@ -139,7 +139,9 @@ only its SIGNOFF PASS signs the design off.
     make spb_partition-final     # partition through routing and GDS
     make spb_partition-final-views   # its abstract and one timing view per corner
     make top-final               # the top through routing and GDS
+    make top-antenna             # antenna repair on a copy of the routed top, round by round, then its GDS
     make check-flat check-clock check-area sim-checks power-ratio ir-flat
+    make check-antenna-strict    # the strict antenna deck on the top's GDS (check-antenna-strict-fault: its fault case)
 
 `make ci` runs the model's unit checks, checks that the committed vectors
 equal a fresh generation, runs `signoff --only lock,design,bench,mutants` at
