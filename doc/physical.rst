@@ -465,8 +465,8 @@ repair then added 489 diodes, and the second route it started was stopped at
 21,810 violations after its first iteration. Top-route-3 rebuilt the top
 with sign-off's wire capacitance at each corner from global routing on:
 +0.058 ns setup and +0.050 ns hold there, no overflow, no antenna violation.
-Its detailed route had not converged when the pass ended (675 violations
-after iteration 7), so the top has no routed database yet
+Its detailed route had not converged when the pass ended (119 violations
+after iteration 12), so the top has no routed database yet
 (``runs/chamoli_spb_route.rst``).
 
 Partition results

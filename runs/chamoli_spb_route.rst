@@ -204,12 +204,13 @@ iteration:
 
 .. code-block:: text
 
-   iteration   0       1       2       3      4      5      6     7
-   violations  51,172  25,559  24,502  3,697  1,777  1,172  842   675
+   iteration   0       1       2       3      4      5      6     7     8     9     10    11    12
+   violations  51,172  25,559  24,502  3,697  1,777  1,172  842   675   519   404   200   154   119
 
-It follows top-route-1 (55,730, 27,185, 24,636, 3,140, 1,064, 592, 441, 362)
-a few iterations behind in the tail, and was still converging, at one
-iteration in about 15 minutes, when this pass ended. The top has no routed
+It follows top-route-1 (55,730, 27,185, 24,636, 3,140, 1,064, 592, 441, 362,
+285, 216 over its first ten iterations), and was still converging, at one
+iteration in 10 to 20 minutes, when this pass had to land (17:25, iteration
+13 running); top-route-1 needed 22 more iterations from 216. The top has no routed
 database, GDS or layout sign-off from it.
 
 Not run

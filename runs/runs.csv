@@ -43,4 +43,4 @@ route-5-grt,spb_partition,49465,global route with per-corner wire RC and second 
 route-5,spb_partition,49465,detailed route and sign-off timing,-0.602,-5.37,-0.006,0,0,818387,,51.1,spb_partition_signoff.rst
 top-route-3-place,chamoli_spb,26617,placement timing repair,-0.04,-0.06,,,,,,,chamoli_spb_route.rst
 top-route-3-grt,chamoli_spb,26617,global route with per-corner wire RC and second repair,0.058,0.0,0.050,0,,643452,,92.5,chamoli_spb_route.rst
-top-route-3,chamoli_spb,26617,detailed route (675 violations after iteration 7; not finished within this pass),,,,,675,,,,chamoli_spb_route.rst
+top-route-3,chamoli_spb,26617,detailed route (119 violations after iteration 12; not finished within this pass),,,,,119,,,,chamoli_spb_route.rst

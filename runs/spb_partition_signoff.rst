@@ -7,7 +7,9 @@ Route-5
 ``signoff run signoff/spb_partition.toml -j 4 --record`` on the routed
 partition of route-5 (RTL of 9e57ad3, flow of commit f8b9fae: route-4's flow
 with one antenna round after the detailed route), both modes, every corner.
-The run started at 14:11 and its figures below were read at 16:05 and later.
+The run started at 14:11 and ended at 17:20 with SIGNOFF FAIL (24 passed;
+failed: antenna, drc; open: slack, electrical, both listed). With
+``--record`` it wrote its figures to ``runs/signoff.csv``.
 
 =============  =======  ==========================================================
 check          verdict  note
@@ -37,7 +39,8 @@ clocks         PASS
 sdc            PASS
 routing        PASS
 lvs            PASS
-drc            open     not ended; 103 items in the back-end deck (below)
+drc            ERROR    two extra decks not finished after 180 minutes;
+                        103 items in the back-end deck (below)
 coverage       PASS
 rtl            PASS
 macros         PASS
@@ -47,9 +50,9 @@ gatesim        PASS     20 of 20 items
 mutants        PASS
 =============  =======  ==========================================================
 
-The drc check had not ended when this record was written (two of its
-decks, ``extra0`` and ``extra4``, still running after more than two hours).
-The decks that had ended give:
+The drc check ended in ERROR: two of the kit's extra decks (``extra0`` and
+``extra4``, each on one core) had not finished after 180 minutes, the limit
+with the partition's patience. The other decks give:
 
 .. code-block:: text
 

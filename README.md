@@ -28,17 +28,18 @@ have their clock trees at 120.24 MHz. The design is **not signed off**.
   a hold buffer that the second repair put in the reset tree), hold
   (-0.006 ns, one scan input), slew (15 pins, 2.77 ns against 2.51) and one
   antenna net at a partition input, each listed in `signoff/pending` with its
-  cause. Its drc had not ended when this pass closed; the decks that had
-  ended found 103 TopVia1 and Metal5 spacing faults in one column of the
-  power grid, where the core grid's via stacks and the SRAM grid's straps
-  meet under one TopMetal1 strap (listed; the grid fix is open). Every
+  cause. Its drc ended in ERROR (two of the kit's extra decks not finished
+  after 180 minutes); the other decks found 103 TopVia1 and Metal5 spacing
+  faults in one column of the power grid, where the core grid's via stacks
+  and the SRAM grid's straps meet under one TopMetal1 strap (listed; the
+  grid fix is open). The run ended SIGNOFF FAIL. Every
   SRAM clock now arrives 0.02 to 0.23 ns ahead of its capture flops at
   every corner (design review R10).
 - Top: rebuilt in run top-route-3 on the partition's views from route-5,
   with the same per-corner wire capacitance and a second repair at global
   route: +0.058 ns setup and +0.050 ns hold there, no overflow, no antenna
-  violation. Its detailed route was still converging (675 violations after
-  iteration 7, in the spine's windows as in top-route-1) when this pass
+  violation. Its detailed route was still converging (119 violations after
+  iteration 12, where top-route-1 needed 32) when this pass
   ended, so the top has no routed database, GDS or layout sign-off
   (`runs/chamoli_spb_route.rst`). The top's sign-off checks that need no
   layout (lock, design, bench, coverage and mutants) pass in CI.
@@ -50,7 +51,7 @@ have their clock trees at 120.24 MHz. The design is **not signed off**.
 | RTL, both levels, full size (W = 6) | done and frozen, `rtl/` |
 | testbench, ten runs, mutants, coverage | done, `tb/`; mutants pass at both levels (top 2 of 2 items, partition 2 of 2), coverage 98.9% of lines and 99.3% of branches |
 | constraints, func and shift, both levels | done, `constraints/` |
-| partition: floorplan, scan, placement, tree, routing, GDS, views | done, `flow/spb_partition/`; route-5 through a full sign-off run: setup, hold, slew, one antenna and grid-via DRC misses (drc not ended) |
+| partition: floorplan, scan, placement, tree, routing, GDS, views | done, `flow/spb_partition/`; route-5 through a full sign-off run: setup, hold, slew, one antenna and grid-via DRC misses (drc ERROR: two decks timed out) |
 | top: floorplan, scan segments, placement, tree, global route | done, `flow/chamoli_spb/`; top-route-3 at global route +0.058 ns setup, +0.050 ns hold with sign-off's wire capacitance |
 | top: detailed routing, GDS, views, layout sign-off | open: top-route-3's detailed route had not converged within this pass; antenna repair after it is a stage of its own (`make top-antenna`) |
 | own checks: flat timing, clock tree, area, reset X, scan flush, power ratios, flat IR, strict antennas | written and each seen to fail on a bad input, `flow/checks/`; results in `runs/own_checks.rst` for the partition; the top's need its final database |
@@ -80,7 +81,7 @@ at fast).
 | partition hold | no negative slack | -0.006 ns at fast, 1 endpoint (routed, sign-off) | partition sign-off, route-5 |
 | partition slew | at most 2.507 ns at slow | 15 pins up to 2.774 ns | partition sign-off, route-5 |
 | partition antennas | none | 1 net (hit_word[184], ratio 339 against 200) | partition sign-off, route-5 |
-| partition layout rules | none | 103 items in the back-end deck (TopVia1 width and space, one Metal5 space) in one grid column; two decks not ended | partition sign-off drc, route-5 |
+| partition layout rules | none | 103 items in the back-end deck (TopVia1 width and space, one Metal5 space) in one grid column; two extra decks not finished in 180 minutes (ERROR) | partition sign-off drc, route-5 |
 | SRAM clock ahead of capture flops | 0 to 0.5 ns | 0.079 to 0.230 ns at slow, 0.023 to 0.152 ns at typical and fast, every SRAM | `make check-clock-partition` (scaled SPEF), route-5 |
 | partition outline | 1.5:1 at 52% | built 2048.64 x 1364.58 um (51.1%); derived at freeze 2018.88 x 1353.24 um | route-5, `flow/lib/outline.tcl` |
 | die | from the outline | 4173.60 x 3061.80 um (12.78 mm2) built; 4114.08 x 3039.12 um (12.50 mm2) from the outline derived at freeze | `doc/physical.rst` |
