@@ -210,7 +210,7 @@ iteration:
 It follows top-route-1 (55,730, 27,185, 24,636, 3,140, 1,064, 592, 441, 362,
 285, 216 over its first ten iterations), and was still converging, at one
 iteration in 10 to 20 minutes, when this pass had to land (17:25, iteration
-13 running); top-route-1 needed 22 more iterations from 216. The top has no routed
+13 running); top-route-1 needed 23 more iterations from 216. The top has no routed
 database, GDS or layout sign-off from it.
 
 Not run
