@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the block owner's requirements before any
 design work. Each finding came with a failing case worked through the plan,
 and the plan and the specification were changed wherever a fix is listed. A
-second review of the changed plan found three more cases (S1 to S3).
+second review of the changed plan found three more cases (S1 to S3), and a
+review of the taller spine three more (T1 to T3).
 
 The bench runs named below are described in the test plan
 (doc/verification.rst). Flow and sign-off runs are recorded in runs/, and a
@@ -230,3 +231,54 @@ Second review
      - The band is fixed at the largest half-width plus the cosine
        correction, so no write of HW needs a flush.
      - flush, with a track near a zone boundary
+
+Review of the taller spine
+--------------------------
+
+The spine grew from 330 to 500 um after the top's placements and routes
+showed 1,300 nets across its centre (doc/physical.rst, Spine height). The
+change was reviewed against the requirements and the plan before its first
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - T1
+     - The north edge moves up by 170.10 um, and with it the north taps
+       (VDD from y = 3009.12 to 3179.22 um, VSS from 2975.12 to 3145.22 um).
+       A chip that kept the old tap row would put its VDD tap across the new
+       VSS and VDD straps.
+     - serious
+     - The taps stay on the north and south edges at the same x, and the
+       north row follows the die edge, as it did when the outline was
+       derived at freeze. The integration notes give the die and every tap
+       centre.
+     - top-route-5's floorplan (tap lines of ``taps.tcl``),
+       doc/integration.rst
+   * - T2
+     - The 55% share counts every Metal3 and Metal5 track. The via stacks
+       from the rails to the spine, channel and margin straps block one
+       Metal3 and three Metal5 tracks in each row, which leaves about 1,874
+       tracks across the spine: the nets take 70% of them, and 82% with the
+       global route's 15% derate. The old spine had 1,244 such tracks for
+       1,310 nets.
+     - serious
+     - The share is stated on usable tracks as well, and the height is kept
+       at 500 um, to be confirmed by the global and detailed route before it
+       is taken as the outline.
+     - top-route-5 (global route overflow and detailed route), in
+       runs/chamoli_spb_route.rst
+   * - T3
+     - Each branch from the root at the spine centre to a partition clock
+       pin is 85.05 um longer, which adds up to 0.05 ns of insertion (about
+       6.82 ns against 5.1 ns). Skew does not change, since all four
+       branches grow alike.
+     - minor
+     - None in this change. The insertion delay is already open.
+     - flat clock check on top-route-5

@@ -100,7 +100,11 @@ up to TopMetal1, so no chip signal may cross the block.
 
 The chip feeds each rail at five TopMetal2 taps. Each of the north and south
 edges carries five taps at x = (i + 0.5) x W / 5, where W is the die width,
-and the rails alternate along the edge.
+and the rails alternate along the edge. The north row stands at the north
+edge, so it moves with the die height: on the 4114.08 x 3209.22 um die the
+tap centres are y = 3179.22 um (VDD) and 3145.22 um (VSS) in the north and
+y = 30.00 um (VSS) and 64.00 um (VDD) in the south, and each tap is 30 um
+square (doc/physical.rst).
 
 ========  ===========  =========
 edge      i            rail

@@ -324,14 +324,45 @@ partition when the outline changes at RTL freeze:
   (channel) + 2 x 20 (margins) = 4113.76 um, rounded up to whole 0.48 um
   sites, 4114.08 um. The rounding goes to the centre channel, which is
   36.32 um against the limit of 40 um.
-* height: 2 x 1353.24 + 330 (spine) = 3036.48 um, rounded up to whole
-  3.78 um rows, 3039.12 um (12.50 mm2). The spine is 332.64 um high.
+* height: 2 x 1353.24 + 500 (spine) = 3206.48 um, rounded up to whole
+  3.78 um rows, 3209.22 um (13.20 mm2). The spine is 502.74 um high.
+  Up to top-route-4 the spine was 330 um (332.64 um after rounding, a die of
+  4114.08 x 3039.12 um, 12.50 mm2); the next section gives the reason for
+  the change.
 * On the earlier outline of 2048.64 x 1364.58 um (routes 1 to 5, top runs
   up to top-route-3) the same rules gave 4173.60 x 3061.80 um (12.78 mm2).
 * With the planned outline (1741.92 x 1160.46 um) the same rules gave
   3560.16 x 2653.56 um.
 * The plan sized the spine for about 510 nets across its centre on Metal3
-  and Metal5, which have 2 x 332.64 / 0.42 = 1584 tracks there.
+  and Metal5, which had 2 x 332.64 / 0.42 = 1584 tracks there.
+
+Spine height
+~~~~~~~~~~~~
+
+At every placement of the top, 1,205 to 1,310 nets crossed the spine's
+centre line, against the 510 that the plan counted
+(runs/chamoli_spb_spine_congestion.rst). The boundary dedupe compares each
+zone's points with its neighbour's, and zones 0 and 2 lie west of the centre
+while 1 and 3 lie east, so its group bus and comparators span the centre
+wherever it is placed. In the 332.64 um spine these nets took 83% of the
+Metal3 and Metal5 tracks, and the detailed route needed 32 iterations
+(about 4 hours) to reach zero violations; capped routes left hundreds of
+violations in the spine (runs/chamoli_spb_route.rst).
+
+We therefore set the spine from the measured count:
+
+* 500 um (502.74 um on whole rows) gives 2 x 502.74 / 0.42 = 2394 tracks on
+  Metal3 and Metal5, of which 1,310 nets take 55%;
+* the supply rails' via stacks under the spine, channel and margin straps
+  block one Metal3 and three Metal5 tracks in each 3.78 um row, which leaves
+  about 1,874 tracks that can cross the whole spine, so the nets take 70%
+  of those (105% of the 1,244 such tracks of the old spine);
+* the global route keeps 15% of every layer above Metal2 back for the
+  detailed router again (0 before, to avoid overflow);
+* the die grows by 0.70 mm2 (5.6%), and the width is unchanged.
+
+The planned share of 32% would have needed about 850 um. The change was
+reviewed as the plan was (doc/design_review.rst, T1 to T3).
 
 The partitions are placed by query from the die and the partition master
 (``flow/chamoli_spb/floorplan.tcl``):
@@ -340,13 +371,13 @@ The partitions are placed by query from the die and the partition master
 instance  zone  orientation  origin (um)
 ========  ====  ===========  ===================
 u_part0   0     R0           20, 0
-u_part1   1     R0           2104.96, 0
-u_part2   2     MX           20, 1697.22
-u_part3   3     MX           2104.96, 1697.22
+u_part1   1     R0           2075.20, 0
+u_part2   2     MX           20, 1855.98
+u_part3   3     MX           2075.20, 1855.98
 ========  ====  ===========  ===================
 
-Rows are kept only in the spine, 6 um clear of the partitions' port edges
-(y = 1370.58 to 1691.22 um), so the top's cells cannot stand in the channels
+Rows are kept only in the spine, at least 6 um clear of the partitions' port
+edges (y = 1360.80 to 1848.42 um), so the top's cells cannot stand in the channels
 or margins, which hold only supply straps.
 
 Pins
@@ -395,15 +426,17 @@ only ones, so they are also the IR analysis's sources:
 ====  ========  ==========  ==========
 i     x um      north edge  south edge
 ====  ========  ==========  ==========
-0     417.36    VDD         VSS
-1     1252.08   VSS         VDD
-2     2086.80   VDD         VSS
-3     2921.52   VSS         VDD
-4     3756.24   VDD         VSS
+0     411.41    VDD         VSS
+1     1234.225  VSS         VDD
+2     2057.04   VDD         VSS
+3     2879.855  VSS         VDD
+4     3702.67   VDD         VSS
 ====  ========  ==========  ==========
 
-The strap centres are y = 3031.80 um (north VDD), 2997.80 um (north VSS),
-30.00 um (south VSS) and 64.00 um (south VDD).
+The x positions are snapped to the 5 nm grid. The strap centres, and so the
+taps, are y = 3179.22 um (north VDD), 3145.22 um (north VSS), 30.00 um (south
+VSS) and 64.00 um (south VDD). The north row moves with the north edge when
+the die height changes (170.10 um up from top-route-4's die).
 
 Scan
 ~~~~
@@ -458,8 +491,9 @@ clock tree  clusters of 8, buffers every 100 um; in our own hook the
             the SDC is read again, and after a first repair each register
             whose output misses setup and whose input has the time is clocked
             earlier by the miss
-routing     Metal2 to TopMetal1, Metal2 derated by 0.3 and the rest kept whole
-            (at 0.15 the spine overflowed), global route stops after 10 extra
+routing     Metal2 to TopMetal1, Metal2 derated by 0.3 and the rest by 0.15
+            (kept whole up to top-route-4, where at 0.15 the 330 um spine
+            overflowed), global route stops after 10 extra
             iterations and leaves the rest to the detailed router; from global
             routing on, each corner's wire capacitance scaled as sign-off
             extracts it (1.12 slow, 0.88 fast), then setup and hold repaired
@@ -469,7 +503,13 @@ routing     Metal2 to TopMetal1, Metal2 derated by 0.3 and the rest kept whole
             router's check finds, round by round on a copy; top-route-4's
             detailed route was capped at nine iterations on make's command
             line (``DETAILED_ROUTE_END_ITERATION=8``) and its antenna round
-            stopped, so that the pass ended with a GDS and a sign-off run
+            stopped, so that the pass ended with a GDS and a sign-off run;
+            from top-route-5 on the detailed route runs to its end
+ECO         ``make top-eco`` on the filled and extracted top: slew and
+            capacitance, then setup (0.1 ns margin) and hold (0.03 ns)
+            repaired on the extracted SPEF of each corner, only the changed
+            cells legalized, their nets routed again, then antennas repaired
+            round by round
 all         corners slow and fast, 4 threads
 ==========  ==================================================================
 

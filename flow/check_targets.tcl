@@ -46,7 +46,7 @@ set outline_tolerance 0.02
 if {$level eq "chamoli_spb"} {
   set top_signal_layer TopMetal1
   set top_supply_layer TopMetal2
-  set spine_target 330.0
+  set spine_target 500.0
   set spine_tolerance 5.0
   set channel_limit 40.0
   set keepout $::env(TOP_HALO)

@@ -53,7 +53,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # The die is derived from the partition outline, so it follows the partition
 # when its size changes at RTL freeze. It is rounded up to whole sites and
 # rows, so that the core fills it.
-export TOP_SPINE_HEIGHT = 330
+export TOP_SPINE_HEIGHT = 500
 export TOP_CHANNEL_WIDTH = 36
 export TOP_SIDE_MARGIN = 20
 export TOP_HALO = 6
