@@ -18,6 +18,7 @@ POWER_CHECK_IDLE_PCT ?= 15
 POWER_CHECK_QUARTER_PCT ?= 40
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
+STA ?= sta
 IVERILOG ?= iverilog
 VVP ?= vvp
 
@@ -30,7 +31,7 @@ POWER_CHECK_TOP_RTL = rtl/chamoli_spb.v $(sort $(wildcard rtl/spb_top_*.v)) rtl/
 POWER_CHECK_BENCH = flow/power/chamoli_spb_power.v tb/chamoli_spb_tb.v
 POWER_CHECK_SESSION = SPB_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -threads 4 -no_init -no_splash -exit
 
-.PHONY: power-ratio power-ratio-runs ir-flat ir-flat-runs
+.PHONY: power-ratio power-ratio-runs power-ratio-flat-runs ir-flat ir-flat-runs
 .DELETE_ON_ERROR:
 
 # RATIO CHECK
@@ -43,12 +44,21 @@ power-ratio:
 	  $(foreach run,$(POWER_CHECK_RUNS),$(POWER_CHECK)/$(run)_power.rpt) > $(POWER_CHECK)/power_ratio.txt; \
 	  status=$$?; \
 	  cat $(POWER_CHECK)/power_ratio.txt; \
-	  if [ -f $(POWER_CHECK_TOP_RESULTS)/6_final.v ]; then \
-	    echo "CHECK FAIL power_ratio chamoli_spb: a final top netlist exists, but the flat top run is not written yet"; \
-	    status=1; \
-	  else \
-	    echo "power_ratio chamoli_spb: not run, no final top netlist ($(POWER_CHECK_TOP_RESULTS)/6_final.v)"; \
+	  echo; \
+	  if [ ! -f $(POWER_CHECK_TOP_NETLIST) ]; then \
+	    echo "CHECK FAIL power_ratio chamoli_spb: no final top netlist ($(POWER_CHECK_TOP_NETLIST))"; \
+	    exit 1; \
 	  fi; \
+	  if ! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-ratio-flat-runs; then \
+	    echo "CHECK FAIL power_ratio chamoli_spb: flat runs on the final top did not complete"; \
+	    exit 1; \
+	  fi; \
+	  awk -v idle_limit=$(POWER_CHECK_IDLE_PCT) -v quarter_limit=$(POWER_CHECK_QUARTER_PCT) -v stage=6_final \
+	    -f flow/checks/power/flat_ratio.awk \
+	    $(foreach run,$(POWER_CHECK_RUNS),$(POWER_FLAT)/$(run)_power.rpt $(POWER_FLAT)/$(run)_clocks.txt) \
+	    > $(POWER_FLAT)/power_ratio.txt || status=1; \
+	  echo "top netlist $(POWER_CHECK_TOP_NETLIST), partition netlist $(POWER_CHECK_NETLIST)"; \
+	  cat $(POWER_FLAT)/power_ratio.txt; \
 	  exit $$status
 
 power-ratio-runs: $(foreach run,$(POWER_CHECK_RUNS),$(POWER_CHECK)/$(run)_power.rpt)
@@ -219,3 +229,51 @@ $(IR_FLAT)/top_%.log: $(IR_FLAT)/top_powers.txt $(IR_FLAT)/top_%.sources flow/ch
 	IR_ODB=$(IR_FLAT)/top.odb IR_NET=$* IR_POWERS=$< IR_VOLTAGES=$(IR_FLAT)/top_$*.csv IR_SOURCES=$(IR_FLAT)/top_$*.sources \
 	  IR_PINS="u_part0 u_part1 u_part2 u_part3" $(IR_FLAT_SESSION) > $@ 2>&1
 	grep -q "^IR worst $* all " $@
+
+# FLAT TOP RUNS
+# The top's final netlist with the partition's in all four places, dumped in full, so that the top's own cells and
+# each partition take their own activity. One session links the two netlists flat and reads both SPEFs.
+POWER_FLAT = $(POWER_CHECK)_flat
+POWER_CHECK_TOP_NETLIST ?= $(POWER_CHECK_TOP_RESULTS)/6_final.v
+POWER_CHECK_TOP_SPEF ?= $(POWER_CHECK_TOP_RESULTS)/6_final.spef
+POWER_CHECK_TOP_SDC ?= $(POWER_CHECK_TOP_RESULTS)/6_final.sdc
+POWER_FLAT_BENCH = flow/checks/power/chamoli_spb_flat_power.v tb/chamoli_spb_tb.v
+
+power-ratio-flat-runs: $(foreach run,$(POWER_CHECK_RUNS),$(POWER_FLAT)/$(run)_power.rpt $(POWER_FLAT)/$(run)_clocks.txt)
+
+$(POWER_FLAT)/top.v: $(POWER_CHECK_TOP_NETLIST) $(POWER_CHECK_TOP_SPEF) $(POWER_CHECK_TOP_SDC)
+	@mkdir -p $(@D)
+	cp $(POWER_CHECK_TOP_SPEF) $(POWER_FLAT)/top.spef
+	cp $(POWER_CHECK_TOP_SDC) $(POWER_FLAT)/top.sdc
+	grep -q "^\*D_NET" $(POWER_FLAT)/top.spef
+	cp $(POWER_CHECK_TOP_NETLIST) $@
+
+$(POWER_FLAT)/bench.vvp: $(POWER_FLAT)/top.v $(POWER_CHECK)/spb_partition.v $(POWER_FLAT_BENCH) $(POWER_CHECK_CELL_MODELS)
+	$(IVERILOG) -g2012 -DFUNCTIONAL -s chamoli_spb_flat_power -o $@ $(POWER_FLAT_BENCH) $< $(POWER_CHECK)/spb_partition.v \
+	  $(POWER_CHECK_SRAM_MODELS) $(POWER_CHECK_CELL_MODELS) 2> $(POWER_FLAT)/iverilog.log
+
+$(POWER_FLAT)/%.vcd: $(POWER_FLAT)/bench.vvp build/powercheck/rtl/%.log
+	start=$$(awk '$$2 == "window_start_ns" { print $$3 }' build/powercheck/rtl/$*.log); \
+	test -n "$$start"; \
+	$(VVP) -n $< +test=$* +period_ns=$(POWER_CHECK_PERIOD_NS) +dump_file=$@ +dump_start_ns=$$start > $(POWER_FLAT)/$*.log
+	grep -q "^BENCH PASS" $(POWER_FLAT)/$*.log
+	grep "FIGURE window" build/powercheck/rtl/$*.log > $(POWER_FLAT)/$*.rtl_window
+	grep "FIGURE window" $(POWER_FLAT)/$*.log | cmp - $(POWER_FLAT)/$*.rtl_window
+
+# Make removes the full dump at the end and keeps only its window, because the dump is the largest file of the check.
+$(POWER_FLAT)/%_window.vcd: $(POWER_FLAT)/%.vcd
+	end=$$(awk '$$2 == "window_end_ns" { printf "%d", $$3 * 1000 + 0.5 }' $(POWER_FLAT)/$*.log); \
+	awk -v end=$$end -v summary=$(POWER_FLAT)/$*_window.txt -f flow/power/window.awk $< > $@
+
+.SECONDARY: $(foreach run,$(POWER_CHECK_RUNS),$(POWER_FLAT)/$(run)_window.vcd)
+
+$(POWER_FLAT)/%_clocks.txt: $(POWER_FLAT)/%_window.vcd flow/checks/power/clock_edges.awk
+	awk -v expected="top u_part0 u_part1 u_part2 u_part3" -f flow/checks/power/clock_edges.awk $< > $@
+
+$(POWER_FLAT)/%_power.rpt: $(POWER_FLAT)/%_window.vcd $(POWER_CHECK)/partition.spef flow/checks/power/flat_power.tcl
+	POWER_TOP_NETLIST=$(POWER_FLAT)/top.v POWER_PARTITION_NETLIST=$(POWER_CHECK)/spb_partition.v \
+	  POWER_TOP_SPEF=$(POWER_FLAT)/top.spef POWER_PARTITION_SPEF=$(POWER_CHECK)/partition.spef \
+	  POWER_SDC=$(POWER_FLAT)/top.sdc POWER_VCD=$< POWER_SCOPE=chamoli_spb_flat_power/bench/dut \
+	  POWER_INSTANCES=$(POWER_FLAT)/$*_instances.txt FLOW_HOME=$(FLOW_HOME) \
+	  $(STA) -threads 4 -no_splash -exit flow/checks/power/flat_power.tcl > $@ 2>&1
+	grep -q "^POWER total " $@
