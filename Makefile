@@ -184,12 +184,14 @@ include flow/checks/power/power_checks.mk
 
 # FULL BUILD AND SIGN-OFF
 # Both levels from a clean checkout to GDS, then sign-off and the project's own checks. Every step runs, and the
-# target fails at the end if any did. The partition's final layout is its timing ECO's variant (base-eco), the top's
-# the antenna stage's (base-antenna), built on the ECO's views and GDS.
+# target fails at the end if any did. The final layout of each level is its timing ECO's variant (base-eco); the top
+# is built on the partition ECO's views and GDS, and its ECO repairs antennas as well.
 SIGNOFF_OUT = build/signoff
 PARTITION_FINAL = build/spb_partition/results/ihp-sg13g2/spb_partition/base-eco
-TOP_FINAL = build/chamoli_spb/results/ihp-sg13g2/chamoli_spb/base-antenna
+TOP_FINAL = build/chamoli_spb/results/ihp-sg13g2/chamoli_spb/base-eco
 FINAL_CHECKS = CHECKS_TOP_RESULTS=$(TOP_FINAL) SPB_PARTITION_VARIANT=base-eco
+# Threads of the layout steps; a run repeats exactly only at the same count.
+SIGNOFF_CORES ?= 8
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
@@ -197,11 +199,12 @@ signoff:
 	run() { name=$$1; shift; echo "== $$name"; \
 	  if "$$@" > $(SIGNOFF_OUT)/$$name.log 2>&1; then echo "PASS $$name"; \
 	  else echo "FAIL $$name"; tail -n 5 $(SIGNOFF_OUT)/$$name.log; status=1; fi; }; \
-	run partition_layout $(MAKE) --no-print-directory spb_partition-final NUM_CORES=8; \
-	run partition_eco $(MAKE) --no-print-directory spb_partition-eco NUM_CORES=8; \
+	run partition_layout $(MAKE) --no-print-directory spb_partition-final NUM_CORES=$(SIGNOFF_CORES); \
+	run partition_eco $(MAKE) --no-print-directory spb_partition-eco NUM_CORES=$(SIGNOFF_CORES); \
 	run partition_views $(MAKE) --no-print-directory spb_partition-final-views SPB_PARTITION_VARIANT=base-eco; \
-	run top_layout $(MAKE) --no-print-directory top-route NUM_CORES=8 PARTITION_GDS=$(CURDIR)/$(PARTITION_FINAL)/6_final.gds; \
-	run top_antenna $(MAKE) --no-print-directory top-antenna NUM_CORES=8 PARTITION_GDS=$(CURDIR)/$(PARTITION_FINAL)/6_final.gds; \
+	run top_layout $(MAKE) --no-print-directory top-route NUM_CORES=$(SIGNOFF_CORES) PARTITION_GDS=$(CURDIR)/$(PARTITION_FINAL)/6_final.gds; \
+	run top_final $(MAKE) --no-print-directory top-final NUM_CORES=$(SIGNOFF_CORES) PARTITION_GDS=$(CURDIR)/$(PARTITION_FINAL)/6_final.gds; \
+	run top_eco $(MAKE) --no-print-directory top-eco NUM_CORES=$(SIGNOFF_CORES) PARTITION_GDS=$(CURDIR)/$(PARTITION_FINAL)/6_final.gds; \
 	run partition_signoff $(SIGNOFF) run signoff/spb_partition.toml -j 4 -D partition_results=$(PARTITION_FINAL) \
 	  --out $(SIGNOFF_OUT)/spb_partition; \
 	run top_signoff $(SIGNOFF) run signoff/chamoli_spb.toml -j 4 -D top_results=$(TOP_FINAL) \

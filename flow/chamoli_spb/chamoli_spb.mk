@@ -7,7 +7,7 @@ TOP_OBJECTS = $(TOP_WORK)/objects/ihp-sg13g2/chamoli_spb/$(TOP_VARIANT)
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(TOP_ROOT)/flow/chamoli_spb/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-antenna top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-antenna top-eco top-final
 .PHONY: top-check top-early top-early-synth top-report top-congestion top-image top-clean
 
 # FLOW
@@ -44,6 +44,23 @@ top-antenna:
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ANTENNA_VARIANT) run RUN_SCRIPT=$(TOP_ROOT)/flow/chamoli_spb/antenna.tcl \
 	  RUN_LOG_NAME_STEM=5_2_antenna
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ANTENNA_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# Timing ECO on the routed top (flow/chamoli_spb/eco.tcl), on a copy of the variant's final database in the variant
+# `<variant>-eco`; then the flow's final report and the GDS there.
+TOP_ECO_VARIANT = $(TOP_VARIANT)-eco
+TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/chamoli_spb/$(TOP_ECO_VARIANT)
+.PHONY: top-eco
+top-eco:
+	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_0_routed.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_0_routed.sdc
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_0_routed.spef
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_ECO_RESULTS)/
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(TOP_ROOT)/flow/chamoli_spb/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds
 
 # CHECKS
 top-check: top-place
