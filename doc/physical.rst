@@ -42,13 +42,16 @@ outline was derived again from the routed partition (route-3,
   2018.88 x 1353.24 um (2.732 mm2);
 * the top's die follows from it by the rules below: 2 x 2018.88 + 36 + 2 x 20
   rounded up to sites gives 4114.08 um, and 2 x 1353.24 + 330 rounded up to
-  rows gives 3039.12 um, or 12.50 mm2.
+  rows gave 3039.12 um, or 12.50 mm2; with the spine at 500 um from
+  top-route-5 on (Spine height, below) the die is 4114.08 x 3209.22 um, or
+  13.20 mm2.
 
 The partition moved to the derived outline in route-6 (``DIE_AREA`` in
 ``flow/spb_partition/config.mk``; core y = 3.78 to 1349.46 um, 356 rows).
 Routes 1 to 5 were built on 2048.64 x 1364.58 um, where the routed cells of
 route-3 stood at 50.8%. The top follows the partition's abstract, so its
-die is 4114.08 x 3039.12 um from top-route-4 (on route-6's views) on;
+die was 4114.08 x 3039.12 um in top-route-4 (on route-6's views) and is
+4114.08 x 3209.22 um from top-route-5 on;
 top-route-3, built on route-5's views, stands on 4173.60 x 3061.80 um
 (12.78 mm2).
 
@@ -542,6 +545,11 @@ after iteration 12). Top-route-4, on the die of the outline at freeze, was
 routed with its detailed route capped at nine iterations: 455 violations
 in the spine, 212 antenna nets, setup -1.463 ns at sign-off on the routed
 top (``runs/chamoli_spb_route.rst``, ``runs/chamoli_spb_signoff.rst``).
+Top-route-5, with the spine at 500 um, routed to 0 violations in 12
+iterations (49 minutes at 10 threads); extracted, it read setup -0.870 ns
+and hold -0.206 ns before any ECO, and its ECO's estimate was -0.039 ns and
++0.030 ns before its route. Both were lost with their machine before the
+ECO ended, and no sign-off run of top-route-5 exists.
 
 Partition results
 -----------------

@@ -311,3 +311,117 @@ Not run
 Detailed routing to the end, GDS and the top's sign-off. Without the diodes
 the nets across the partitions' edges are not judged for antennas
 (``signoff/pending``, ``top_antennas``).
+
+Top-route-4's detailed route resumed
+------------------------------------
+
+To learn whether the capped route could be finished where it stood, the
+router was started again on top-route-4's routed database
+(``flow/chamoli_spb/route_resume.tcl``, variant ``r4c``, 6 threads at low
+priority beside top-route-5). It keeps the wires it finds, and each
+iteration took 3 to 10 minutes:
+
+.. code-block:: text
+
+   iteration   0     1     2     3     4     5     6     7     8
+   violations  454   454   452   357   268   185   182   178   176
+
+It stalled at about 180 violations in the spine windows and was stopped
+after 80 minutes, once top-route-5 had routed clean. The old spine does not
+route in a useful time, resumed or not.
+
+Run top-route-5: the spine at 500 um
+------------------------------------
+
+The spine grew from 330 to 500 um (doc/physical.rst, Spine height), and the
+global route keeps 15% of every layer above Metal2 back again. Everything
+else is top-route-4's flow, on route-6-eco2's views (variant ``r5``, 8
+threads to global route, 10 for the detailed route).
+
+.. code-block:: text
+
+   die                                   4114.08 x 3209.22 um, spine 502.74 um, rows y = 1360.80 to 1848.42 um
+   placement, after timing repair        wns 0.00 ns, tns 0.00 ns (06:08, 16 min from the floorplan)
+   clock tree                            top registers 7.103 ns, target 6.320 ns, 135 delay buffers taken out, now 6.211 ns
+   launch registers                      11 moved earlier
+   global route                          overflow 0 (Metal2 27.4%, Metal3 43.6%, Metal5 23.1%), 9 min
+   spine crossing                        1,079 nets at the centre line, 2,394 Metal3 and Metal5 tracks
+   flow's repair at global route         setup -0.915 to -0.012 ns, 32 hold buffers
+   antennas at global route              583, 137, 8, 1, 0; 1, 0 with ratio margin 30
+   after the hook                        setup -0.188 ns, TNS -1.135 ns, hold +0.050 ns (estimate after the
+                                         incremental route of the repaired nets)
+
+The same count on top-route-4's global route read 1,261 nets against 1,584
+tracks. Detailed routing (10 threads) started at 06:23:
+
+.. code-block:: text
+
+   iteration   0       1       2       3    4   5  6  7  8  9  10  11
+   violations  23,105  11,472  11,050  442  23  7  7  3  3  3  3   0
+
+==================  ==============  ==============
+                    top-route-4     top-route-5
+==================  ==============  ==============
+spine               332.64 um       502.74 um
+crossing nets       1,261           1,079
+Metal3 / Metal5     53.8% / 41.2%   43.6% / 23.1%
+iteration 0         58,468          23,105
+route               455 after 9     0 after 12
+                    (2 h 44 min,    (49 min,
+                    13 threads)     10 threads)
+wire length         4,469,021 um    4,017,559 um
+antenna nets        212             166
+==================  ==============  ==============
+
+The router's antenna check found 166 nets; they are left to the ECO stage,
+which repairs antennas after its own route.
+
+
+Top-route-5 extracted, before any ECO
+-------------------------------------
+
+The flow's final report on top-route-5's extracted parasitics (6_report,
+slow corner for setup, fast for hold):
+
+.. code-block:: text
+
+   setup   -0.870 ns, TNS -10.473 ns
+   hold    -0.206 ns (a scan SCD pin)
+   worst   u_dedupe.group_kept[1] -> u_merge.output_lane[3].word[13]:
+           launch clock 5.955 ns against a capture clock of 5.165 ns, and a
+           nand4_1 driving 97 fF for 1.43 ns
+
+The global route's estimate had read -0.188 ns. Most of the loss is the
+launch clock of the dedupe registers, which arrives 0.79 ns after the
+capture clock at the merge unit, and single-drive cells on nets that the
+detailed route made longer.
+
+Top-route-5's ECO (variant r5-eco)
+----------------------------------
+
+``make top-eco TOP_VARIANT=r5`` (flow/chamoli_spb/eco.tcl, 14 threads) on
+top-route-5's final database. Its log showed, up to the point it reached:
+
+.. code-block:: text
+
+   launch registers moved earlier   9 (u_dedupe.group_kept[*])
+   cells changed                    195 (131 resized, 64 added)
+   estimate after repair            setup -0.039 ns, TNS -0.075 ns, hold +0.030 ns
+   nets rerouted                    402, detailed route to 0 violations
+   antenna round 1                  173 nets, detailed route 7,482 ... 0 violations
+   antenna round 2                  28 nets, detailed route 1,443, 186, 95 ... (running)
+
+The machine running it was shut down during the second antenna round, and
+every result of top-route-5 and its ECO went with it. The figures above are
+those the log printed; no extracted timing, sign-off or own check of the
+ECO's database exists. A first ECO run before it had stopped with a Tcl
+error, since its script had been changed while OpenROAD was still reading
+it; the run above used the committed script.
+
+Rebuild by make signoff
+-----------------------
+
+The layout is being rebuilt from the committed files by ``make signoff
+SIGNOFF_CORES=10`` on commit 2d137a2 (the partition from synthesis, its
+ECO and views, then the top to its ECO, then both sign-off runs and the
+own checks). Its first steps are recorded in ``runs/make_signoff.rst``.

@@ -107,6 +107,21 @@ VDD 1.11%, VSS 1.76%).
 The check refuses the top rather than skip it: the flat run of the whole
 top's idle, quarter and workload power is not written.
 
+The flat top run was then written (``flow/checks/README.rst``, Power ratios
+at the top) and run on the same two databases. Its figures, standard cells
+only, the top's own cells and all four partitions, SRAMs left out:
+
+.. code-block:: text
+
+   workload   204.48 mW (top's own cells 62.94 mW)
+   quarter     39.3% of full load (top's own cells 29.65 mW)   at most 40%: passes
+   idle         8.4% of full load (top's own cells 17.01 mW)   at most 15%: passes
+
+Most of the idle figure is the top's own clock tree ahead of the root gates,
+which runs at every load. ``make power-ratio`` still exits 1, since the
+partition judged alone reads 41.9% at quarter load (above). The reports of
+this run were lost with its machine; the figures are those it printed.
+
 ``make check-antenna-strict ANTENNA_GDS=...r4-antenna/6_final.gds`` (the
 kit's antenna deck without its credit for drivers joined only on a higher
 metal; 04:10 to about 05:20):

@@ -45,9 +45,13 @@ route-6-grt,spb_partition,49465,global route with per-corner wire RC and second 
 route-6,spb_partition,49465,detailed route and sign-off timing (outline at freeze),-0.568,-1.83,0.037,0,0,823130,,52.5,spb_partition_signoff.rst
 top-route-3-place,chamoli_spb,26617,placement timing repair,-0.04,-0.06,,,,,,,chamoli_spb_route.rst
 top-route-3-grt,chamoli_spb,26617,global route with per-corner wire RC and second repair,0.058,0.0,0.050,0,,643452,,92.5,chamoli_spb_route.rst
-top-route-3,chamoli_spb,26617,detailed route (119 violations after iteration 12 in its first run; run again from its global route: the same counts to 119 after iteration 12, then 118 after iteration 13; not finished within either pass),,,,,118,,,,chamoli_spb_route.rst
+top-route-3,chamoli_spb,26617,detailed route (119 violations after iteration 12 in its first run; run again from its global route: the same counts to 119 after iteration 12; then 118 after iteration 13; not finished within either pass),,,,,118,,,,chamoli_spb_route.rst
 top-route-4-place,chamoli_spb,26576,placement timing repair (route-6 views; die 4114.08 x 3039.12 um),0.0,0.0,,,,,,,chamoli_spb_route.rst
 top-route-4-grt,chamoli_spb,26576,global route with per-corner wire RC and second repair,0.022,0.0,-0.007,0,,,,,chamoli_spb_route.rst
 route-6-eco,spb_partition,49465,timing ECO on route-6's routed database (7 cells upsized; SDC of the flow) and full sign-off (OPEN),-0.012,-0.012,0.038,0,0,823166,,52.5,spb_partition_signoff.rst
 top-route-4,chamoli_spb,26576,detailed route capped at nine iterations (455 violations left); antenna round stopped (212 nets),,,,,455,,,,chamoli_spb_route.rst
 route-6-eco2,spb_partition,49465,timing ECO on route-6 (12 cells upsized; SDC read on the routed clock) and full sign-off: SIGNOFF PASS,0.115,0.0,0.038,0,0,823184,52195,52.5,spb_partition_signoff.rst
+top-route-4c,chamoli_spb,26576,detailed route resumed on top-route-4 (176 violations after nine more iterations; stopped at 80 min),,,,,176,,,,chamoli_spb_route.rst
+top-route-5-grt,chamoli_spb,26576,global route with per-corner wire RC and second repair (spine 500 um; die 4114.08 x 3209.22 um),-0.188,-1.135,0.050,0,,,,,chamoli_spb_route.rst
+top-route-5,chamoli_spb,26576,detailed route (0 violations after 12 iterations) and the final report on extracted parasitics,-0.870,-10.473,-0.206,0,0,,,,chamoli_spb_route.rst
+top-route-5-eco,chamoli_spb,26576,timing ECO estimate before its route (lost with its machine in the second antenna round),-0.039,-0.075,0.030,,,,,,chamoli_spb_route.rst

@@ -76,6 +76,27 @@ runs fail on a dirty first layout.
   36.32 um; reset X and scan flush pass on both final netlists; flat IR VDD 1.85%
   and VSS 1.69% (limit 2%); the strict antenna deck finds 2,892 markers
   on the top's GDS (no antenna repair, no diodes at the partitions' pins).
+  The flat power run of the whole top on the same databases reads 39.3% of
+  full load at quarter load and 8.4% at idle (both pass); `make
+  power-ratio` still fails on the partition judged alone (41.9%).
+- Top after top-route-4: the spine grew from 330 to 500 um (die 4114.08 x
+  3209.22 um, 13.20 mm2; `doc/physical.rst`, Spine height), since about
+  1,260 nets crossed a band of 1,584 tracks. Top-route-5 on that die routed
+  to **0 violations** in 12 iterations (49 minutes at 10 threads; 1,079
+  nets across 2,394 tracks). Extracted, it read setup -0.870 ns and hold
+  -0.206 ns; the top's ECO stage (`make top-eco`, `flow/chamoli_spb/eco.tcl`:
+  resizing on extracted parasitics, earlier launch clocks where the D side
+  has slack, hold repair, incremental route, antenna rounds) estimated
+  -0.039 ns and +0.030 ns before its route and routed to 0 violations after
+  its first antenna round. The machine was shut down in its second antenna
+  round, and every result of top-route-5 went with it: the figures above
+  are those its logs printed, and no sign-off run or own check of
+  top-route-5 exists. The top's sign-off figures below are still
+  top-route-4's.
+- `make signoff SIGNOFF_CORES=10` was started on commit 2d137a2 to rebuild
+  both levels from the committed files and sign them off; it had not ended
+  when this README was written (`runs/make_signoff.rst` gives how far it
+  came).
 
 | work | state |
 |---|---|
@@ -86,10 +107,11 @@ runs fail on a dirty first layout.
 | constraints, func and shift, both levels | done, `constraints/` |
 | partition: floorplan, scan, placement, tree, routing, ECO, GDS, views | done, `flow/spb_partition/`; route-6 on the outline at freeze, then the timing ECO route-6-eco2: SIGNOFF PASS in one full run; own checks: skew 1.02 ns at slow and quarter-load power open |
 | top: floorplan, scan segments, placement, tree, global route | done, `flow/chamoli_spb/`; top-route-4 on route-6's views and the derived die |
-| top: detailed routing, GDS, layout sign-off | first pass done, dirty: detailed route capped at nine iterations (455 violations), antenna round stopped (212 nets), GDS with route-6-eco2's partition, sign-off in groups failing as listed above; a clean top needs the spine's congestion and the top's long nets mended first |
+| top: detailed routing, GDS, layout sign-off | first pass done, dirty: top-route-4's detailed route capped at nine iterations (455 violations), antenna round stopped (212 nets), GDS with route-6-eco2's partition, sign-off in groups failing as listed above; top-route-5 (spine 500 um) routed clean, its results lost before its ECO ended and before any sign-off |
+| top: timing ECO on the routed database | written, `make top-eco`; its one full run (on top-route-5) was lost in its second antenna round |
 | own checks: flat timing, clock tree, area, reset X, scan flush, power ratios, flat IR, strict antennas | written and each seen to fail on a bad input, `flow/checks/`, plus the grid check after the partition's grid (`flow/lib/grid_check.tcl`); run on the final databases of both levels (`runs/own_checks.rst`) |
-| `make signoff` (both levels from a clean checkout, sign-off, own checks) | written, with the ECO and the antenna stage; not run end to end (the top's detailed route alone takes about three hours at its cap, the full route more than four) |
-| RTL freeze, outline at freeze | freeze declared; both levels on the outline derived from the routed area: partition 2018.88 x 1353.24 um, die 4114.08 x 3039.12 um (12.50 mm2) |
+| `make signoff` (both levels from a clean checkout, sign-off, own checks) | written, with both levels' ECO stages; started once on commit 2d137a2, not ended (`runs/make_signoff.rst`) |
+| RTL freeze, outline at freeze | freeze declared; both levels on the outline derived from the routed area: partition 2018.88 x 1353.24 um, die 4114.08 x 3209.22 um (13.20 mm2) with the spine at 500 um from top-route-5 on (3039.12 um high, 12.50 mm2, in top-route-4) |
 
 ## Targets and results
 
@@ -98,7 +120,9 @@ the table). The RTL of every layout figure is that of commit 9e57ad3 (the
 partition's RTL is unchanged since b9c6b52). The partition's figures come
 from route-6-eco2 (route-6 with the flow of commit 1d640b9, its ECO with the
 flow of commit 04ee0cb) and the top's from top-route-4 (flow of commit
-7eacf15 to global route, 04ee0cb after it). Figures of earlier runs
+7eacf15 to global route, 04ee0cb after it); top-route-5's few figures come
+from the flow of commit 07535fd and its ECO's from the script committed in
+2d137a2. Figures of earlier runs
 (route-6, route-5, top-route-3, place-12) name them. From global routing on,
 both levels' flows see sign-off's wire capacitance at each corner (1.12
 times nominal at slow, 0.88 at fast).
@@ -113,10 +137,10 @@ times nominal at slow, 0.88 at fast).
 | partition slew, capacitance, antennas, routing, layout rules, LVS | none over, none left | none: 0 DRC markers, LVS clean, 0 antenna nets, 0 router violations, every pin within slew and capacitance | partition sign-off, route-6-eco2 |
 | SRAM clock ahead of capture flops | 0 to 0.5 ns | 0.015 to 0.241 ns at slow in every partition, flat with the routed top; alone 0.015 to 0.241 ns at slow | `make check-clock`, `make check-clock-partition`, route-6-eco2 |
 | partition outline | 1.5:1 at 52% | 2018.88 x 1353.24 um, derived at freeze, 52.5% | `flow/lib/outline.tcl`, `make check-area`, route-6-eco2 |
-| die | from the outline | 4114.08 x 3039.12 um (12.50 mm2) | `doc/physical.rst`, top-route-4 |
+| die | from the outline | 4114.08 x 3209.22 um (13.20 mm2), spine 502.74 um; top-route-4 stood on 4114.08 x 3039.12 um (12.50 mm2) | `doc/physical.rst`, top-route-5 |
 | top setup at slow | no negative slack | -1.463 ns, 129 endpoints (routed with 455 violations left; +0.022 ns at global route) | top sign-off, top-route-4 |
 | top hold | no negative slack | -0.007 ns, 2 endpoints | top sign-off, top-route-4 |
-| top layout | no violation | 455 router violations (340 shorts), 212 antenna nets; drc: 76 spacing and width markers, 32 off-grid tap pin edges; lvs: 34 shorts | top sign-off, top-route-4 |
+| top layout | no violation | top-route-5: 0 router violations (its GDS lost before sign-off); top-route-4: 455 router violations (340 shorts), 212 antenna nets; drc: 76 spacing and width markers, 32 off-grid tap pin edges; lvs: 34 shorts | top sign-off, top-route-4 |
 | flat timing across both levels | no negative slack | setup -1.463 ns at slow, hold -0.072 ns at fast (between top registers); shift mode meets setup | `make check-flat`, route-6-eco2 and top-route-4 |
 | channels between partitions | at most 40 um | 36.32 um | `make check-area`, top-route-4 |
 | hold buffers | under 10% of cell area | partition 2.63%, top 5.30% | `make check-area`, route-6-eco2 and top-route-4 |
@@ -124,8 +148,8 @@ times nominal at slow, 0.88 at fast).
 | static IR drop at 1.25 times full load | at most 2% | sign-off's ir: partition 0.059% (route-6-eco2, ideal supplies at its pins); top VDD 1.328%, VSS within 1.3% (top-route-4, five taps per rail, the partitions as their views); flat with the partition grids at 1.25 times full load (296 mW): VDD 1.85%, VSS 1.69% (route-6-eco2 in top-route-4's routed top), worst on the top's east and west edges in the spine | `make ir-flat`, sign-off ir |
 | partition cells | 34,000 in the limits (17,000 planned) | 49,465 at synthesis with ABC buffers | synthesis |
 | top cells | 20,000 in the limits (10,000 planned) | 26,572 at synthesis (top-route-4); 30,549 placed in place-12 | synthesis, place-12 |
-| idle power | at most 15% of full load | 0.1% (partition, routed, with SPEF, route-6-eco2); the top's flat ratio is not measured: `make power-ratio` fails on the final top netlist, whose flat run is not written | `make power-ratio` |
-| quarter-load power | at most 40% of full load | 41.9% (partition, routed, with SPEF, route-6-eco2: 14.77 of 35.28 mW) | `make power-ratio` |
+| idle power | at most 15% of full load | 8.4% for the whole top, flat with four partitions (route-6-eco2 in top-route-4; 204.48 mW of cells at full load); 0.1% for the partition alone (route-6-eco2) | `make power-ratio` |
+| quarter-load power | at most 40% of full load | 39.3% for the whole top (route-6-eco2 in top-route-4); 41.9% for the partition alone (route-6-eco2: 14.77 of 35.28 mW) | `make power-ratio` |
 | scan | full scan, 8 chains | partition 2 x 2,668 flops, top chains 3,248 flops (3,242 on chain 7), each flushed on the final netlists; no control output unknown after reset at either level | `flow/checks/sim/check.sh` (`make sim-checks`) |
 | antennas at the partitions' edges | none | 2,892 markers of the strict deck on the top's GDS (Ant.b: Metal2 24, Metal3 420, 612 on each of Metal4 to TopMetal2), streamed without antenna repair and without diodes at the partitions' pins | `make check-antenna-strict` |
 
@@ -167,11 +191,12 @@ only its SIGNOFF PASS signs the design off.
 ## Use
 
     make ci                      # the test command, as .ci/run calls it
-    make signoff                 # both levels to GDS, sign-off and the own checks
+    make signoff                 # both levels to GDS, sign-off and the own checks (SIGNOFF_CORES threads, 8 by default)
     make spb_partition-final     # partition through routing and GDS
     make spb_partition-eco       # timing ECO on the routed partition (variant base-eco), then its final report and GDS
     make spb_partition-final-views SPB_PARTITION_VARIANT=base-eco   # its abstract and one timing view per corner
     make top-route               # the top through detailed routing (TOP_VARIANT selects the flow variant)
+    make top-eco                 # timing ECO and antenna rounds on a copy of the routed top (variant <variant>-eco), then final report and GDS
     make top-antenna             # antenna repair on a copy of the routed top, round by round, then fill, final report and GDS
     make check-flat check-clock check-area sim-checks power-ratio ir-flat
     make check-antenna-strict    # the strict antenna deck on the top's GDS (check-antenna-strict-fault: its fault case)
