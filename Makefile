@@ -185,7 +185,9 @@ include flow/checks/power/power_checks.mk
 # FULL BUILD AND SIGN-OFF
 # Both levels from a clean checkout to GDS, then sign-off and the project's own checks. Every step runs, and the
 # target fails at the end if any did. The final layout of each level is its timing ECO's variant (base-eco); the top
-# is built on the partition ECO's views and GDS, and its ECO repairs antennas as well.
+# is built on the partition ECO's views and GDS, and its ECO repairs antennas as well. The partition's sign-off runs
+# beside the top's layout, and the top's sign-off beside the own checks; the top's waits for the partition's, whose
+# run folder its level check reads. Each step leaves PASS or FAIL in build/signoff/<step>.result.
 SIGNOFF_OUT = build/signoff
 PARTITION_FINAL = build/spb_partition/results/ihp-sg13g2/spb_partition/base-eco
 TOP_FINAL = build/chamoli_spb/results/ihp-sg13g2/chamoli_spb/base-eco
@@ -194,21 +196,21 @@ FINAL_CHECKS = CHECKS_TOP_RESULTS=$(TOP_FINAL) SPB_PARTITION_VARIANT=base-eco
 SIGNOFF_CORES ?= 8
 .PHONY: signoff
 signoff:
-	@mkdir -p $(SIGNOFF_OUT)
-	@status=0; \
-	run() { name=$$1; shift; echo "== $$name"; \
-	  if "$$@" > $(SIGNOFF_OUT)/$$name.log 2>&1; then echo "PASS $$name"; \
-	  else echo "FAIL $$name"; tail -n 5 $(SIGNOFF_OUT)/$$name.log; status=1; fi; }; \
+	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/*.result
+	@run() { name=$$1; shift; echo "== $$name"; \
+	  if "$$@" > $(SIGNOFF_OUT)/$$name.log 2>&1; then echo PASS > $(SIGNOFF_OUT)/$$name.result; echo "PASS $$name"; \
+	  else echo FAIL > $(SIGNOFF_OUT)/$$name.result; echo "FAIL $$name"; tail -n 5 $(SIGNOFF_OUT)/$$name.log; fi; }; \
 	run partition_layout $(MAKE) --no-print-directory spb_partition-final NUM_CORES=$(SIGNOFF_CORES); \
 	run partition_eco $(MAKE) --no-print-directory spb_partition-eco NUM_CORES=$(SIGNOFF_CORES); \
 	run partition_views $(MAKE) --no-print-directory spb_partition-final-views SPB_PARTITION_VARIANT=base-eco; \
+	run partition_signoff $(SIGNOFF) run signoff/spb_partition.toml -j 4 -D partition_results=$(PARTITION_FINAL) \
+	  --out $(SIGNOFF_OUT)/spb_partition & partition_signoff=$$!; \
 	run top_layout $(MAKE) --no-print-directory top-route NUM_CORES=$(SIGNOFF_CORES) PARTITION_GDS=$(CURDIR)/$(PARTITION_FINAL)/6_final.gds; \
 	run top_final $(MAKE) --no-print-directory top-final NUM_CORES=$(SIGNOFF_CORES) PARTITION_GDS=$(CURDIR)/$(PARTITION_FINAL)/6_final.gds; \
 	run top_eco $(MAKE) --no-print-directory top-eco NUM_CORES=$(SIGNOFF_CORES) PARTITION_GDS=$(CURDIR)/$(PARTITION_FINAL)/6_final.gds; \
-	run partition_signoff $(SIGNOFF) run signoff/spb_partition.toml -j 4 -D partition_results=$(PARTITION_FINAL) \
-	  --out $(SIGNOFF_OUT)/spb_partition; \
-	run top_signoff $(SIGNOFF) run signoff/chamoli_spb.toml -j 4 -D top_results=$(TOP_FINAL) \
-	  -D partition_results=$(PARTITION_FINAL) --out $(SIGNOFF_OUT)/chamoli_spb; \
+	wait $$partition_signoff; \
+	run top_signoff $(SIGNOFF) run signoff/chamoli_spb.toml -j 8 -D top_results=$(TOP_FINAL) \
+	  -D partition_results=$(PARTITION_FINAL) --out $(SIGNOFF_OUT)/chamoli_spb & top_signoff=$$!; \
 	run flat_timing $(MAKE) --no-print-directory check-flat $(FINAL_CHECKS); \
 	run clock_tree $(MAKE) --no-print-directory check-clock $(FINAL_CHECKS); \
 	run area $(MAKE) --no-print-directory check-area $(FINAL_CHECKS); \
@@ -217,5 +219,7 @@ signoff:
 	run power_ratio $(MAKE) --no-print-directory power-ratio POWER_CHECK_RESULTS=$(PARTITION_FINAL) POWER_CHECK_TOP_RESULTS=$(TOP_FINAL); \
 	run ir_flat $(MAKE) --no-print-directory ir-flat POWER_CHECK_RESULTS=$(PARTITION_FINAL) POWER_CHECK_TOP_RESULTS=$(TOP_FINAL); \
 	run antenna_strict $(MAKE) --no-print-directory check-antenna-strict ANTENNA_GDS=$(TOP_FINAL)/6_final.gds; \
+	wait $$top_signoff; \
 	grep -h "^SIGNOFF\|^CHECK" $(SIGNOFF_OUT)/*.log; \
-	exit $$status
+	grep -H . $(SIGNOFF_OUT)/*.result; \
+	[ $$(grep -l FAIL $(SIGNOFF_OUT)/*.result | wc -l) -eq 0 ] && [ $$(ls $(SIGNOFF_OUT)/*.result | wc -l) -eq 15 ]

@@ -12,7 +12,10 @@ First run
 
 Started on commit 2d137a2 with ``SIGNOFF_CORES=10`` (the layout steps' thread
 count), on an empty build folder: the machine that held every earlier
-database had been replaced, so nothing was reused.
+database had been replaced, so nothing was reused. At that commit the
+steps ran one after another; from the next commit on, the partition's
+sign-off runs beside the top's layout and the top's sign-off beside the own
+checks.
 
 .. code-block:: text
 
