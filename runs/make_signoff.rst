@@ -19,5 +19,32 @@ checks.
 
 .. code-block:: text
 
-   step                 state
-   partition_layout     running at the time of this record
+   step                 verdict   end
+   partition_layout     PASS      about 14:55  route 0 violations; GRT setup +0.099, hold +0.098 ns
+   partition_eco        PASS      about 15:10  extracted before: setup -0.568 ns, TNS -1.888 ns; 12 cells resized
+   partition_views      PASS      about 15:12
+   top_layout           PASS      15:32  GRT setup -0.188 ns, TNS -1.135 ns, hold +0.050 ns;
+                                         route 23,105 ... 0 violations in 12 iterations, 4,017,559 um
+   top_final            PASS      15:35
+   top_eco              PASS      16:16  extracted before: setup -0.870 ns, TNS -10.473 ns, hold -0.206 ns;
+                                         195 cells changed, estimate setup -0.039 ns, hold +0.030 ns;
+                                         antenna rounds 173, 28, 10 nets; 5 antenna violations left
+   partition_signoff    PASS      SIGNOFF PASS spb_partition, 28 passed
+   top_signoff          running when this record was written (16:55)
+
+Each figure of the rebuild equals the lost run's: the partition's sign-off
+figures written by ``--record`` left ``runs/signoff.csv`` unchanged (setup
++0.115 ns, hold +0.038 ns, 49,461 cells, 40.439 mW), and the top repeated
+top-route-5's global route, detailed-route counts and wire length exactly,
+and its ECO's figures. A separate sign-off run of the rebuilt partition
+(``signoff run signoff/spb_partition.toml -j 4 --record``, 15:16 to 15:45)
+also ended SIGNOFF PASS.
+
+Not reached
+-----------
+
+The top's sign-off run and the own checks on the rebuilt top had not ended
+when this record was written; no verdict of them exists. The ECO left 5
+antenna violations by the router's own check. The picture
+``runs/chamoli_spb_routed.png`` shows the rebuilt top's routed database
+before its ECO (``base/6_final.def``).

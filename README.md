@@ -18,9 +18,9 @@ the TopMetal1 supply pairs shown.
 
 ![routed top](runs/chamoli_spb_routed.png)
 
-The routed top (run top-route-4): the four partitions as their abstracts
-(obstructions over every layer), the spine between them filled with the
-top's routing.
+The routed top (top-route-5 as rebuilt by `make signoff`, before its ECO):
+the four partitions as their abstracts with the TopMetal1 supply pairs over
+them, the 500 um spine between them filled with the top's routing.
 
 ## Status
 
@@ -93,10 +93,13 @@ runs fail on a dirty first layout.
   are those its logs printed, and no sign-off run or own check of
   top-route-5 exists. The top's sign-off figures below are still
   top-route-4's.
-- `make signoff SIGNOFF_CORES=10` was started on commit 2d137a2 to rebuild
-  both levels from the committed files and sign them off; it had not ended
-  when this README was written (`runs/make_signoff.rst` gives how far it
-  came).
+- `make signoff SIGNOFF_CORES=10`, started on commit 2d137a2 on an empty
+  build folder, rebuilt both levels from the committed files and repeated
+  every figure above: the partition and its ECO (SIGNOFF PASS again, same
+  recorded figures), top-route-5 (0 violations in 12 iterations) and the
+  top's ECO (5 antenna violations left by the router's check). The top's
+  sign-off run and the own checks on it had not ended when this README was
+  written, so the top has no verdict on top-route-5 (`runs/make_signoff.rst`).
 
 | work | state |
 |---|---|
@@ -110,7 +113,7 @@ runs fail on a dirty first layout.
 | top: detailed routing, GDS, layout sign-off | first pass done, dirty: top-route-4's detailed route capped at nine iterations (455 violations), antenna round stopped (212 nets), GDS with route-6-eco2's partition, sign-off in groups failing as listed above; top-route-5 (spine 500 um) routed clean, its results lost before its ECO ended and before any sign-off |
 | top: timing ECO on the routed database | written, `make top-eco`; its one full run (on top-route-5) was lost in its second antenna round |
 | own checks: flat timing, clock tree, area, reset X, scan flush, power ratios, flat IR, strict antennas | written and each seen to fail on a bad input, `flow/checks/`, plus the grid check after the partition's grid (`flow/lib/grid_check.tcl`); run on the final databases of both levels (`runs/own_checks.rst`) |
-| `make signoff` (both levels from a clean checkout, sign-off, own checks) | written, with both levels' ECO stages; started once on commit 2d137a2, not ended (`runs/make_signoff.rst`) |
+| `make signoff` (both levels from a clean checkout, sign-off, own checks) | written, with both levels' ECO stages; run once on commit 2d137a2: every layout step and the partition's sign-off passed, the top's sign-off and own checks not ended (`runs/make_signoff.rst`) |
 | RTL freeze, outline at freeze | freeze declared; both levels on the outline derived from the routed area: partition 2018.88 x 1353.24 um, die 4114.08 x 3209.22 um (13.20 mm2) with the spine at 500 um from top-route-5 on (3039.12 um high, 12.50 mm2, in top-route-4) |
 
 ## Targets and results
