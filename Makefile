@@ -51,6 +51,19 @@ spb_partition-stamps:
 
 , := ,
 
+# An ECO stage runs again only when its inputs change in content: the hash of its input databases, scripts and
+# configuration is kept beside its results (.inputs) once it has ended well, and a stage whose hash matches and whose
+# GDS is there is kept. A stage that fails leaves no hash, so it runs again.
+define eco_if_changed
+for input in $(1); do [ -f $$input ] || { echo "$$input: missing input"; exit 1; }; done; \
+new=$$(cat $(1) | sha256sum | cut -c1-64); \
+if [ -f $(2)/6_final.gds ] && [ "$$new" = "$$(cat $(2)/.inputs 2>/dev/null)" ]; then \
+  echo "$(notdir $(2)): inputs unchanged since its last run, kept"; \
+else \
+  $(MAKE) --no-print-directory $(3) && echo "$$new" > $(2)/.inputs; \
+fi
+endef
+
 .PHONY: spb_partition-synth spb_partition-floorplan spb_partition-gp spb_partition-place spb_partition-cts
 .PHONY: spb_partition-grt spb_partition-route spb_partition-final
 spb_partition-synth: spb_partition-stamps
@@ -87,8 +100,13 @@ spb_partition-final: spb_partition-stamps
 # synthesized netlist goes along, so that the ECO variant's folder serves sign-off as `partition_results`.
 PARTITION_ECO_VARIANT = $(SPB_PARTITION_VARIANT)-eco
 PARTITION_ECO_WORK = $(PARTITION_BUILD)/results/ihp-sg13g2/spb_partition/$(PARTITION_ECO_VARIANT)
-.PHONY: spb_partition-eco
+PARTITION_ECO_INPUTS = $(addprefix $(PARTITION_WORK)/,6_final.odb 6_final.sdc 6_final.spef 1_2_yosys.v 1_2_yosys.sdc) \
+	flow/spb_partition/eco.tcl flow/spb_partition/route.tcl flow/lib/session.tcl flow/lib/fastroute.tcl $(PARTITION_CONFIG)
+.PHONY: spb_partition-eco spb_partition-eco-run
 spb_partition-eco:
+	@$(call eco_if_changed,$(PARTITION_ECO_INPUTS),$(PARTITION_ECO_WORK),spb_partition-eco-run)
+
+spb_partition-eco-run:
 	rm -rf $(PARTITION_ECO_WORK) && mkdir -p $(PARTITION_ECO_WORK)
 	cp $(PARTITION_WORK)/6_final.odb $(PARTITION_ECO_WORK)/6_0_routed.odb
 	cp $(PARTITION_WORK)/6_final.sdc $(PARTITION_ECO_WORK)/6_0_routed.sdc

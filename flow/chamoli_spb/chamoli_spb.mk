@@ -49,8 +49,18 @@ top-antenna:
 # `<variant>-eco`; then the flow's final report and the GDS there.
 TOP_ECO_VARIANT = $(TOP_VARIANT)-eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/chamoli_spb/$(TOP_ECO_VARIANT)
-.PHONY: top-eco
+TOP_ECO_SCRIPT ?= eco.tcl
+TOP_ECO_SOURCES ?= eco.tcl eco_sizing.tcl eco_diodes.tcl
+TOP_ECO_INPUTS = $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef 1_2_yosys.v 1_2_yosys.sdc) \
+	$(addprefix $(TOP_ROOT)/flow/chamoli_spb/,$(TOP_ECO_SOURCES) config.mk flow.sdc layers.tcl route.tcl) \
+	$(TOP_ROOT)/flow/lib/session.tcl $(TOP_ROOT)/flow/lib/skew.tcl \
+	$(TOP_VIEWS)/spb_partition.lef $(TOP_VIEWS)/spb_partition_slow.lib $(TOP_VIEWS)/spb_partition_typ.lib \
+	$(TOP_VIEWS)/spb_partition_fast.lib $(PARTITION_GDS)
+.PHONY: top-eco top-eco-run
 top-eco:
+	@$(call eco_if_changed,$(TOP_ECO_INPUTS),$(TOP_ECO_RESULTS),top-eco-run)
+
+top-eco-run:
 	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_0_routed.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_0_routed.sdc
@@ -58,7 +68,7 @@ top-eco:
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_ECO_RESULTS)/
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(TOP_ROOT)/flow/chamoli_spb/eco.tcl \
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(TOP_ROOT)/flow/chamoli_spb/$(TOP_ECO_SCRIPT) \
 	  RUN_LOG_NAME_STEM=6_0_eco
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds
 
