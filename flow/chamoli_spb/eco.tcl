@@ -7,6 +7,18 @@
 # of 0.1 ns, then hold. Unchanged cells stay where they are; the new and resized cells are legalized around them and
 # their nets routed again, and antennas are repaired after that route. The stage writes 6_1_fill.odb, from which the
 # flow's final report and GDS steps run.
+#
+# PASSES
+# A repair pass (TOP_ECO_PASS unset or `repair`) runs the resizer's repair_design and repair_timing on the resizer's
+# own wire estimate and moves launch registers. The final pass (TOP_ECO_PASS=final), on a database that repair
+# passes have already brought close, adds no fanout buffers: it works on the extracted wires only, upsizing drivers
+# over their capacitance limit, sizing paths under the margin, buffering weak drivers of long nets on those paths
+# (eco_drivers.tcl) and splitting clock leaf nets whose far sinks break the slew limit (eco_clock.tcl); hold is
+# repaired in both.
+set final_pass [expr {[info exists ::env(TOP_ECO_PASS)] && $::env(TOP_ECO_PASS) eq "final"}]
+if {[info exists ::env(TOP_ECO_PASS)] && $::env(TOP_ECO_PASS) ni {"" repair final}} {
+  utl::error FLW 924 "TOP_ECO_PASS is $::env(TOP_ECO_PASS), not repair or final"
+}
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SPB_ROOT)/flow/lib/session.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
@@ -81,10 +93,16 @@ foreach violator $cap_violators {
 }
 utl::info FLW 983 "[llength $cap_violators] drivers over their capacitance limit, [llength [eco_cap_violators]] left"
 source $::env(SPB_ROOT)/flow/chamoli_spb/eco_sizing.tcl
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.1 -skip_gate_cloning
+set clock_nets [dict create]
+if {$final_pass} {
+  source $::env(SPB_ROOT)/flow/chamoli_spb/eco_drivers.tcl
+  source $::env(SPB_ROOT)/flow/chamoli_spb/eco_clock.tcl
+} else {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.1 -skip_gate_cloning
+}
 
-# LAUNCH REGISTERS
+# LAUNCH REGISTERS (repair passes)
 # What sizing leaves is clock skew between the top's own registers: on top-route-5 the dedupe's group registers were
 # clocked 0.79 ns after the lane merge's output registers that they feed, which sit behind a gate. As at the clock
 # tree step (launch_skew.tcl), a register whose output misses setup, and whose own input has the time to spare, is
@@ -92,9 +110,9 @@ repair_timing -setup -setup_margin 0.1 -skip_gate_cloning
 # are routed again with the rest.
 source $::env(SPB_ROOT)/flow/lib/skew.tcl
 sta::worst_slack -max
-set clock_nets [dict create]
 set launches {}
 foreach inst [$block getInsts] {
+  if {$final_pass} break
   if {[$inst findITerm D] eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
   set name [$inst getName]
   set output [lindex [get_pins -quiet $name/Q] 0]

@@ -1,0 +1,81 @@
+# CLOCK LEAF NETS OVER THE SLEW LIMIT, a step of the top ECO's final pass (sourced by eco.tcl with the extracted SPEF
+# read at each corner; adds the nets that it changes to $clock_nets, which the ECO routes again).
+# Sign-off limits the clock slew at the register clock pins to 150 ps at the typical corner. On base-eco2 12 pins broke
+# it (up to 198.7 ps, 244.7 ps at slow): the registers of u_dedupe.newest_zone[1]'s two lanes hang on leaf nets whose
+# buf_16 drivers sit at one end of a row of sinks up to 1 mm long, since those registers sit beside the logic that they
+# serve across the spine. The wire's own resistance sets that slew, so a larger driver does not help. Here, on each
+# net with a register or clock-gate clock pin over the limit at the slow corner (typical slew is about 0.8 times the
+# slow), the sinks farther from the driver than half the farthest one move to a new clock buffer at their centroid;
+# buffers of the tree on the same net stay where they are. The far sinks gain the buffer's delay and lose most of the
+# long wire's, and the ECO's hold repair, which follows, sees the changed skew.
+proc eco_split_clock_nets {limit buffer} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach pin [concat [get_pins -quiet -hierarchical */CLK] [get_pins -quiet -hierarchical */GATE_N]] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {![dict exists $nets [$net getName]] || [lindex [dict get $nets [$net getName]] 1] < $slew} {
+      dict set nets [$net getName] [list $net $slew [get_full_name $pin]]
+    }
+  }
+  set changed {}
+  dict for {name facts} $nets {
+    lassign $facts net slew worst
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq ""} {
+      utl::warn FLW 927 "$name: clock slew $slew ns at $worst, but the net has no cell driver; left as it is"
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set sinks {}
+    set farthest 0
+    foreach iterm $loads {
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {_(buf|inv)_} [$master getName]]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      lappend sinks [list $iterm $x $y $distance]
+      set farthest [expr {max($farthest, $distance)}]
+    }
+    set pins {}
+    set sx 0.0
+    set sy 0.0
+    foreach sink $sinks {
+      lassign $sink iterm x y distance
+      if {$distance <= $farthest / 2} continue
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} {
+        utl::error FLW 928 "$name: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      lappend pins $pin
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    if {[llength $pins] == 0} continue
+    set cx [expr {$sx / [llength $pins] / $micron}]
+    set cy [expr {$sy / [llength $pins] / $micron}]
+    set first [lindex $pins 0]
+    insert_buffer -buffer_cell $buffer -net [get_full_name [get_nets -of_objects $first]] -load_pins $pins \
+      -location [list $cx $cy] -buffer_name eco_clock_buf -net_name eco_clock_net
+    set new_net [sta::sta_to_db_net [get_nets -of_objects $first]]
+    $new_net setSigType CLOCK
+    lappend changed $net $new_net
+    utl::info FLW 929 [format "%s: clock slew %.3f ns at %s; %d of %d sinks, %.0f um away at most, moved to %s at (%.1f, %.1f) um" \
+      $name $slew $worst [llength $pins] [llength $sinks] [expr {double($farthest) / $micron}] $buffer $cx $cy]
+  }
+  utl::info FLW 930 "clock nets split: [expr {[llength $changed] / 2}]"
+  return $changed
+}
+foreach net [eco_split_clock_nets 0.15 sg13g2_buf_8] {
+  dict set clock_nets [$net getName] $net
+}
