@@ -165,14 +165,21 @@ VIEW_SPEF ?=
 spb_partition-final-views:
 	$(MAKE) --no-print-directory spb_partition-views VIEW_ODB=$(PARTITION_WORK)/6_final.odb VIEW_SPEF=$(PARTITION_WORK)/6_final.spef
 
+# The views are written to a folder of their own and a view replaces the one in use only if its content differs, so
+# that the top's flow, which goes by dates, starts again only when a view has changed.
 PARTITION_VIEW_DIR ?= $(PARTITION_BUILD)/views
 spb_partition-views:
-	@mkdir -p $(PARTITION_VIEW_DIR)
+	@rm -rf $(PARTITION_VIEW_DIR).new && mkdir -p $(PARTITION_VIEW_DIR) $(PARTITION_VIEW_DIR).new
 	for corner in slow typ fast; do \
-	  VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(VIEW_SPEF) VIEW_CORNER=$$corner VIEW_DIR=$(PARTITION_VIEW_DIR) SPB_VIEWS=1 SPB_SCAN_FREE=1 \
-	    $(PARTITION_SESSION) flow/spb_partition/views.tcl > $(PARTITION_VIEW_DIR)/views_$$corner.log 2>&1 \
-	    || { tail -n 20 $(PARTITION_VIEW_DIR)/views_$$corner.log; exit 1; }; \
+	  VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(VIEW_SPEF) VIEW_CORNER=$$corner VIEW_DIR=$(PARTITION_VIEW_DIR).new SPB_VIEWS=1 \
+	    SPB_SCAN_FREE=1 $(PARTITION_SESSION) flow/spb_partition/views.tcl > $(PARTITION_VIEW_DIR).new/views_$$corner.log 2>&1 \
+	    || { tail -n 20 $(PARTITION_VIEW_DIR).new/views_$$corner.log; exit 1; }; \
 	done
+	@cd $(PARTITION_VIEW_DIR).new && for view in *; do \
+	  if cmp -s $$view ../$(notdir $(PARTITION_VIEW_DIR))/$$view; then echo "$$view: unchanged"; \
+	  else echo "$$view: new"; mv -f $$view ../$(notdir $(PARTITION_VIEW_DIR))/$$view; fi; \
+	done
+	rm -rf $(PARTITION_VIEW_DIR).new
 	ls -l $(PARTITION_VIEW_DIR)
 
 .PHONY: spb_partition-image

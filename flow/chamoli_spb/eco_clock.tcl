@@ -5,8 +5,8 @@
 # buf_16 drivers sit at one end of a row of sinks up to 1 mm long, since those registers sit beside the logic that they
 # serve across the spine. The wire's own resistance sets that slew, so a larger driver does not help. Here, on each
 # net with a register or clock-gate clock pin over the limit at the slow corner (typical slew is about 0.8 times the
-# slow), the sinks farther from the driver than half the farthest one move to a new clock buffer at their centroid;
-# buffers of the tree on the same net stay where they are. The far sinks gain the buffer's delay and lose most of the
+# slow), the sinks around the farthest one move to a new clock buffer at their centroid; buffers of the tree on the
+# same net stay where they are. The far sinks gain the buffer's delay and lose most of the
 # long wire's, and the ECO's hold repair, which follows, sees the changed skew.
 proc eco_split_clock_nets {limit buffer} {
   set block [ord::get_db_block]
@@ -38,42 +38,55 @@ proc eco_split_clock_nets {limit buffer} {
     }
     lassign [[$driver getInst] getLocation] dx dy
     set sinks {}
-    set farthest 0
     foreach iterm $loads {
       set master [[$iterm getInst] getMaster]
       if {[regexp {_(buf|inv)_} [$master getName]]} continue
       lassign [[$iterm getInst] getLocation] x y
-      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
-      lappend sinks [list $iterm $x $y $distance]
-      set farthest [expr {max($farthest, $distance)}]
+      lappend sinks [list $iterm $x $y [expr {abs($x - $dx) + abs($y - $dy)}]]
     }
-    set pins {}
-    set sx 0.0
-    set sy 0.0
-    foreach sink $sinks {
-      lassign $sink iterm x y distance
-      if {$distance <= $farthest / 2} continue
-      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      if {$pin eq ""} {
-        utl::error FLW 928 "$name: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    # Up to two groups: the sinks nearer to the farthest one than half its distance from the driver, and then the
+    # same again among the rest, if their farthest sink lies at least 0.7 times as far (sinks on both sides).
+    set first 0
+    for {set group 0} {$group < 2 && [llength $sinks] > 0} {incr group} {
+      set far [lindex [lsort -integer -decreasing -index 3 $sinks] 0]
+      lassign $far - fx fy farthest
+      if {$group == 0} {
+        set first $farthest
+      } elseif {$farthest < 0.7 * $first} {
+        break
       }
-      lappend pins $pin
-      set sx [expr {$sx + $x}]
-      set sy [expr {$sy + $y}]
+      set pins {}
+      set rest {}
+      set sx 0.0
+      set sy 0.0
+      foreach sink $sinks {
+        lassign $sink iterm x y distance
+        if {abs($x - $fx) + abs($y - $fy) >= $farthest / 2.0} {
+          lappend rest $sink
+          continue
+        }
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} {
+          utl::error FLW 928 "$name: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        lappend pins $pin
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set sinks $rest
+      set cx [expr {$sx / [llength $pins] / $micron}]
+      set cy [expr {$sy / [llength $pins] / $micron}]
+      set load [lindex $pins 0]
+      insert_buffer -buffer_cell $buffer -net [get_full_name [get_nets -of_objects $load]] -load_pins $pins \
+        -location [list $cx $cy] -buffer_name eco_clock_buf -net_name eco_clock_net
+      set new_net [sta::sta_to_db_net [get_nets -of_objects $load]]
+      $new_net setSigType CLOCK
+      lappend changed $net $new_net
+      utl::info FLW 929 [format "%s: clock slew %.3f ns at %s; %d sinks, the farthest %.0f um from the driver, moved to %s at (%.1f, %.1f) um" \
+        $name $slew $worst [llength $pins] [expr {double($farthest) / $micron}] $buffer $cx $cy]
     }
-    if {[llength $pins] == 0} continue
-    set cx [expr {$sx / [llength $pins] / $micron}]
-    set cy [expr {$sy / [llength $pins] / $micron}]
-    set first [lindex $pins 0]
-    insert_buffer -buffer_cell $buffer -net [get_full_name [get_nets -of_objects $first]] -load_pins $pins \
-      -location [list $cx $cy] -buffer_name eco_clock_buf -net_name eco_clock_net
-    set new_net [sta::sta_to_db_net [get_nets -of_objects $first]]
-    $new_net setSigType CLOCK
-    lappend changed $net $new_net
-    utl::info FLW 929 [format "%s: clock slew %.3f ns at %s; %d of %d sinks, %.0f um away at most, moved to %s at (%.1f, %.1f) um" \
-      $name $slew $worst [llength $pins] [llength $sinks] [expr {double($farthest) / $micron}] $buffer $cx $cy]
   }
-  utl::info FLW 930 "clock nets split: [expr {[llength $changed] / 2}]"
+  utl::info FLW 930 "clock buffers added: [expr {[llength $changed] / 2}]"
   return $changed
 }
 foreach net [eco_split_clock_nets 0.15 sg13g2_buf_8] {
