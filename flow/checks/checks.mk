@@ -19,9 +19,11 @@ CHECKS_TOP_ODB = $(CHECKS_TOP_RESULTS)/$(call checks_stem,$(CHECKS_TOP_STAGE)).o
 CHECKS_PARTITION_ODB = $(CHECKS_PARTITION_RESULTS)/$(call checks_stem,$(CHECKS_PARTITION_STAGE)).odb
 CHECKS_TOP_SPEF = $(CHECKS_TOP_RESULTS)/$(call checks_stem,$(CHECKS_TOP_STAGE)).spef
 CHECKS_PARTITION_SPEF = $(CHECKS_PARTITION_RESULTS)/$(call checks_stem,$(CHECKS_PARTITION_STAGE)).spef
-# The finish stage writes its own netlist. Earlier stages have none, so one is written from the database.
-CHECKS_TOP_NETLIST = $(or $(wildcard $(CHECKS_TOP_RESULTS)/$(call checks_stem,$(CHECKS_TOP_STAGE)).v),$(CHECKS_BUILD)/netlist/chamoli_spb_$(CHECKS_TOP_STAGE).v)
-CHECKS_PARTITION_NETLIST = $(or $(wildcard $(CHECKS_PARTITION_RESULTS)/$(call checks_stem,$(CHECKS_PARTITION_STAGE)).v),$(CHECKS_BUILD)/netlist/spb_partition_$(CHECKS_PARTITION_STAGE).v)
+# Each netlist is written from the database, in a folder named after the results folder. The finish stage's own
+# netlist leaves out the antenna diodes, whose pins the extracted SPEF names, so that OpenSTA dropped the parasitics
+# of every net with a diode (2,276 drivers unannotated on base-eco2, and a hold miss that sign-off does not see).
+CHECKS_TOP_NETLIST = $(CHECKS_BUILD)/netlist/$(notdir $(CHECKS_TOP_RESULTS))/chamoli_spb_$(CHECKS_TOP_STAGE).v
+CHECKS_PARTITION_NETLIST = $(CHECKS_BUILD)/netlist/$(notdir $(CHECKS_PARTITION_RESULTS))/spb_partition_$(CHECKS_PARTITION_STAGE).v
 
 define checks_write_netlist
 @mkdir -p $(@D)
@@ -30,10 +32,10 @@ NETLIST_ODB=$(1) NETLIST_FILE=$@ $(OPENROAD) -threads 4 -no_init -no_splash -exi
   || { tail -n 5 $@.log; rm -f $@; echo "CHECK FAIL inputs: no netlist from $(1)"; exit 1; }
 endef
 
-$(CHECKS_BUILD)/netlist/chamoli_spb_$(CHECKS_TOP_STAGE).v: $(wildcard $(CHECKS_TOP_ODB))
+$(CHECKS_TOP_NETLIST): $(wildcard $(CHECKS_TOP_ODB))
 	$(call checks_write_netlist,$(CHECKS_TOP_ODB))
 
-$(CHECKS_BUILD)/netlist/spb_partition_$(CHECKS_PARTITION_STAGE).v: $(wildcard $(CHECKS_PARTITION_ODB))
+$(CHECKS_PARTITION_NETLIST): $(wildcard $(CHECKS_PARTITION_ODB))
 	$(call checks_write_netlist,$(CHECKS_PARTITION_ODB))
 
 CHECKS_SESSION = FLOW_HOME=$(FLOW_HOME) \

@@ -150,3 +150,41 @@ if {$tree_built} {
 } else {
   puts "clocks ideal: top at $top_stage, partition at $partition_stage, a level has no tree"
 }
+
+# ANNOTATION
+# Where every level is routed, each driven net must carry its extracted parasitics. A netlist that lacks cells of the
+# layout, such as the antenna diodes that ORFS's 6_final.v leaves out, makes OpenSTA drop the parasitics of every net
+# that names such a cell, without an error; the timing then looks better than the layout's. Outputs that drive no
+# load (the tree's dummy loads, unused SRAM outputs and tie outputs) have no wire and are not counted.
+if {[llength $parasitics] > 0 && ![regexp { none} $parasitics]} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers\.(.*)$} $annotation \
+      -> unannotated unannotated_pins partial partial_pins]} {
+    check 0 annotation "report_parasitic_annotation not understood: [string range [string trim $annotation] 0 200]"
+  } else {
+    set missing {}
+    set unloaded 0
+    foreach name [concat $unannotated_pins $partial_pins] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} { set pin [get_ports -quiet $name] }
+      if {$pin eq ""} {
+        lappend missing "$name (not found)"
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      set loads [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == input"]}]
+      if {[llength $loads] == 0} {
+        incr unloaded
+      } else {
+        lappend missing $name
+      }
+    }
+    if {[llength [concat $unannotated_pins $partial_pins]] != $unannotated + $partial} {
+      lappend missing "(the list does not match the counts $unannotated and $partial)"
+    }
+    check [expr {[llength $missing] == 0}] annotation \
+      "[llength $missing] loaded drivers without full parasitics [lrange $missing 0 4], $unloaded without loads"
+  }
+}
