@@ -508,11 +508,20 @@ routing     Metal2 to TopMetal1, Metal2 derated by 0.3 and the rest by 0.15
             line (``DETAILED_ROUTE_END_ITERATION=8``) and its antenna round
             stopped, so that the pass ended with a GDS and a sign-off run;
             from top-route-5 on the detailed route runs to its end
-ECO         ``make top-eco`` on the filled and extracted top: slew and
-            capacitance, then setup (0.1 ns margin) and hold (0.03 ns)
-            repaired on the extracted SPEF of each corner, only the changed
-            cells legalized, their nets routed again, then antennas repaired
-            round by round
+ECO         ``make top-eco`` on the filled and extracted top, four times
+            in ``make signoff``, each pass on the last one's extracted
+            result. Two repair passes: drivers over their capacitance limit
+            upsized and paths under 0.1 ns sized on the extracted SPEF of
+            each corner, then the resizer's repair_design and repair_timing,
+            earlier launch clocks and hold repair (0.03 ns). Two final
+            passes (``TOP_ECO_PASS=final``), which add no fanout buffers:
+            the same capacitance and sizing steps, a buf_4 behind each
+            weak driver of a long net on paths under 0.1 ns, a clock buffer
+            at the far sinks of each clock net over 0.15 ns of slew at slow,
+            then hold repair; the second final pass sees the split clock
+            nets' wires. In each pass only the changed cells are legalized
+            and their nets routed again, then antennas are repaired round by
+            round and a diode put beside each gate pin that is left
 all         corners slow and fast, 4 threads
 ==========  ==================================================================
 

@@ -1,6 +1,52 @@
 Top sign-off
 ============
 
+The ECO's final pass (trials on a copy of base-eco2)
+----------------------------------------------------
+
+The three items that base-eco2 left open (setup -0.217 ns at 4 endpoints,
+4 capacitance pins, clock slew at 12 pins, see below) were read on
+base-eco2's own sign-off parasitics before any change. Every setup miss ran
+through a ``sg13g2_nand4_1`` or ``sg13g2_nand3_1`` (no larger size in the
+kit) driving 90 to 107 fF of extracted spine wire with up to 1.9 ns of slew;
+the capacitance misses were buf_1 fanout buffers of the second pass's
+``repair_design``; the clock-slew pins hung on leaf nets whose buf_16 drivers
+sat at one end of rows of sinks up to 985 um long. The ECO gained a final
+pass (``TOP_ECO_PASS=final``, commits 20a244b and 62cd2e2) that adds no
+fanout buffers and works on the extracted wires only: the capacitance and
+sizing steps as before, then a buf_4 behind each weak driver of a long net
+on paths under 0.1 ns (``eco_drivers.tcl``), and a buf_8 at the centroid of
+the far sinks of each clock net over 0.15 ns at slow (``eco_clock.tcl``),
+then hold repair and the incremental route.
+
+The trials ran with ``make top-eco-run TOP_ECO_PASS=final NUM_CORES=4`` on
+scratch variants of this build: ``eco3t`` on a copy of base-eco2, and
+``eco4t`` on eco3t's extracted result. Each was signed off by a whole
+``signoff run signoff/chamoli_spb.toml -j 5`` with the partition
+``base-eco`` (about 22 minutes each).
+
+.. code-block:: text
+
+   variant  ECO changes                                  sign-off (before the pending rows were removed)
+   eco3t    4 buf_1 -> buf_2 (capacitance), 12 cells     setup +0.096 ns, hold -0.011 ns (1 endpoint, behind a
+            sized on the extracted wires, 7 weak drivers  split clock gate), capacitance and clock slew pass
+            buffered, 9 clock buffers on 7 nets, 2 hold   (130.4 ps at typical); 27 passed
+            buffers; 1 antenna round (2 nets)
+   eco4t    1 cell sized, 1 clock buffer (a sink at       setup +0.100 ns, hold +0.031 ns, clock slew 98.5 ps,
+            0.164 ns at slow), 9 hold buffers; 0 antenna  capacitance 283.1 fF worst (limit 300); every check
+            nets after the route                          passes but the three pending rows that nothing fails
+                                                          any more, and record (setup moved from -0.217 ns)
+
+Within eco3t's own session the hold repair had read +0.030 ns: it timed the
+split clock nets without their wires, whose extracted parasitics no longer
+matched their pins. The second final pass, on eco3t's extraction, read the
+-0.011 ns (as sign-off did) and repaired it. ``make signoff`` therefore runs
+the final pass twice (``base-eco3``, ``base-eco4``). eco4t's other figures:
+IR VDD 1.101%, VSS 1.066% (limit 1.3%); 0 DRC markers of 590 rules; LVS
+clean (416,150 instances, 33,872 nets, 483 ports); routing 0 violations,
+opens or shorts; antenna 0 nets; power 216.0 mW; port skew 0.251 ns at slow;
+33,811 placed cells, 637,629 um2, 4,034,683 um of wire.
+
 Top-route-5 and its ECO passes, with route-6-eco2's partition
 ---------------------------------------------------------------
 

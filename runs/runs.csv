@@ -58,3 +58,5 @@ top-route-5-eco,chamoli_spb,26576,timing ECO estimate before its route (lost wit
 top-route-5-eco-1,chamoli_spb,26572,timing ECO first pass on the routed top (eco.tcl of 0b0a906; 195 cells; six antenna rounds; 2 antenna nets left) at sign-off,-0.252,-0.906,0.025,,0,636181,,,chamoli_spb_signoff.rst
 top-route-5-eco-2a,chamoli_spb,26572,ECO second pass on eco-1 (eco.tcl of 60e59ad: capacitance upsizing and pin diodes) at sign-off,-0.263,-0.623,0.030,,0,636809,,,chamoli_spb_signoff.rst
 top-route-5-eco-2,chamoli_spb,26572,ECO second pass on eco-1 (eco.tcl of c3a120a: with sizing on the extracted wires; variant base-eco2) at sign-off: SIGNOFF OPEN,-0.217,-0.521,0.030,,0,636961,,,chamoli_spb_signoff.rst
+top-route-5-eco-3t,chamoli_spb,26572,ECO final pass (trial eco3t on a copy of base-eco2; weak drivers buffered and clock nets split) at sign-off,0.096,0.000,-0.011,,0,637453,,,chamoli_spb_signoff.rst
+top-route-5-eco-4t,chamoli_spb,26572,ECO final pass again on eco3t's extraction (trial eco4t) at sign-off,0.100,0.000,0.031,,0,637629,,,chamoli_spb_signoff.rst

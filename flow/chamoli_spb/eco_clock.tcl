@@ -6,8 +6,10 @@
 # serve across the spine. The wire's own resistance sets that slew, so a larger driver does not help. Here, on each
 # net with a register or clock-gate clock pin over the limit at the slow corner (typical slew is about 0.8 times the
 # slow), the sinks around the farthest one move to a new clock buffer at their centroid; buffers of the tree on the
-# same net stay where they are. The far sinks gain the buffer's delay and lose most of the
-# long wire's, and the ECO's hold repair, which follows, sees the changed skew.
+# same net stay where they are. The far sinks gain the buffer's delay and lose most of the long wire's. The hold
+# repair that follows in the same pass sees the buffer but not the split nets' wires, whose extracted parasitics no
+# longer match their pins: on base-eco2 it left -0.011 ns behind a split clock gate (u_dedupe.group_entry[11]), which
+# is why make signoff runs the final pass a second time, on the first's extracted result.
 proc eco_split_clock_nets {limit buffer} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
