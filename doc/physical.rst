@@ -558,15 +558,22 @@ Top-route-5, with the spine at 500 um, routed to 0 violations in 12
 iterations (49 minutes at 10 threads); extracted, it read setup -0.870 ns
 and hold -0.206 ns before any ECO, and its ECO's estimate was -0.039 ns and
 +0.030 ns before its route. ``make signoff`` rebuilt it from the committed
-files with the same figures. The ECO then ran twice on the routed top (the
-second pass on the first's extracted result, with capacitance upsizing,
-sizing on the extracted wires and diodes at the pins added to the script):
-its final database, base-eco2, ends SIGNOFF OPEN with 27 checks passed,
-among them routing, antennas, DRC, LVS, hold and IR (VDD 1.10% against
-1.3%), and three open: setup -0.217 ns at 4 endpoints (a nand4_1 on about
-100 fF of spine wire), 4 fanout buffers over their capacitance limit, and
-clock slew at typical at 12 register clock pins (198.7 ps against 150)
-(``runs/chamoli_spb_signoff.rst``).
+files with the same figures. The ECO then runs four times on the routed top,
+each pass on the last one's extracted result: two repair passes and two
+final passes (``runs/chamoli_spb_signoff.rst``). After the repair passes the
+top still missed setup by 0.217 ns at 4 endpoints, where a nand4_1 or
+nand3_1, which the kit has in no larger size, drove about 100 fF of spine
+wire; 4 fanout buffers that the second pass's repair_design had added were
+over their capacitance limit; and 12 register clock pins broke the clock
+slew limit at typical (198.7 ps against 150), on leaf nets whose drivers sat
+at one end of rows of sinks up to 985 um long. The final passes buffer those
+weak drivers, upsize the overloaded buffers and split those clock nets; the
+second final pass repaired the hold that the first's clock splits moved
+(-0.004 ns before it in ``make signoff``'s run). The final database,
+base-eco4, ends SIGNOFF PASS with 31 checks passed: setup +0.111 ns at slow,
+hold +0.032 ns at fast, clock slew 113.4 ps at typical, capacitance 290 fF
+worst against 300, routing, antennas, DRC and LVS clean, IR VDD 1.10%
+against 1.3%, power 216.0 mW.
 
 Partition results
 -----------------

@@ -1,6 +1,57 @@
 Top sign-off
 ============
 
+base-eco4: the final database, as ``make signoff`` built and judged it
+----------------------------------------------------------------------
+
+``make signoff`` on commit 94e74ff (``runs/make_signoff.rst``, fourth run)
+kept the repair passes of the third run (base-eco, base-eco2; their input
+hashes matched), ran the final pass twice and signed off the result with
+``signoff run signoff/chamoli_spb.toml -j 8`` (every group, both modes,
+every corner, the decks included; 01:00 to 01:16).
+
+.. code-block:: text
+
+   pass       extracted before                      changes
+   base-eco3  setup -0.173 ns, hold +0.032 ns       5 buf_1 -> buf_2 (capacitance), 12 cells sized, 8 weak drivers
+                                                    buffered, 9 clock buffers on 7 nets; 1 antenna round (2 nets)
+   base-eco4  setup +0.072 ns, hold -0.004 ns       2 cells sized, 4 hold buffers; no clock net over 0.15 ns; 0 antenna
+                                                    nets after the route
+
+**SIGNOFF PASS chamoli_spb: 31 passed**; not applicable: frozen, rebuilt,
+faults.
+
+=============  =======  ==========================================================
+check          verdict  figures
+=============  =======  ==========================================================
+slack          pass     setup +0.111 ns at slow (u_dedupe.group_kept[19] to
+                        u_merge.output_lane[2].word[16]), +2.692 ns at typical;
+                        hold +0.032 ns at fast, both modes (u_dedupe.group_entry[8]
+                        to the scan input of group_entry[11])
+clocks         pass     clock slew 113.4 ps at typical (limit 150); port skew
+                        0.247 ns at slow (limit 0.5)
+electrical     pass     capacitance 290 fF worst at slow (wire16124/X, limit 300);
+                        slew 2.297 ns worst at slow (limit 2.507)
+routing        pass     0 violations, 0 of 33,711 nets open, 0 shorts
+antenna        pass     0 nets (the partitions' inputs are not checked: the
+                        abstract has no antenna gate area)
+drc            pass     0 markers of 590 rules (extra rules left out over 10,000
+                        cells)
+lvs            pass     416,021 instances, 33,873 nets and 483 ports compared
+ir             pass     VDD 1.102% (13.2 mV at output474), VSS 1.066%, limit 1.3%
+power          pass     216.0 mW on the workload run at typical
+record         pass     21 figures within their tolerance of runs/signoff.csv
+=============  =======  ==========================================================
+
+Every other group passes as well: lock, design, size, structure, equiv,
+crossings, placement, bench, grid, parasitics, corners, macros, constrained,
+exceptions, sdc, gatesim, coverage, rtl, mutants, levels, goals. The
+partition's own run in the same ``make signoff`` ended SIGNOFF PASS (29
+passed). Placed cells 33,885, cell area 638,400 um2, wire 4,036,287 um,
+277,005 vias. The figures in ``runs/signoff.csv`` were then written from
+this database by a separate ``signoff run ... --record`` (the run of
+eco4t had written them first).
+
 The ECO's final pass (trials on a copy of base-eco2)
 ----------------------------------------------------
 

@@ -107,3 +107,80 @@ own checks read as in ``runs/own_checks.rst``. A single end-to-end run of
 the recipe with both ECO passes has not been made; from an empty build it
 would also run the first pass with the final script, so its first pass
 would differ from the one recorded here.
+
+Third run
+---------
+
+Started at 22:47 on commit 43c20fe with ``SIGNOFF_CORES=10`` on the build
+of the second run (the machine was kept). That commit gave each ECO stage a
+hash of its inputs (``.inputs`` beside its results), so that a pass whose
+input databases, scripts, configuration, views and partition GDS are
+unchanged in content is kept. Three commits landed while it ran, each
+before the step that reads its file: 20a244b (the ECO's final pass behind
+``TOP_ECO_PASS``, the repair passes unchanged; read by ``top_eco`` from
+23:40), 62cd2e2 (views replaced only when their content differs; read by the
+next run) and 82540ac (own checks on netlists written from the databases;
+not reached).
+
+.. code-block:: text
+
+   step                 verdict   end    figures
+   partition_layout     PASS      22:47  ORFS found every stage up to date
+   partition_eco        PASS      23:00  run again (no input hash yet): 12 cells resized, as before
+   partition_views      PASS      23:01  rewritten with new dates, which started the top's flow again from synthesis
+   partition_signoff    PASS      23:19  SIGNOFF PASS spb_partition
+   top_layout           PASS      23:37  from synthesis: GRT setup -0.188 ns, TNS -1.135 ns, hold +0.050 ns;
+                                         route 0 violations in 12 iterations, 4,017,559 um (as both earlier runs)
+   top_final            PASS      23:40
+   top_eco              PASS      00:18  extracted before: setup -0.870 ns, hold -0.206 ns; 11 drivers upsized
+                                         for capacitance, 134 sizings kept, 9 launch registers moved; 249 cells
+                                         changed; antenna rounds 172, 28, 8, 7, 3, 11 nets; diodes at the pins left
+   top_eco2             PASS      00:36  extracted before: setup -0.315 ns, hold +0.025 ns; 94 cells changed;
+                                         antenna rounds 10, 4, 1 nets; 0 left
+
+Once ``top_eco2`` had written its hash the run was stopped (00:36, in the
+top's sign-off and flat timing on base-eco2), since its recipe ended at
+base-eco2 and the final pass had by then passed its trials
+(``runs/chamoli_spb_signoff.rst``). This base-eco2 differs from the one
+recorded before (its first pass ran the later script), so no figure of the
+earlier base-eco2 is taken from it.
+
+Fourth run: the final recipe
+----------------------------
+
+Started at 00:36 on commit 94e74ff with ``SIGNOFF_CORES=10`` on the build of
+the third run. Every step ran; ORFS found the partition's and the top's
+stages up to date, the partition's ECO and the top's two repair passes kept
+their results (their input hashes matched), and the views were written
+again and found unchanged, so that the top's flow kept its dates.
+
+.. code-block:: text
+
+   step                 verdict   end    figures
+   partition_layout     PASS      00:36  up to date
+   partition_eco        PASS      00:37  kept: inputs unchanged
+   partition_views      PASS      00:38  every view unchanged in content
+   partition_signoff    PASS      00:58  SIGNOFF PASS spb_partition, 29 passed
+   top_layout           PASS      00:38  up to date
+   top_final            PASS      00:38  up to date
+   top_eco              PASS      00:38  kept: inputs unchanged (the third run's pass)
+   top_eco2             PASS      00:38  kept: inputs unchanged (the third run's pass)
+   top_eco3             PASS      00:48  final pass: extracted before setup -0.173 ns, hold +0.032 ns; 36 cells changed
+                                         (8 weak drivers buffered, 9 clock buffers); 1 antenna round
+   top_eco4             PASS      00:54  final pass: extracted before setup +0.072 ns, hold -0.004 ns; 6 cells changed
+   top_signoff          PASS      01:14  SIGNOFF PASS chamoli_spb, 31 passed (runs/chamoli_spb_signoff.rst)
+   flat_timing          FAIL      01:07  setup -0.038 ns at slow (2 endpoints); hold +0.032 ns at fast
+   clock_tree           FAIL      01:12  insertion 6.591 ns, skew 1.496 ns at slow; skew 0.843 ns at typical
+   area                 PASS      01:13  hold buffers 2.63% and 3.95%; utilization 52.5%; channels 36.32 um
+   simulation           PASS      01:18  reset X and scan flush at both levels
+   power_ratio          FAIL      01:39  partition quarter 41.9%; whole top quarter 39.98%, idle 9.1%
+   ir_flat              PASS      01:47  VDD 1.44%, VSS 1.40% (at most 2%)
+   antenna_strict       FAIL      02:19  640 items (Ant.b: Metal2 20, Metal3 20, 150 on each of Metal4 to TopMetal2)
+
+The target ended with ``make: *** [signoff] Error 1``: 18 result files,
+4 of them FAIL, all own checks (``runs/own_checks.rst``); both
+sign-off runs passed. Its input hashes make the run that of commit 94e74ff's
+recipe throughout: the kept passes ran the same scripts in the third run.
+From an empty build folder the last whole run was the second (commit
+0b0a906's recipe); the third rebuilt the partition's ECO and the whole top
+from synthesis on the current scripts of those stages.

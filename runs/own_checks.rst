@@ -8,8 +8,49 @@ had not reached GDS. Each check was first seen to fail on a bad input; those
 runs are listed in ``flow/checks/README.rst`` and
 ``flow/checks/sim/README.rst``.
 
-Route-6-eco2's rebuild with base-eco2: the final databases of both levels
+Route-6-eco2's rebuild with base-eco4: the final databases of both levels
 --------------------------------------------------------------------------
+
+The own-check steps of ``make signoff``'s fourth run (commit 94e74ff,
+``runs/make_signoff.rst``), on the partition ``base-eco`` (route-6-eco2's
+figures) and the top after its four ECO passes (``base-eco4``). From commit
+82540ac the flat sessions link netlists written from the databases and fail
+when a loaded driver has no extracted parasitics.
+
+.. code-block:: text
+
+   check-flat            FAIL  setup/func/slow -0.038 ns (tns -0.055, 2 endpoints); hold/func/fast and hold/shift/fast
+                               +0.032 ns; setup/shift/slow +25.887 ns; annotation: 0 loaded drivers without parasitics
+                               (2,276 drivers without loads) in every session
+   check-clock           FAIL  insertion/slow 6.591 ns, skew/slow 1.496 ns, skew/typ 0.843 ns; insertion/typ 4.103 ns,
+                               insertion/fast 2.731 ns, skew/fast 0.561 ns pass; every SRAM 0.015 to 0.241 ns ahead of
+                               its capture flops at slow
+   check-area            PASS  hold buffers 2.63% (partition) and 3.95% (top); utilization 52.5%; channels 36.32 um
+   sim-checks            PASS  reset X at both levels for 216 cycles; scan flush, partition 2 x 2,668, top chains of
+                               3,248 (chain 7: 3,242)
+   power-ratio           FAIL  partition alone: quarter 41.9% (14.77 of 35.28 mW), idle 0.1%;
+                               whole top flat: quarter 39.98% (79.58 of 199.05 mW), idle 9.1% (18.10 mW)
+   ir-flat               PASS  VDD 1.44% (17.3 mV), VSS 1.40% (16.8 mV), at 1.25 times full load, limit 2%
+   check-antenna-strict  FAIL  640 items: Ant.b Metal2 20, Metal3 20, 150 on each of Metal4 to TopMetal2 (base-eco2: 632)
+
+The flat setup miss runs from the top register ``u_timer.flush`` through
+three top buffers into the partition pin ``cfg_flush`` of ``u_part2`` and on
+to the enables of its clock gates ``u_counts.g_pair[2].g_group[4]`` and
+``[1]``. Sign-off, which reads the partition as its Liberty view, times the
+same path at +0.211 ns at the pin: the view's setup constraint there is a
+scalar 3.477 ns (falling, slow), while the flat path needs the equivalent
+of 3.73 ns (0.25 ns more). The gap is the views', so paths into the
+partitions need that margin at the top until the views carry it; it is
+listed in ``signoff/pending`` (``top_flat_setup``). Flat hold now equals
+sign-off's (+0.032 ns): the -0.050 ns that base-eco2 read below came from the
+finish stage's netlist, which lacks the antenna diodes, so that OpenSTA had
+dropped the extracted parasitics of the 2,276 nets that name one (without
+an error). The earliest sink at slow is now a top filter register (5.094
+ns); the reset synchronizer, which base-eco2 clocked earliest, sits behind
+one of the final pass's clock buffers.
+
+Route-6-eco2's rebuild with base-eco2
+-------------------------------------
 
 The checks on the partition as ``make signoff`` rebuilt it (``base-eco``,
 route-6-eco2's figures) and on the top after its second ECO pass
@@ -35,8 +76,10 @@ the same commands as ``make signoff``'s own-check steps (21:28 to 22:08).
 The flat hold miss is one top register pair, ``u_input.accepted_plane[6].word[9]``
 to the scan input of ``u_config.release_delay[0]`` (launch clock 2.503 ns,
 capture 2.794 ns, 0.050 ns of CRPR); sign-off's own timing of the same
-database puts every hold path at +0.030 ns or more, and the cause of the
-difference has not been found. The skew runs from the reset synchronizer's
+database puts every hold path at +0.030 ns or more. The cause was found
+later: the finish stage's netlist lacks the antenna diodes, so the path's
+launch net had no parasitics; with a netlist written from the database the
+same check reads +0.030 ns (see the base-eco4 section). The skew runs from the reset synchronizer's
 second stage, clocked early on purpose, to a partition register; the whole
 top's power ratios pass, the partition judged alone does not. The same
 checks on ``base-eco`` (the first ECO pass, run by ``make signoff``) read:

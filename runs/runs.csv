@@ -60,3 +60,5 @@ top-route-5-eco-2a,chamoli_spb,26572,ECO second pass on eco-1 (eco.tcl of 60e59a
 top-route-5-eco-2,chamoli_spb,26572,ECO second pass on eco-1 (eco.tcl of c3a120a: with sizing on the extracted wires; variant base-eco2) at sign-off: SIGNOFF OPEN,-0.217,-0.521,0.030,,0,636961,,,chamoli_spb_signoff.rst
 top-route-5-eco-3t,chamoli_spb,26572,ECO final pass (trial eco3t on a copy of base-eco2; weak drivers buffered and clock nets split) at sign-off,0.096,0.000,-0.011,,0,637453,,,chamoli_spb_signoff.rst
 top-route-5-eco-4t,chamoli_spb,26572,ECO final pass again on eco3t's extraction (trial eco4t) at sign-off,0.100,0.000,0.031,,0,637629,,,chamoli_spb_signoff.rst
+top-route-5-eco-3,chamoli_spb,26572,ECO first final pass in make signoff (base-eco3; read by the next pass on its extraction),0.072,0.000,-0.004,,,,,,chamoli_spb_signoff.rst
+top-route-5-eco-4,chamoli_spb,26572,ECO second final pass in make signoff (base-eco4) at sign-off: SIGNOFF PASS,0.111,0.000,0.032,,0,638400,33885,,chamoli_spb_signoff.rst
