@@ -73,6 +73,16 @@ top-eco-run:
 	  RUN_LOG_NAME_STEM=6_0_eco
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds
 
+# WIRE RC CALIBRATION
+# Fits flow/chamoli_spb/rc_table.tcl, the wire RC that the top's global route uses (route.tcl), to a routed top's DEF
+# and extracted SPEF: make rc-calibration TOP_VARIANT=base RC_LABEL="which run". The table is committed with the run
+# it names; ORFS goes by dates, so a new table reaches the global route with a new date on route.tcl.
+RC_LABEL ?= variant $(TOP_VARIANT) of $(TOP_RESULTS)
+.PHONY: rc-calibration
+rc-calibration:
+	python3 $(TOP_ROOT)/flow/lib/rc_fit.py $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.spef \
+	  $(TOP_ROOT)/flow/chamoli_spb/rc_table.tcl "$(RC_LABEL)"
+
 # CHECKS
 top-check: top-place
 	$(TOP_ORFS) vars

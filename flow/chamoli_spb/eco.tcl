@@ -175,11 +175,23 @@ foreach inst $changed {
 dict for {name net} $clock_nets {
   dict set nets $name $net
 }
+# The clock trunk's nets (property clock_trunk, flow/chamoli_spb/clock_trunk.tcl) are routed again in every pass,
+# from their guides and with their rule of double width and spacing. The detailed router does not take back their
+# wires as a routed ECO database holds them: on the fifth make signoff run the second pass stopped on DRT-0206
+# (checkConnectivity, the driver pin's via stack of six trunk nets "not visited"), and a detailed route of the first
+# pass's database with no change at all stopped the same way, while the same route with the trunk's 17 wires
+# destroyed first ended clean.
+set trunk_wires 0
+foreach net [$block getNets] {
+  if {[odb::dbBoolProperty_find $net clock_trunk] eq "NULL"} continue
+  dict set nets [$net getName] $net
+  incr trunk_wires
+}
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-utl::info FLW 995 "[dict size $nets] nets on the changed cells to route again"
+utl::info FLW 995 "[dict size $nets] nets on the changed cells and the clock trunk ($trunk_wires) to route again"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 

@@ -20,3 +20,13 @@ utl::info FLW 995 "non-default rules taken off $ndr_nets clock nets"
 # As in the partition (route-4): the flow's repair after global routing sees sign-off's slow-corner maximum and
 # fast-corner minimum wire capacitance, not the platform's nominal value. Top-grt-4 read -0.147 ns on nominal RC.
 source $::env(SPB_ROOT)/flow/lib/corner_rc.tcl
+
+# WIRE RC CALIBRATED AGAINST EXTRACTION
+# The platform's layer values come from a correlation on small blocks, where Metal5 is sparse: 0.086 fF/um there,
+# against 0.188 fF/um that the extraction of the routed top gives in its crowded spine, so the global route read
+# the top's long Metal5 nets at under half their capacitance. On the fifth make signoff run, a nand4_1 driving 738 um
+# of Metal5 (_28983_ into u_merge.output_lane[3].word[17]) read 0.090 pF and -0.006 ns at global route and 0.218 pF
+# and -1.659 ns extracted. rc_table.tcl is fitted to that run's routed top by flow/lib/rc_fit.py (make
+# rc-calibration), and replaces the platform's values here, at each corner with its capacitance scale.
+source $::env(SPB_ROOT)/flow/lib/rc_table.tcl
+rc_table_apply $::env(SPB_ROOT)/flow/chamoli_spb/rc_table.tcl
