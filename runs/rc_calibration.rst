@@ -1,0 +1,88 @@
+Wire RC calibration of the top's global route
+=============================================
+
+On the fifth ``make signoff`` run the top read -0.208 ns of setup after the
+repair at global route and -1.659 ns on the extracted routed database, so
+the ECO needed several passes. The worst extracted path ends at
+``u_merge.output_lane[3].word[17]`` and loses 3.06 ns in one cell, a
+``sg13g2_nand4_1`` (``_28983_``) that drives a 738 um net along the spine to
+a ``buf_8`` near the flop.
+
+.. code-block:: text
+
+   net _00089_ (_28983_/Y to place9607/A)   wire cap    nand4_1 slew   delay    slack
+   global-route estimate, platform RC       0.082 pF    1.622 ns       1.367 ns  -0.006 ns
+   extracted (6_final.spef, slow x1.12)     0.210 pF    3.845 ns       3.060 ns  -1.659 ns
+
+The global router put the net on Metal5, for which the platform gives
+0.086 fF/um. The platform values come from a correlation on small blocks,
+where Metal5 is sparse. In the top's spine the nets on Metal5 sit between
+neighbours on most tracks, and the extraction gives more than twice that.
+
+Method
+------
+
+``flow/lib/rc_fit.py`` reads the routed DEF and the SPEF extracted from it
+(nominal corner). For every signal net of at least 50 um it measures the
+routed length on each layer and the vias on each cut layer, and fits one
+capacitance per unit length for each layer against the SPEF's total net
+capacitance (coupling included), and one resistance per unit length for
+each layer and each via against the sum of the net's resistors. The fit is
+a non-negative least-squares fit. The script fails when over 10% of the
+nets are missed by more than half or when a layer gets no capacitance.
+Fitting the top's DEF against the partition's SPEF fails that way.
+
+``make rc-calibration TOP_VARIANT=base`` writes the table
+``flow/chamoli_spb/rc_table.tcl``. The top's ``route.tcl`` applies it with
+``flow/lib/rc_table.tcl`` after the platform values, at each corner, with
+the capacitance scaled as sign-off extracts it (1.12 at slow, 0.88 at
+fast). The partition keeps the platform values.
+
+Fit on the fifth run's routed top (variant ``base``, commit dc78bfc's recipe),
+12,598 nets, median capacitance error -5.3%, 90% of the nets within 25.3%:
+
+.. code-block:: text
+
+   layer       C platform   C fitted     R platform   R fitted
+               fF/um        fF/um        ohm/um       ohm/um
+   Metal2      0.169        0.167        2.535        0.437
+   Metal3      0.183        0.187        1.543        0.440
+   Metal4      0.166        0.184        0.631        0.434
+   Metal5      0.086        0.188        0.684        0.440
+   TopMetal1   (none)       0.400        (none)       0.095
+   Via1..Via4  2.0 ohm      20.1 ohm
+   TopVia1     0.4 ohm      3.5 ohm
+
+Metal2 to Metal4 capacitances agree with the platform's within 11%. Metal5 is
+2.2 times the platform's value. The extraction's wire resistance is a sixth
+to a third of the platform's, and its vias ten times higher. Capacitance
+dominates on the long spine nets, which are driven by small cells.
+
+Result
+------
+
+With the table, the global-route estimate of the same routed top's worst
+path reads 0.161 pF and -1.172 ns, against -1.659 ns extracted. The 0.49 ns
+left on this path comes from the longer detailed route (0.161 pF at global
+route, 0.210 pF extracted) and from a slew of 3 to 4 ns, where the cell's
+delay grows fast with the load. The repair at global route now sees the
+miss and fixes it, so the check that counts is the next run's global-route
+slack against its extracted slack before the ECO.
+
+.. code-block:: text
+
+   run                               GRT setup (after repair)   extracted before the ECO     gap
+   fifth make signoff, platform RC   -0.208 ns                  -1.659 ns, TNS -13.238 ns    1.451 ns
+   sixth make signoff, fitted RC     +0.007 ns                  -0.423 ns, TNS -1.431 ns     0.430 ns
+
+The gap fell to 0.43 ns, and the ECO's first pass had a tenth of the
+negative slack to repair. It is still over the 0.15 ns aimed at. The
+misses left are of the same kind: small cells (``_29022_``, ``_26024_``,
+``_25989_``) that drive long spine nets to a buffer near the flop, at 2.6 to
+3.1 ns of slew against the limit of 2.51 ns, which the global route read
+within the limit. The fit measures capacitance per unit of the detailed
+route's length, while the global route's nets are shorter, and the slew of
+these drivers turns a small load error into a large delay error. Two steps
+are left for the next top build: a fit against the global route's own
+lengths (guides), and a slew margin for the repair after global routing so
+that these drivers are split there.
