@@ -94,3 +94,58 @@ proc eco_split_clock_nets {limit buffer} {
 foreach net [eco_split_clock_nets 0.15 sg13g2_buf_8] {
   dict set clock_nets [$net getName] $net
 }
+
+# FANOUT
+# Sign-off holds clock pins to the Liberty fanout limit of 8 too. On the sixth make signoff run three leaf nets of the
+# tap tree kept up to 16 sinks (clkbuf_leaf_8_clock_tap_net). The sinks of such a net are shared out by x among new
+# buffers at their centroids, so that every sink of the net gains the same buffer delay.
+proc eco_split_fanout {limit buffer} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sinks {}
+    set driven 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driven 1
+      } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {!$driven || [llength $sinks] <= $limit} continue
+    set groups [expr {int(ceil([llength $sinks] / double($limit)))}]
+    set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+    set sorted [lsort -integer -index 1 $sinks]
+    set name [$net getName]
+    for {set group 0} {$group < $groups} {incr group} {
+      set pins {}
+      set sx 0.0
+      set sy 0.0
+      foreach sink [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+        lassign $sink iterm x y
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[llength $pin] != 1} {
+          utl::error FLW 932 "$name: no single timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        lappend pins $pin
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set cx [expr {$sx / [llength $pins] / $micron}]
+      set cy [expr {$sy / [llength $pins] / $micron}]
+      insert_buffer -buffer_cell $buffer -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] -load_pins $pins \
+        -location [list $cx $cy] -buffer_name eco_fanout_buf -net_name eco_fanout_net
+      set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
+      $new_net setSigType CLOCK
+      lappend changed $net $new_net
+    }
+    utl::info FLW 931 "$name: [llength $sinks] sinks shared out among $groups new $buffer"
+  }
+  return $changed
+}
+foreach net [eco_split_fanout 8 sg13g2_buf_8] {
+  dict set clock_nets [$net getName] $net
+}
