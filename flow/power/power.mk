@@ -59,7 +59,7 @@ $(POWER_DIR)/%.vcd: $(POWER_DIR)/bench.vvp build/power/rtl/%.log
 	grep "FIGURE window" $(POWER_DIR)/$*.log | cmp - $(POWER_DIR)/$*.rtl_window
 
 # The dump runs on to the end of the test, so it is cut at the window's end.
-$(POWER_DIR)/%_window.vcd: $(POWER_DIR)/%.vcd
+$(POWER_DIR)/%_window.vcd: $(POWER_DIR)/%.vcd flow/power/window.awk
 	end=$$(awk '$$2 == "window_end_ns" { printf "%d", $$3 * 1000 + 0.5 }' $(POWER_DIR)/$*.log); \
 	awk -v end=$$end -v summary=$(POWER_DIR)/$*_window.txt -f flow/power/window.awk $< > $@
 

@@ -33,6 +33,15 @@ read_sdc $::env(POWER_SDC)
 
 # ACTIVITY
 # The clk port runs at the SDC period in every run. Everything behind the top's root gates takes the dump.
+# The window leaves out the SRAM model's real variables, which read_vcd cannot parse, and counts them.
+set summary [open $::env(POWER_WINDOW_SUMMARY)]
+set dropped [lindex [split [read -nonewline $summary] \n] 1]
+close $summary
+if {![regexp {^dropped real (\d+) (\d+)$} $dropped -> real_vars real_changes]} {
+  puts "POWER error $::env(POWER_WINDOW_SUMMARY) has no count of dropped variables"
+  exit 1
+}
+puts "POWER window dropped $real_vars real variables with $real_changes value changes"
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
 sta::with_output_to_variable annotation { report_activity_annotation }
 puts $annotation

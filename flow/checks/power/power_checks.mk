@@ -128,7 +128,7 @@ $(POWER_CHECK)/%.vcd: $(POWER_CHECK)/bench.vvp build/powercheck/rtl/%.log
 	grep "FIGURE window" build/powercheck/rtl/$*.log > $(POWER_CHECK)/$*.rtl_window
 	grep "FIGURE window" $(POWER_CHECK)/$*.log | cmp - $(POWER_CHECK)/$*.rtl_window
 
-$(POWER_CHECK)/%_window.vcd: $(POWER_CHECK)/%.vcd
+$(POWER_CHECK)/%_window.vcd: $(POWER_CHECK)/%.vcd flow/power/window.awk
 	end=$$(awk '$$2 == "window_end_ns" { printf "%d", $$3 * 1000 + 0.5 }' $(POWER_CHECK)/$*.log); \
 	awk -v end=$$end -v summary=$(POWER_CHECK)/$*_window.txt -f flow/power/window.awk $< > $@
 
@@ -203,7 +203,7 @@ $(IR_FLAT)/top_workload.vcd: $(IR_FLAT)/top_bench.vvp build/powercheck/rtl/workl
 	grep "FIGURE window" build/powercheck/rtl/workload.log > $(IR_FLAT)/top_workload.rtl_window
 	grep "FIGURE window" $(IR_FLAT)/top_workload.log | cmp - $(IR_FLAT)/top_workload.rtl_window
 
-$(IR_FLAT)/top_workload_window.vcd: $(IR_FLAT)/top_workload.vcd
+$(IR_FLAT)/top_workload_window.vcd: $(IR_FLAT)/top_workload.vcd flow/power/window.awk
 	end=$$(awk '$$2 == "window_end_ns" { printf "%d", $$3 * 1000 + 0.5 }' $(IR_FLAT)/top_workload.log); \
 	awk -v end=$$end -v summary=$(IR_FLAT)/top_workload_window.txt -f flow/power/window.awk $< > $@
 
@@ -261,7 +261,7 @@ $(POWER_FLAT)/%.vcd: $(POWER_FLAT)/bench.vvp build/powercheck/rtl/%.log
 	grep "FIGURE window" $(POWER_FLAT)/$*.log | cmp - $(POWER_FLAT)/$*.rtl_window
 
 # Make removes the full dump at the end and keeps only its window, because the dump is the largest file of the check.
-$(POWER_FLAT)/%_window.vcd: $(POWER_FLAT)/%.vcd
+$(POWER_FLAT)/%_window.vcd: $(POWER_FLAT)/%.vcd flow/power/window.awk
 	end=$$(awk '$$2 == "window_end_ns" { printf "%d", $$3 * 1000 + 0.5 }' $(POWER_FLAT)/$*.log); \
 	awk -v end=$$end -v summary=$(POWER_FLAT)/$*_window.txt -f flow/power/window.awk $< > $@
 
@@ -274,6 +274,6 @@ $(POWER_FLAT)/%_power.rpt: $(POWER_FLAT)/%_window.vcd $(POWER_CHECK)/partition.s
 	POWER_TOP_NETLIST=$(POWER_FLAT)/top.v POWER_PARTITION_NETLIST=$(POWER_CHECK)/spb_partition.v \
 	  POWER_TOP_SPEF=$(POWER_FLAT)/top.spef POWER_PARTITION_SPEF=$(POWER_CHECK)/partition.spef \
 	  POWER_SDC=$(POWER_FLAT)/top.sdc POWER_VCD=$< POWER_SCOPE=chamoli_spb_flat_power/bench/dut \
-	  POWER_INSTANCES=$(POWER_FLAT)/$*_instances.txt FLOW_HOME=$(FLOW_HOME) \
-	  $(STA) -threads 4 -no_splash -exit flow/checks/power/flat_power.tcl > $@ 2>&1
+	  POWER_INSTANCES=$(POWER_FLAT)/$*_instances.txt POWER_WINDOW_SUMMARY=$(POWER_FLAT)/$*_window.txt \
+	  FLOW_HOME=$(FLOW_HOME) $(STA) -threads 4 -no_splash -exit flow/checks/power/flat_power.tcl > $@ 2>&1
 	grep -q "^POWER total " $@
