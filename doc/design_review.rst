@@ -310,7 +310,7 @@ the last column come from the make signoff run named in runs/make_signoff.rst.
      - None in this change. The partition keeps the builder's padding,
        because without it the gate enables miss (C4). The plan's text now
        quotes the trial's range. The insertion stays open with its figure.
-     - planned: the fifth make signoff run did not reach a final top
+     - open: make check-clock on the sixth run's base-eco6 had not ended when recorded; 6.591 ns on the earlier recipe (signoff/pending)
    * - C2
      - The 0.6 ns skew aim has no allocation, and the SRAM leads, late gates
        and the reset synchronizer's lead all count in it beside the
@@ -318,7 +318,7 @@ the last column come from the make signoff run named in runs/make_signoff.rst.
      - serious
      - The skew is read over every register and SRAM clock pin, leads
        included, and the synchronizer's lead was cut from 1.5 to 0.5 ns.
-     - planned: the fifth make signoff run did not reach a final top
+     - open: as C1; the partition's own skew 1.019 ns at slow (signoff/pending)
    * - C3
      - The root gates' enables launch from flops at the late end of the
        tree while the gate is clocked after the trunk and branch only, about
@@ -327,7 +327,7 @@ the last column come from the make signoff run named in runs/make_signoff.rst.
      - The enable is one OR of flop outputs (wake, busy, flush and reset)
        and nothing else, and the gate stands beside the partition pin.
        Its slack is read in every run.
-     - planned: the fifth make signoff run did not reach a final top
+     - sixth make signoff run: top sign-off slack on base-eco6, setup +0.129 ns over every endpoint, root gate enables included
    * - C4
      - No trial meets both the insertion and the partition's own gate
        enables: without padding the read gate misses by 0.93 ns.
@@ -335,7 +335,7 @@ the last column come from the make signoff run named in runs/make_signoff.rst.
      - The padding stays, and the balancing pass moves gates only within
        their domains. An enable retimed one cycle ahead would change the
        RTL after freeze, so it is not done here.
-     - planned: the fifth make signoff run did not reach a final top
+     - sixth make signoff run: partition sign-off setup +0.105 ns, gate enables included
    * - C5
      - The top's registers are balanced against the partitions by a line of
        buf_2 at the tap, by mean and at slow only, so the balance drifts at
@@ -343,7 +343,7 @@ the last column come from the make signoff run named in runs/make_signoff.rst.
      - moderate
      - The line is sized at slow, where the limits bind, and the skew is
        read at every corner.
-     - planned: the fifth make signoff run did not reach a final top
+     - planned: make check-clock on base-eco6 had not ended when recorded
    * - C6
      - The 5% derate on the long divergent paths between the top's
        registers and the partitions' costs about 0.4 ns of setup, which the
@@ -352,19 +352,19 @@ the last column come from the make signoff run named in runs/make_signoff.rst.
      - Sign-off and the flat check time with the derates and with
        reconvergence credit. The partition views now carry derated input
        checks, so the top sees the same cost.
-     - planned: the fifth make signoff run did not reach a final top
+     - sixth make signoff run: make check-flat on base-eco6, func setup +0.105 ns at slow; top sign-off +0.129 ns
    * - C7
      - Hold at fast across the partition boundary will need many buffers.
      - moderate
      - Hold is repaired at the top with 0.05 ns of margin, and hold buffers
        are held under 10% of cell area.
-     - planned: the fifth make signoff run did not reach a final top
+     - sixth make signoff run: hold +0.014 ns at the top and +0.031 ns in the partition; partition hold buffers 3.38% (make check-area)
    * - C8
      - One 1x root gate drives each partition in a budget of 0.20 ns.
      - moderate
      - The gate drives only the partition's entry buffer (17.7 fF at the
        pin), and the views take the slew it gives.
-     - planned: the fifth make signoff run did not reach a final top
+     - sixth make signoff run: top sign-off electrical, 19 of 19, base-eco6
    * - C9
      - Leaf gates are 1x cells in two levels, and the plan gives no slew or
        capacitance limit for the clock nets.
@@ -372,7 +372,7 @@ the last column come from the make signoff run named in runs/make_signoff.rst.
      - Sign-off checks clock slew (150 ps at typical) and capacitance on
        every net, and the top's final ECO pass splits clock nets over
        0.15 ns of slew at slow.
-     - planned: the fifth make signoff run did not reach a final top
+     - sixth make signoff run: top sign-off electrical, 19 of 19 (clock slew and fanout), base-eco6
    * - C10
      - The test clock's path to the root mux and the mux select are not
        stated, and a select that changes with a running clock gives a runt
@@ -381,20 +381,20 @@ the last column come from the make signoff run named in runs/make_signoff.rst.
      - The select is ``scan_mode``, a static test-mode input, held by case
        analysis in each mode's constraints, so one clock is timed per mode.
        ``test_clk`` takes the same feed repeaters as ``clk``.
-     - planned: the fifth make signoff run did not reach a final top
+     - sixth make signoff run: top sign-off clocks 10 of 10 and slack in both modes, base-eco6
    * - C11
      - Shift mode inherits every designed skew on hold-critical scan paths.
      - moderate
      - Every gate's test enable is ``scan_en``, held at 1 in shift, and
        shift paths see hold repair.
-     - planned: the fifth make signoff run did not reach a final top
+     - sixth make signoff run: top sign-off hold in the shift mode at every corner, base-eco6
    * - C12
      - The synchronizer's lead widens the skew and costs removal margin,
        and a partition behind a closed gate could leave reset late.
      - moderate
      - The lead is 0.5 ns. The root gates' enables include reset, so every
        branch runs while reset is asserted.
-     - planned: the fifth make signoff run did not reach a final top
+     - sixth make signoff run: recovery and removal in the top sign-off slack, base-eco6; the reset simulation on base-eco6 had not ended when recorded
    * - C13
      - The SRAM lead moves cost to the SRAM inputs and to hold on read
        data.
@@ -402,7 +402,7 @@ the last column come from the make signoff run named in runs/make_signoff.rst.
      - Each SRAM's clock is placed 0.25 ns ahead of the mean of its capture
        flops, inside the 0 to 0.5 ns range, and its input setup and read
        hold are timed by sign-off.
-     - planned: the fifth make signoff run did not reach a final top
+     - partly: SRAM input setup and read hold in the partition sign-off (sixth run); the lead itself by make check-clock had not ended when recorded
    * - C14
      - Trunk current, vias and coupling are stated as width and spacing
        only.
@@ -416,17 +416,17 @@ the last column come from the make signoff run named in runs/make_signoff.rst.
      - moderate
      - Trunk nets take part in the antenna repair like every other net, and
        the kit's antenna rules are run on the top's GDS.
-     - planned: the fifth make signoff run did not reach a final top
+     - partly: sign-off antenna check 1 of 1 on base-eco6; the strict deck on its GDS had not ended when recorded
    * - C16
      - Port budgets meet registers clocked late.
      - moderate
      - Port budgets count from the mean clock arrival over the registers,
        which the SDC takes from the built tree (doc/interface.rst).
-     - planned: the fifth make signoff run did not reach a final top
+     - sixth make signoff run: top sign-off constrained 19 of 19 and sdc 21 of 21, base-eco6
    * - C17
      - In idle, the trunk, the tap line and the top's registers keep
        switching.
      - moderate
      - Only the four root gates close in idle. The idle ratio is read at
        every run.
-     - planned: the fifth make signoff run did not reach a final top
+     - partly: partition idle 0.1% (make power-ratio, sixth run); the whole top's idle ratio had not ended when recorded

@@ -1,6 +1,49 @@
 Top sign-off
 ============
 
+base-eco6: the top on the fitted wire RC, with the fanout split
+---------------------------------------------------------------
+
+The sixth ``make signoff`` run (``runs/make_signoff.rst``) routed the top on
+the wire RC fitted to extraction and ran its four ECO passes. Its sign-off
+of ``base-eco4`` failed two checks:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed
+         fail fanout/func/slow_1p08V_125C: 3 pins over; worst clkbuf_leaf_8_clock_tap_net/X 16 (at most 8),
+              clkbuf_leaf_10_clock_tap_net/X 9 (at most 8)
+   FAIL  record       cell area, power and wire length against the earlier recipe's figures
+   SIGNOFF FAIL chamoli_spb (not signed off): 29 passed; failed: electrical, record
+
+Setup (+0.144 ns) and hold (+0.034 ns) passed. The three leaf nets of the
+top's tap tree had kept up to 16 sinks from the clock tree stage. The final
+ECO pass now shares the sinks of every clock net over 8 among new buffers at
+their centroids (commit ab41f1c, ``flow/chamoli_spb/eco_clock.tcl``). It was
+run twice on ``base-eco2``, as ``make signoff`` runs it, into ``base-eco5``
+(the three nets split into 8+8, 5+4 and 5+4, setup repaired from -0.754 ns)
+and ``base-eco6`` (35 hold buffers for the split leaves, hold -0.024 ns
+before). ``signoff run signoff/chamoli_spb.toml -j 8 --record`` on
+``base-eco6`` (18:58 to 19:22) wrote the top's rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   figures: cell_area_um2=6.002e+05 wire_length_um=3.8682e+06 power_mw=243.88 setup_slack_ns=0.12901
+            hold_slack_ns=0.014433 timed_endpoints=30235
+   SIGNOFF PASS chamoli_spb: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The record check is not applicable in a ``--record`` run. The power rose from
+216.0 mW (earlier recipe) to 243.9 mW. Most of the rise is the partitions',
+since each counts with its own run's 48.89 mW against 40.44 mW before
+(33.8 mW for four). Hold at
++0.014 ns is the thinnest margin of the block; the flat check reads the same.
+
 base-eco4: the final database, as ``make signoff`` built and judged it
 ----------------------------------------------------------------------
 

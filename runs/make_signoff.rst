@@ -267,3 +267,76 @@ ended **SIGNOFF PASS**, 29 passed, and wrote the partition's rows of
 ``runs/signoff.csv``. The top has no signed-off database from this recipe.
 The extracted top setup fell from -0.208 ns at global route to -1.659 ns,
 so the global route's parasitics are still far from the extraction.
+
+Sixth run: global route on the fitted wire RC
+---------------------------------------------
+
+Started at 15:42 on commit 7e9359d with ``SIGNOFF_CORES=10``, on the build
+of the fifth run (the machine was kept). That commit gave the top's global
+route the wire RC fitted to extraction (``runs/rc_calibration.rst``) and made
+every top ECO pass route the clock trunk's nets again, the fix for the
+fifth run's DRT-0206 stop. The partition's stages, its ECO and its views were
+kept (inputs unchanged in content); ORFS ran the top again from its global
+route, since ``route.tcl`` had changed.
+
+.. code-block:: text
+
+   step                 verdict   end    figures
+   partition_layout     PASS      15:43  up to date
+   partition_eco        PASS      15:43  kept: inputs unchanged
+   partition_views      PASS      15:47  every view unchanged in content
+   partition_signoff    PASS      16:21  SIGNOFF PASS spb_partition, 30 passed (record included); setup +0.105 ns,
+                                         hold +0.031 ns, 48.885 mW, cell area 900,990 um2
+   top_layout           PASS      16:34  GRT setup +0.007 ns, TNS 0, hold +0.051 ns (fitted RC);
+                                         route 0 violations in 13 iterations, 3,856,897 um
+   top_final            PASS      16:37
+   top_eco              PASS      17:12  extracted before: setup -0.423 ns, TNS -1.431 ns, hold -0.001 ns;
+                                         71 cells changed; antenna rounds 149, 21, 7 nets; 0 left
+   top_eco2             PASS      17:27  extracted before: setup -0.016 ns, hold +0.035 ns; 25 cells changed
+   top_eco3             PASS      17:38  final pass: extracted before setup -0.754 ns (one endpoint behind a
+                                         fanout buffer of top_eco2); 13 cells changed, 3 clock buffers
+   top_eco4             PASS      17:49  final pass: extracted before setup +0.053 ns, hold +0.034 ns; 1 cell resized
+   top_signoff          FAIL      18:22  SIGNOFF FAIL chamoli_spb, 29 passed; setup +0.144 ns, hold +0.034 ns;
+                                         failed electrical (fanout 16, 9 and 9 on three leaf nets of the
+                                         top's tap tree, at most 8) and record (figures of the earlier recipe)
+   flat_timing          stopped       setup/func/slow +0.105 ns, hold/func/fast +0.030 ns; the shift mode was
+                                         not reached
+   power_ratio          FAIL      18:01  partition alone: quarter 46.7%, idle 0.1%; the flat top run stopped
+                                         in read_vcd ("Error: stoll")
+   ir_flat              PASS      18:15
+
+The wire RC fitted to extraction cut the gap between the global route's
+setup and the extracted setup from 1.451 to 0.430 ns, and the first ECO pass
+had TNS -1.431 ns to repair instead of -13.238 ns. The second pass routed
+without the DRT-0206 stop. The flat setup miss of the fourth run
+(-0.038 ns into ``u_part2``'s clock gate enables) is gone: the flat func
+timing reads +0.105 ns at slow.
+
+Sign-off failed on fanout at three leaf nets of the top's tap tree. The
+final ECO pass now shares the sinks of any clock net over 8 among new
+buffers (commit ab41f1c). Since the own checks of this run were still
+reading ``base-eco4``, the final pass was run again on ``base-eco2`` into
+the variants ``base-eco5`` and ``base-eco6`` with the committed scripts
+(the same commands as ``top_eco3`` and ``top_eco4``), and the remaining
+steps ran on ``base-eco6``. The run's own checks on ``base-eco4`` were
+stopped at 18:52.
+
+.. code-block:: text
+
+   step                 figures
+   top_eco5             extracted before setup -0.754 ns; 3 leaf nets split for fanout (16, 9, 9 sinks);
+                        estimate setup +0.119 ns, hold +0.030 ns
+   top_eco6             extracted before setup +0.048 ns, hold -0.024 ns (the split leaves); 35 hold buffers;
+                        estimate setup +0.131 ns, hold +0.030 ns
+   top_signoff          SIGNOFF PASS chamoli_spb, 30 passed (--record, 18:58 to 19:22): setup +0.129 ns at slow,
+                        hold +0.014 ns at fast, 243.88 mW, cell area 600,200 um2; runs/signoff.csv written
+
+The own checks on ``base-eco6`` are in ``runs/own_checks.rst``. The flat
+top's power run first stopped in ``read_vcd`` (``Error: stoll``, an SRAM
+model's real variable); the window script was corrected (commit 249295d)
+and the power and IR lanes started again at 19:25.
+
+This is not a run from an empty build folder, and ``make signoff`` as
+committed builds ``base-eco3`` and ``base-eco4`` where this record has
+``base-eco5`` and ``base-eco6`` (the same scripts and inputs). One run of
+the final recipe from an empty folder is still to be made.

@@ -8,6 +8,49 @@ had not reached GDS. Each check was first seen to fail on a bad input; those
 runs are listed in ``flow/checks/README.rst`` and
 ``flow/checks/sim/README.rst``.
 
+Sixth make signoff run: partition base-eco, top base-eco6
+---------------------------------------------------------
+
+The own checks of the current recipe, on the partition ``base-eco`` and the
+top ``base-eco6`` (the final ECO pass with the fanout split, run again after
+the sixth run, ``runs/make_signoff.rst``), with the commands of ``make
+signoff``'s own-check steps, started at 18:58 beside the top's sign-off.
+
+.. code-block:: text
+
+   check-flat            setup/func/slow +0.105 ns, hold/func/fast +0.014 ns (0 loaded drivers without parasitics);
+                         the shift mode had not ended when this record was written
+   power-ratio           FAIL  partition alone: quarter 46.7% (20.64 of 44.23 mW), idle 0.1%; whole top: not ended
+                               when this record was written
+   check-clock, check-area, sim-checks, ir-flat, check-antenna-strict
+                         not ended when this record was written
+
+The partition's power split at the typical corner (``make power-ratio``):
+
+.. code-block:: text
+
+   kind, mW                       cells  workload   quarter      idle quarter %
+   clock tree, ahead of gates       254    5.7852    5.7852    0.0013     100.0
+   clock tree, behind gates        3396   14.4911    6.4772    0.0047      44.7
+   clock gates                      649    0.9568    0.4977    0.0025      52.0
+   flops, ungated                    25    0.2256    0.1945    0.0025      86.2
+   flops, gated                    5311   13.2891    4.5814    0.0068      34.5
+   logic                         376908    9.4867    3.1066    0.0189      32.7
+
+The flat top's power run first stopped in OpenSTA's ``read_vcd`` with only
+``Error: stoll``. The reader has no case for a real-valued change, so it
+takes the identifier after the value for a change of its own. In the flat
+top's dump the SRAM model's first real change is ``r652.806 #hb``, and
+``#hb`` was read as a time. Identifiers such as ``U4/`` or ``X?F`` do not
+stop the read but put changes on other nets. The windowed dump
+(``flow/power/window.awk``) now leaves out the SRAM models' real variables
+(the clock edge times of the behavioral model, which carry no net's
+activity) and counts them (32 variables and 37,632 changes in the flat
+top's workload window). Any other value line that the reader cannot take
+fails the window. A dump cut before the window's end still fails, and a
+window summary without the count fails the flat power run. The partition's
+ratios read the same with the corrected windows (46.7% and 0.1%).
+
 Route-6-eco2's rebuild with base-eco4: the final databases of both levels
 --------------------------------------------------------------------------
 

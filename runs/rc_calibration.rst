@@ -63,9 +63,9 @@ Result
 
 With the table, the global-route estimate of the same routed top's worst
 path reads 0.161 pF and -1.172 ns, against -1.659 ns extracted. The 0.49 ns
-left on this path comes from the longer detailed route (0.161 pF at global
-route, 0.210 pF extracted) and from a slew of 3 to 4 ns, where the cell's
-delay grows fast with the load. The repair at global route now sees the
+left on this path comes from the net's load (0.161 pF at global route,
+0.210 pF extracted) and from a slew of 3 to 4 ns, where the cell's delay
+grows fast with the load. The repair at global route now sees the
 miss and fixes it, so the check that counts is the next run's global-route
 slack against its extracted slack before the ECO.
 
@@ -80,9 +80,11 @@ negative slack to repair. It is still over the 0.15 ns aimed at. The
 misses left are of the same kind: small cells (``_29022_``, ``_26024_``,
 ``_25989_``) that drive long spine nets to a buffer near the flop, at 2.6 to
 3.1 ns of slew against the limit of 2.51 ns, which the global route read
-within the limit. The fit measures capacitance per unit of the detailed
-route's length, while the global route's nets are shorter, and the slew of
-these drivers turns a small load error into a large delay error. Two steps
-are left for the next top build: a fit against the global route's own
-lengths (guides), and a slew margin for the repair after global routing so
-that these drivers are split there.
+within the limit. The fit is an average over all nets of 50 um or more,
+while the long nets in the middle of the spine see more coupling than that
+average, and the slew of these drivers turns a small load error into a
+large delay error. Over the whole top the global route's length is not the
+cause: it reads 4,510,461 um against the detailed route's 3,856,897 um.
+Two steps are left for the next top build: a fit per net class (long spine
+nets apart), and a slew margin for the repair after global routing so that
+these drivers are split there.

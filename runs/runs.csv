@@ -62,3 +62,7 @@ top-route-5-eco-3t,chamoli_spb,26572,ECO final pass (trial eco3t on a copy of ba
 top-route-5-eco-4t,chamoli_spb,26572,ECO final pass again on eco3t's extraction (trial eco4t) at sign-off,0.100,0.000,0.031,,0,637629,,,chamoli_spb_signoff.rst
 top-route-5-eco-3,chamoli_spb,26572,ECO first final pass in make signoff (base-eco3; read by the next pass on its extraction),0.072,0.000,-0.004,,,,,,chamoli_spb_signoff.rst
 top-route-5-eco-4,chamoli_spb,26572,ECO second final pass in make signoff (base-eco4) at sign-off: SIGNOFF PASS,0.111,0.000,0.032,,0,638400,33885,,chamoli_spb_signoff.rst
+top-route-6-grt,chamoli_spb,26572,global route on the wire RC fitted to extraction (rc_table.tcl) and second repair (sixth make signoff run),0.007,0.000,0.051,0,,,,,rc_calibration.rst
+top-route-6,chamoli_spb,26572,detailed route (0 violations after 13 iterations; 3856897 um) on extracted parasitics before the ECO,-0.423,-1.431,-0.001,,0,,,,make_signoff.rst
+top-route-6-eco-4,chamoli_spb,26572,ECO passes 1 to 4 of make signoff (base-eco4) at sign-off: SIGNOFF FAIL on clock fanout and record,0.144,0.000,0.034,,0,598940,,,make_signoff.rst
+top-route-6-eco-6,chamoli_spb,26572,final ECO pass run again twice with the clock fanout split (base-eco5 and base-eco6) at sign-off: SIGNOFF PASS,0.129,0.000,0.014,,0,600200,,,chamoli_spb_signoff.rst

@@ -11,42 +11,60 @@ as a top level (`chamoli_spb`) with four copies of one hardened partition
 
 ![routed top](runs/chamoli_spb_routed.png)
 
-The routed top of the earlier signed-off run (base-eco4, recipe of commit
-94e74ff): the four partitions as their abstracts with the
-TopMetal1 supply pairs over them, and the 500 um spine between them filled
-with the top's routing.
+The routed top of the sixth `make signoff` run (variant base-eco6, drawn by
+`make top-routed-image TOP_VARIANT=base-eco6`): the four partitions as their
+abstracts with the TopMetal1 supply pairs over them, and the 500 um spine
+between them filled with the top's routing. Its clock tree, drawn by
+`make clock-image` over the outline, is in `runs/chamoli_spb_clock.png`: the
+trunk on the spine centre line from the clk port to the two branch ends
+between the partition clock pins, and the tap tree of the top's registers.
 
 ## Targets and results
 
-**The block is not signed off on the current recipe.** The current recipe
-(commit dc78bfc: designed clock trunk, partition entry buffer and gate
-balance, pin diodes, derated partition views, extracted-timing clock
-corrections in the partition ECO) ran once from an empty build folder
-(`runs/make_signoff.rst`, fifth run). Its figures:
+**The block is not signed off.** Both levels pass their full sign-off runs
+(SIGNOFF PASS) on the current recipe, but the project's own checks still
+miss the partition's quarter-load power ratio and the flat clock insertion
+and skew, and not every own check has been run on the final top. The
+figures come from the sixth `make signoff` run, recipe of commit 249295d
+(`runs/make_signoff.rst`): the partition's layout, ECO and views kept from
+the fifth run with their inputs unchanged, the top routed again on the
+fitted wire RC, and its final ECO pass run again with the fanout split into
+the variants base-eco5 and base-eco6, on which the top's sign-off and the
+own checks ran. No run of this recipe has started from an empty build
+folder.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +0.105 ns at slow, hold +0.031 ns at fast, power 48.885 mW | `signoff run signoff/spb_partition.toml --record`, partition base-eco |
-| top sign-off | SIGNOFF PASS | not reached: the top ECO's second pass stopped in its detailed route (DRT-0206); extracted setup -0.230 ns before it | make signoff, fifth run |
-| top setup at global route and extracted | no negative slack | -0.208 ns at global route, -1.659 ns extracted after the route (the estimate is still far from extraction) | top_layout, top_eco |
-| quarter-load power, partition alone | at most 40% | 46.7% (20.64 of 44.23 mW) | `make power-ratio`, fifth run |
-| flat timing, clock insertion and skew, strict antennas, IR, idle power | as the requirements | not measured: no final top database | |
-
-The earlier recipe (commit 94e74ff) signed off both levels; its figures,
-records and routed picture stay in `runs/` (`runs/make_signoff.rst`, fourth
-run; `runs/own_checks.rst`), with flat setup, insertion and skew, the
-partition's quarter power and strict antennas open.
+| target (specification) | measured | run |
+|---|---|---|
+| partition sign-off: SIGNOFF PASS | **SIGNOFF PASS**, 30 passed: setup +0.105 ns at slow, hold +0.031 ns at fast, 48.885 mW | sixth run, partition base-eco |
+| top sign-off: SIGNOFF PASS | **SIGNOFF PASS**, 30 passed: setup +0.129 ns at slow, hold +0.014 ns at fast, 243.88 mW, cell area 600,200 um2 | `signoff run signoff/chamoli_spb.toml --record` on base-eco6 |
+| clk 120.24 MHz at slow, hold at fast, both modes | sign-off above; flat func setup +0.105 ns at slow, hold +0.014 ns at fast | `make check-flat`, base-eco6 |
+| full scan, shift at 25 MHz | sign-off shift mode passes; chain flush in simulation: see `runs/own_checks.rst` | sign-off, base-eco6 |
+| input delay 3.7 ns, output delay 3.3 ns | met in sign-off (port budgets from the mean clock arrival) | sign-off, base-eco6 |
+| insertion at most 5.1 ns, skew at most 0.7 ns | open: 6.591 ns and 1.496 ns at slow on the earlier recipe's final top; see `runs/own_checks.rst` for base-eco6 | `make check-clock` |
+| hold buffers under 10% of cell area | 3.38% in the partition; top: see `runs/own_checks.rst` | `make check-area` |
+| partition outline 1.5:1 at 52%, channels at most 40 um | partition utilization 55.3% (target 52 +- 5); channels 36.32 um | `make check-area` |
+| latency at most 24 cycles | 22 cycles | sign-off bench, both levels |
+| static IR at most 2% per rail at 1.25 x full load | sign-off IR passes at both levels; flat run: see `runs/own_checks.rst` | `make ir-flat` |
+| idle at most 15%, quarter load at most 40% | partition alone: idle 0.1%, **quarter 46.7%** (earlier window script); whole top: see `runs/own_checks.rst` | `make power-ratio` |
+| global route against extraction within about 0.15 ns | 0.430 ns (was 1.451 ns) | `runs/rc_calibration.rst` |
 
 ## Status
 
-Open, each in `signoff/pending`: the top's sign-off on the current recipe
-(its ECO's second detailed route), the partition's quarter-load power
-(46.7%, the clock tree behind the entry buffer is buf_16 throughout, 3,209
-of them), the flat clock insertion and skew (the partition keeps the
-builder's padding, a 31-stage buf_16 line ahead of its ungated registers),
-and the figures that need a final top. The design review of the clock plan
-(C1 to C17, `doc/design_review.rst`) has no covering run yet for most
-cases. CI (`make ci`) passes, 10 of 10 steps in 14.6 minutes.
+Closed in this recipe: the top ECO's DRT-0206 stop (the clock trunk's nets
+are routed again in every pass), the flat setup miss into the partition
+clock gates (now +0.105 ns), the top's clock fanout over 8 (split in the
+final ECO pass), and the power check's VCD read (the SRAM models' real
+variables broke OpenSTA's `read_vcd`, see `runs/own_checks.rst`). The global
+route's wire RC is fitted to extraction (`runs/rc_calibration.rst`).
+
+Open, each in `signoff/pending` with its figure: the partition's
+quarter-load power (46.7%; its clock tree is buf_16 throughout, and a
+buf_4 tree cut the tree's power to 24.0 of 62.6 mW at the clock tree stage
+but made the latest sink 0.59 ns later, `runs/partition_clock_power_trials.rst`),
+the flat clock insertion and skew, the strict antenna check at the partition
+pins, the remaining gap between global route and extraction, and one
+`make signoff` of the final recipe from an empty build folder. No release
+has been made. CI (`make ci`) passes, 10 of 10 steps.
 
 ## RTL freeze
 
@@ -89,6 +107,7 @@ only its SIGNOFF PASS signs the design off.
     make top-eco TOP_VARIANT=base-eco TOP_ECO_VARIANT=base-eco2   # its second pass, on the first's extracted result
     make top-eco TOP_VARIANT=base-eco2 TOP_ECO_VARIANT=base-eco3 TOP_ECO_PASS=final   # the final pass (run twice: then base-eco3 to base-eco4)
     make top-routed-image TOP_VARIANT=base-eco4   # runs/chamoli_spb_routed.png
+    make rc-calibration TOP_VARIANT=base RC_LABEL=...   # fits flow/chamoli_spb/rc_table.tcl, the top's global-route wire RC, to a routed top's extraction
     make top-antenna             # antenna repair on a copy of the routed top, round by round, then fill, final report and GDS
     make check-flat check-clock check-area sim-checks power-ratio ir-flat
     make check-antenna-strict    # the strict antenna deck on the top's GDS (check-antenna-strict-fault: its fault case)
