@@ -416,7 +416,7 @@ the last column come from the make signoff run named in runs/make_signoff.rst.
      - moderate
      - Trunk nets take part in the antenna repair like every other net, and
        the kit's antenna rules are run on the top's GDS.
-     - partly: sign-off antenna check 1 of 1 on base-eco6; the strict deck on its GDS had not ended when recorded
+     - sign-off antenna check 1 of 1 on base-eco6; the strict deck on its GDS finds 560 items at the partition crossings (signoff/pending)
    * - C16
      - Port budgets meet registers clocked late.
      - moderate
@@ -429,4 +429,4 @@ the last column come from the make signoff run named in runs/make_signoff.rst.
      - moderate
      - Only the four root gates close in idle. The idle ratio is read at
        every run.
-     - partly: partition idle 0.1% (make power-ratio, sixth run); the whole top's idle ratio had not ended when recorded
+     - sixth make signoff run: make power-ratio on base-eco6, idle 5.8% for the whole top and 0.1% for the partition alone

@@ -18,11 +18,14 @@ signoff``'s own-check steps, started at 18:58 beside the top's sign-off.
 
 .. code-block:: text
 
-   check-flat            setup/func/slow +0.105 ns, hold/func/fast +0.014 ns (0 loaded drivers without parasitics);
-                         the shift mode had not ended when this record was written
-   power-ratio           FAIL  partition alone: quarter 46.7% (20.64 of 44.23 mW), idle 0.1%; whole top: not ended
-                               when this record was written
-   check-clock, check-area, sim-checks, ir-flat, check-antenna-strict
+   check-flat            setup/func/slow +0.105 ns, hold/func/fast +0.014 ns, setup/shift/slow +25.774 ns
+                         (0 loaded drivers without parasitics); the shift hold and the view table had not ended
+                         when this record was written
+   power-ratio           FAIL  partition alone: quarter 46.7% (20.64 of 44.23 mW), idle 0.1%;
+                               whole top flat: quarter 41.9% (95.86 of 228.70 mW), idle 5.8% (13.26 mW);
+                               815,595 pins annotated, 0 unannotated
+   check-antenna-strict  FAIL  560 items: Ant.b Metal2 14, Metal3 82, 116 on each of Metal4 to TopMetal2
+   check-clock, check-area, sim-checks, ir-flat
                          not ended when this record was written
 
 The partition's power split at the typical corner (``make power-ratio``):

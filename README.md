@@ -23,8 +23,11 @@ between the partition clock pins, and the tap tree of the top's registers.
 
 **The block is not signed off.** Both levels pass their full sign-off runs
 (SIGNOFF PASS) on the current recipe, but the project's own checks still
-miss the partition's quarter-load power ratio and the flat clock insertion
-and skew, and not every own check has been run on the final top. The
+miss three targets on the final top: the partition's quarter-load power
+ratio (46.7%), the whole top's (41.9%) and the strict antenna count at the
+partition crossings. The flat clock insertion and skew, missed on the
+earlier recipe, had not been measured on this one when these figures were
+written. The
 figures come from the sixth `make signoff` run, recipe of commit 249295d
 (`runs/make_signoff.rst`): the partition's layout, ECO and views kept from
 the fifth run with their inputs unchanged, the top routed again on the
@@ -45,7 +48,8 @@ folder.
 | partition outline 1.5:1 at 52%, channels at most 40 um | partition utilization 55.3% (target 52 +- 5); channels 36.32 um | `make check-area` |
 | latency at most 24 cycles | 22 cycles | sign-off bench, both levels |
 | static IR at most 2% per rail at 1.25 x full load | sign-off IR passes at both levels; flat run: see `runs/own_checks.rst` | `make ir-flat` |
-| idle at most 15%, quarter load at most 40% | partition alone: idle 0.1%, **quarter 46.7%** (earlier window script); whole top: see `runs/own_checks.rst` | `make power-ratio` |
+| idle at most 15%, quarter load at most 40% | partition alone: idle 0.1%, **quarter 46.7%**; whole top flat: idle 5.8%, **quarter 41.9%** | `make power-ratio`, base-eco6 |
+| kit antenna rules on the top's GDS (no waiver) | sign-off antenna check passes; **560 items** by the stricter deck at the partition crossings | `make check-antenna-strict`, base-eco6 |
 | global route against extraction within about 0.15 ns | 0.430 ns (was 1.451 ns) | `runs/rc_calibration.rst` |
 
 ## Status
@@ -57,8 +61,8 @@ final ECO pass), and the power check's VCD read (the SRAM models' real
 variables broke OpenSTA's `read_vcd`, see `runs/own_checks.rst`). The global
 route's wire RC is fitted to extraction (`runs/rc_calibration.rst`).
 
-Open, each in `signoff/pending` with its figure: the partition's
-quarter-load power (46.7%; its clock tree is buf_16 throughout, and a
+Open, each in `signoff/pending` with its figure: the quarter-load power
+ratios (the partition alone 46.7%, the whole top 41.9%; its clock tree is buf_16 throughout, and a
 buf_4 tree cut the tree's power to 24.0 of 62.6 mW at the clock tree stage
 but made the latest sink 0.59 ns later, `runs/partition_clock_power_trials.rst`),
 the flat clock insertion and skew, the strict antenna check at the partition
