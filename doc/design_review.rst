@@ -106,7 +106,7 @@ First review
        top adds wide edge straps and vertical straps in the channels and
        margins, and our flat analysis reports the sum at 1.25 times full
        load.
-     - sign-off IR check at both levels and the flat IR run (planned)
+     - sign-off IR check at both levels and the flat IR run (sixth make signoff run, base-eco6: VDD 1.39%, VSS 1.32% at 1.25 times full load)
    * - R9
      - A spine of 178 um gave about 846 horizontal tracks on Metal3 and
        Metal5 for about 510 nets crossing its centre, 89% of them used before

@@ -25,7 +25,8 @@ signoff``'s own-check steps, started at 18:58 beside the top's sign-off.
                                whole top flat: quarter 41.9% (95.86 of 228.70 mW), idle 5.8% (13.26 mW);
                                815,595 pins annotated, 0 unannotated
    check-antenna-strict  FAIL  560 items: Ant.b Metal2 14, Metal3 82, 116 on each of Metal4 to TopMetal2
-   check-clock, check-area, sim-checks, ir-flat
+   ir-flat               PASS  VDD 1.39% (16.7 mV), VSS 1.32% (15.8 mV), at 1.25 times full load, limit 2%
+   check-clock, check-area, sim-checks
                          not ended when this record was written
 
 The partition's power split at the typical corner (``make power-ratio``):

@@ -47,7 +47,7 @@ folder.
 | hold buffers under 10% of cell area | 3.38% in the partition; top: see `runs/own_checks.rst` | `make check-area` |
 | partition outline 1.5:1 at 52%, channels at most 40 um | partition utilization 55.3% (target 52 +- 5); channels 36.32 um | `make check-area` |
 | latency at most 24 cycles | 22 cycles | sign-off bench, both levels |
-| static IR at most 2% per rail at 1.25 x full load | sign-off IR passes at both levels; flat run: see `runs/own_checks.rst` | `make ir-flat` |
+| static IR at most 2% per rail at 1.25 x full load | flat, partition grids inside the top's: VDD 1.39%, VSS 1.32%; sign-off IR passes at both levels | `make ir-flat`, base-eco6 |
 | idle at most 15%, quarter load at most 40% | partition alone: idle 0.1%, **quarter 46.7%**; whole top flat: idle 5.8%, **quarter 41.9%** | `make power-ratio`, base-eco6 |
 | kit antenna rules on the top's GDS (no waiver) | sign-off antenna check passes; **560 items** by the stricter deck at the partition crossings | `make check-antenna-strict`, base-eco6 |
 | global route against extraction within about 0.15 ns | 0.430 ns (was 1.451 ns) | `runs/rc_calibration.rst` |
