@@ -18,9 +18,10 @@ signoff``'s own-check steps, started at 18:58 beside the top's sign-off.
 
 .. code-block:: text
 
-   check-flat            setup/func/slow +0.105 ns, hold/func/fast +0.014 ns, setup/shift/slow +25.774 ns
-                         (0 loaded drivers without parasitics); the shift hold and the view table had not ended
-                         when this record was written
+   check-flat            FAIL  setup/func/slow +0.105 ns, hold/func/fast +0.014 ns, setup/shift/slow +25.774 ns,
+                               hold/shift/fast +0.014 ns (0 loaded drivers without parasitics); view against flat:
+                               slow passes (largest optimism -0.007 ns at u_part0/cfg_flush), fast fails in both
+                               modes (0.036 ns at u_part2/busy; busy, scan_out, sp_valid, sp_word, stat_* optimistic)
    power-ratio           FAIL  partition alone: quarter 46.7% (20.64 of 44.23 mW), idle 0.1%;
                                whole top flat: quarter 41.9% (95.86 of 228.70 mW), idle 5.8% (13.26 mW);
                                815,595 pins annotated, 0 unannotated

@@ -23,7 +23,8 @@ between the partition clock pins, and the tap tree of the top's registers.
 
 **The block is not signed off.** Both levels pass their full sign-off runs
 (SIGNOFF PASS) on the current recipe, but the project's own checks still
-miss three targets on the final top: the partition's quarter-load power
+miss three targets on the final top, and the partition's fast timing view is
+0.036 ns optimistic against flat timing: the partition's quarter-load power
 ratio (46.7%), the whole top's (41.9%) and the strict antenna count at the
 partition crossings. The flat clock insertion and skew, missed on the
 earlier recipe, had not been measured on this one when these figures were
@@ -40,7 +41,7 @@ folder.
 |---|---|---|
 | partition sign-off: SIGNOFF PASS | **SIGNOFF PASS**, 30 passed: setup +0.105 ns at slow, hold +0.031 ns at fast, 48.885 mW | sixth run, partition base-eco |
 | top sign-off: SIGNOFF PASS | **SIGNOFF PASS**, 30 passed: setup +0.129 ns at slow, hold +0.014 ns at fast, 243.88 mW, cell area 600,200 um2 | `signoff run signoff/chamoli_spb.toml --record` on base-eco6 |
-| clk 120.24 MHz at slow, hold at fast, both modes | sign-off above; flat func setup +0.105 ns at slow, hold +0.014 ns at fast | `make check-flat`, base-eco6 |
+| clk 120.24 MHz at slow, hold at fast, both modes | sign-off above; flat setup +0.105 ns at slow and hold +0.014 ns at fast in both modes; the partition's fast view is 0.036 ns optimistic at its outputs (limit 20 ps) | `make check-flat`, base-eco6 |
 | full scan, shift at 25 MHz | sign-off shift mode passes; chain flush in simulation: see `runs/own_checks.rst` | sign-off, base-eco6 |
 | input delay 3.7 ns, output delay 3.3 ns | met in sign-off (port budgets from the mean clock arrival) | sign-off, base-eco6 |
 | insertion at most 5.1 ns, skew at most 0.7 ns | open: 6.591 ns and 1.496 ns at slow on the earlier recipe's final top; see `runs/own_checks.rst` for base-eco6 | `make check-clock` |
