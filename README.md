@@ -23,10 +23,10 @@ between the partition clock pins, and the tap tree of the top's registers.
 
 **The block is not signed off.** Both levels pass their full sign-off runs
 (SIGNOFF PASS) on the current recipe, but the project's own checks still
-miss three targets on the final top, and the partition's fast timing view is
-0.036 ns optimistic against flat timing: the partition's quarter-load power
+miss three targets on the final top: the partition's quarter-load power
 ratio (46.7%), the whole top's (41.9%) and the strict antenna count at the
-partition crossings. The flat clock insertion and skew, missed on the
+partition crossings. The partition's fast timing view is also 0.036 ns
+optimistic against flat timing at its outputs. The flat clock insertion and skew, missed on the
 earlier recipe, had not been measured on this one when these figures were
 written. The
 figures come from the sixth `make signoff` run, recipe of commit 249295d
