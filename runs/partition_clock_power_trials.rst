@@ -177,3 +177,55 @@ What this does not settle:
   clusters. An earlier trial without the padding made eleven gates miss
   their enables (``runs/clock.rst``, tM and tN).
 * Routing, extraction, the ECO's clock moves and sign-off on a t3 tree.
+
+The t3 tree with the workload's activity
+----------------------------------------
+
+Before t3 goes into the recipe, we built it in a copy of the recipe of
+commit 06df724 with only ``CTS_ARGS`` changed, from an empty build folder
+at 4 threads, beside the seventh ``make signoff`` run (which builds the
+present tree). The clock tree stage repeated trial t3 exactly (3,127 clock
+buffers of 46,899 um2, insertion 3.884 to 4.458 ns at slow, skew 0.574 ns).
+``make power-ratio POWER_CHECK_STAGE=4_cts`` then read both trees at the
+clock tree stage with placement parasitics and the testbench's activity,
+at the typical corner:
+
+.. code-block:: text
+
+   kind, mW                       present tree (seventh run)    t3 tree
+                                  workload  quarter              workload  quarter
+   clock tree, ahead of gates       5.4619   5.4619                1.5878   1.5878
+   clock tree, behind gates        14.5707   6.5137                5.6106   2.3392
+   clock gates                      1.0045   0.5154                0.8649   0.4513
+   flops, ungated                   0.2265   0.1954                0.2256   0.1946
+   flops, gated                    13.4098   4.6155               13.3467   4.5932
+   logic                            9.1265   2.9901                9.1638   3.0267
+   sram                             9.4239   1.1390                9.4239   1.1390
+   standard cells                  43.7998  20.2920               30.7994  12.1928
+   quarter-load ratio              46.3%                          39.6%
+   idle ratio                       0.1%                           0.1%
+
+The tree is the whole difference. The t3 tree takes the quarter-load ratio
+to 39.6% at this stage, which is inside 40% by only 0.4 points; the
+present tree moved from 46.3% here to 46.7% after routing and its ECO, so
+t3 alone is expected to land at about 40%. The rest of the quarter-load
+power is the gated registers and logic at 33 to 34% of their full-load
+power and the gated tree at 42%, so the leaf gates stay open for more
+than a quarter of the cycles at quarter load.
+
+The t3 partition did not reach a routed database. The flow's repair after
+global routing (``route_repair.tcl``) met 1,361 hold endpoints there
+(493 with the present tree), and stopped twice inside the tool:
+
+* ``[ERROR RSZ-0074] Failed to build tree from global routes for pin
+  'place14753/X' and net 'net14748' ... found route to 4 pins, expected 5``
+  in the second ``repair_design``, after the incremental route had failed
+  to restore the guides of eight nets (``GRT-0304``);
+* with that ``repair_design`` on placement estimates instead, a
+  segmentation fault in the router's pin access
+  (``drt::FlexPA::genInstRowPattern``) at ``global_route
+  -end_incremental``.
+
+No routed figure of the t3 tree exists, so its effect on the extracted
+timing, the views and the top's insertion is not known. The tree stays as
+it is in the recipe.
