@@ -340,3 +340,64 @@ This is not a run from an empty build folder, and ``make signoff`` as
 committed builds ``base-eco3`` and ``base-eco4`` where this record has
 ``base-eco5`` and ``base-eco6`` (the same scripts and inputs). One run of
 the final recipe from an empty folder is still to be made.
+
+Seventh run: the final recipe from an empty build folder
+--------------------------------------------------------
+
+Started at 21:07 on commit 06df724 with ``SIGNOFF_CORES=10``, from a clean
+clone and an empty build folder (the machine had been replaced, so nothing
+was kept). No file that the run reads changed while it ran; the commits that
+landed meanwhile touch only ``runs/``. The target ended at 01:09.
+
+.. code-block:: text
+
+   step                 verdict   end    figures
+   partition_layout     PASS      22:00  GRT setup -0.003 ns, hold +0.081 ns; route 0 violations, 3,047,621 um
+   partition_eco        PASS      22:29  extracted before: setup -0.558 ns, TNS -10.118 ns, hold -0.171 ns;
+                                         4 gates and 4 SRAM clocks moved, 5 clock nets split for fanout,
+                                         233 cells changed (15 resized, 218 added); estimate setup +0.113, hold +0.100 ns
+   partition_views      PASS      22:33
+   partition_signoff    PASS      22:54  SIGNOFF PASS spb_partition, 30 passed
+   top_layout           PASS      23:09  GRT setup +0.007 ns, TNS 0, hold +0.051 ns;
+                                         route 0 violations, 3,856,897 um
+   top_final            PASS      23:12
+   top_eco              PASS      23:30  extracted before: setup -0.423 ns, TNS -1.431 ns, hold -0.001 ns;
+                                         71 cells changed; antenna rounds 149, 21, 7 nets; 0 left
+   top_eco2             PASS      23:39  extracted before: setup -0.016 ns, hold +0.035 ns; 25 cells changed
+   top_eco3             PASS      23:45  final pass: extracted before setup -0.754 ns; 51 cells changed;
+                                         3 leaf nets of the tap tree split for fanout (9, 9 and 16 sinks)
+   top_eco4             PASS      23:56  final pass: extracted before setup +0.048 ns, hold -0.024 ns;
+                                         36 cells changed (35 hold buffers); estimate setup +0.131, hold +0.030 ns
+   top_signoff          PASS      00:20  SIGNOFF PASS chamoli_spb, 31 passed (record included):
+                                         setup +0.129 ns at slow, hold +0.014 ns at fast, 243.88 mW,
+                                         cell area 600,200 um2, wire 3,868,180 um
+   power_ratio          FAIL      00:26  partition alone: quarter 46.7% (20.64 of 44.23 mW), idle 0.1%;
+                                         whole top flat: quarter 41.9% (95.86 of 228.70 mW), idle 5.8%
+   ir_flat              PASS      00:34  VDD 1.39%, VSS 1.32% at 1.25 times full load (at most 2%)
+   antenna_strict       FAIL      00:36  560 items (Ant.b: Metal2 14, Metal3 82, 116 on each of Metal4 to TopMetal2)
+   flat_timing          FAIL      00:59  setup +0.105 ns (func) and +25.774 ns (shift) at slow, hold +0.014 ns
+                                         at fast in both modes; view against flat: slow passes (-0.007 ns),
+                                         fast 0.036 ns optimistic at u_part2/busy (busy, scan_out, sp_*, stat_*)
+   clock_tree           FAIL      01:03  insertion 5.824 ns, skew 1.172 ns at slow; skew 0.803 ns at typical;
+                                         fast 2.586 and 0.597 ns pass; 12 SRAM clocks 0.007 to 0.066 ns behind
+                                         their capture registers at fast
+   area                 PASS      01:04  hold buffers 3.38% and 1.17%; utilization 55.3%; channels 36.32 um
+   simulation           PASS      01:08  reset X and scan flush at both levels
+
+Both levels are SIGNOFF PASS from an empty build folder, and the own checks
+fail on four targets, each in ``signoff/pending``. Every layout figure
+repeats the sixth run's: the partition's ECO and the top's GRT, route and
+first two ECO passes to the cell counts, and the two final passes equal the
+sixth run's ``base-eco5`` and ``base-eco6``, which were run by hand. The
+top's sign-off figures equal those in ``runs/signoff.csv``, as both runs'
+record checks found (20 and 21 items), so the file stands as written by the
+sixth run's ``--record``.
+
+The flat clock check ran on this recipe for the first time. Insertion fell
+from 6.591 to 5.824 ns and skew from 1.496 to 1.172 ns at slow against the
+earlier recipe; both still miss 5.1 and 0.7 ns. The earliest sink is the
+top's reset synchronizer (4.652 ns), the latest a partition register behind
+its own tree. At the fast corner the SRAM clocks of ``u_sram_h01``,
+``u_sram_h23`` and ``u_sram_u`` in each partition arrive after their capture
+registers, outside the window of 0 to 0.5 ns ahead (design review R10); at
+slow and typical all sixteen are inside it.

@@ -66,3 +66,7 @@ top-route-6-grt,chamoli_spb,26572,global route on the wire RC fitted to extracti
 top-route-6,chamoli_spb,26572,detailed route (0 violations after 13 iterations; 3856897 um) on extracted parasitics before the ECO,-0.423,-1.431,-0.001,,0,,,,make_signoff.rst
 top-route-6-eco-4,chamoli_spb,26572,ECO passes 1 to 4 of make signoff (base-eco4) at sign-off: SIGNOFF FAIL on clock fanout and record,0.144,0.000,0.034,,0,598940,,,make_signoff.rst
 top-route-6-eco-6,chamoli_spb,26572,final ECO pass run again twice with the clock fanout split (base-eco5 and base-eco6) at sign-off: SIGNOFF PASS,0.129,0.000,0.014,,0,600200,,,chamoli_spb_signoff.rst
+spb_partition-make7,spb_partition,,seventh make signoff from an empty build folder (commit 06df724): partition ECO (base-eco) at sign-off: SIGNOFF PASS,0.105,0.000,0.031,,0,900986,,,make_signoff.rst
+top-route-7-grt,chamoli_spb,26572,global route and repair (seventh make signoff from an empty build folder),0.007,0.000,0.051,0,,,,,make_signoff.rst
+top-route-7,chamoli_spb,26572,detailed route (0 violations; 3856897 um) on extracted parasitics before the ECO,-0.423,-1.431,-0.001,,0,,,,make_signoff.rst
+top-route-7-eco-4,chamoli_spb,26572,ECO passes 1 to 4 of make signoff (base-eco4) with the fanout split at sign-off: SIGNOFF PASS,0.129,0.000,0.014,,0,600200,,,make_signoff.rst
