@@ -88,3 +88,49 @@ cause: it reads 4,510,461 um against the detailed route's 3,856,897 um.
 Two steps are left for the next top build: a fit per net class (long spine
 nets apart), and a slew margin for the repair after global routing so that
 these drivers are split there.
+
+Trial: slew and capacitance margin at global route
+--------------------------------------------------
+
+The misses left after the fit are small drivers that the global route reads
+inside the slew limit and extraction puts over it. On the seventh ``make
+signoff`` run these drivers read 1.15 to 1.33 times slower extracted than at
+global route (3.12 against 2.35 ns at worst), so a repair against a limit
+about 25% lower would size or split them before the timing repair. The
+top's ``route_repair.tcl`` runs only ``repair_timing``. We added, in a copy,
+``repair_design -slew_margin M -cap_margin 25`` ahead of it (the capacitance
+margin follows the fit's 90% band of 25.3%), and ran the top's global and
+detailed route again from the seventh run's clock tree database
+(``base/4_cts.odb``) at 3 threads, with the same partition views and GDS.
+The routed result was extracted and timed at slow with the ECO's own
+commands; on the run's own routed top these gave exactly its ``before the
+ECO`` line. The baseline global route, run again at 3 threads, gave the
+run's slacks (+0.007 and +0.051 ns).
+
+.. code-block:: text
+
+   case                       GRT setup / hold     extracted setup / TNS / hold    gap     route
+   seventh run (no margin)    +0.007 / +0.051 ns   -0.423 / -1.431 / -0.001 ns     0.430   0 violations, 3,856,897 um
+   slew 25%, capacitance 25%  +0.044 / +0.051 ns   -0.150 / -0.150 / -0.007 ns     0.194   0 violations, 3,856,739 um
+   slew 40%, capacitance 25%  +0.062 / +0.051 ns   -0.072 / -0.123 / +0.010 ns     0.134   0 violations, 3,857,417 um
+
+At 25% the repair found 13 slew and 22 capacitance violations (35 buffers
+in 33 nets); at 40%, 99 and 10 (86 buffers in 81 nets, 26 cells resized).
+Neither routed top has a driver over the slew limit or a pin over its
+capacitance limit after extraction, where the run had 6 and 4.
+
+The worst path left at 25% is of the same kind: ``_29347_`` (``nand3_1``)
+drives a spine net to ``place9600``, 0.117 pF at global route and 0.148 pF
+extracted, 1.58 against 2.00 ns of slew, 1.371 against 1.678 ns of delay,
+into ``u_merge.output_lane[1].word[32]``. Its slew is inside the 25% limit,
+so the margin cannot see it. At 40% the worst is ``u_dedupe.group_kept[22]``
+(-0.072 ns, +0.213 ns at global route), behind ``_33510_`` (``nand3_1``,
+0.076 against 0.092 pF). The global route still reads the long nets' load
+about 20% low; the slew margin only catches the drivers that it pushes near
+the limit.
+
+Each setting was routed once, so some tens of picoseconds of the
+differences may be routing noise. Neither trial went through the ECO,
+sign-off or the own checks, and the recipe keeps no margin: the 40% setting
+meets the 0.15 ns aim (0.134 ns) and goes into the next top build, together
+with a fit of the long spine nets apart from the rest.
