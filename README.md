@@ -11,8 +11,8 @@ as a top level (`chamoli_spb`) with four copies of one hardened partition
 
 ![routed top](runs/chamoli_spb_routed.png)
 
-The routed top of the sixth `make signoff` run (variant base-eco6, drawn by
-`make top-routed-image TOP_VARIANT=base-eco6`): the four partitions as their
+The routed top of the seventh `make signoff` run (variant base-eco4, drawn by
+`make top-routed-image TOP_VARIANT=base-eco4`): the four partitions as their
 abstracts with the TopMetal1 supply pairs over them, and the 500 um spine
 between them filled with the top's routing. Its clock tree, drawn by
 `make clock-image` over the outline, is in `runs/chamoli_spb_clock.png`: the
@@ -21,55 +21,67 @@ between the partition clock pins, and the tap tree of the top's registers.
 
 ## Targets and results
 
-**The block is not signed off.** Both levels pass their full sign-off runs
-(SIGNOFF PASS) on the current recipe, but the project's own checks still
-miss three targets on the final top: the partition's quarter-load power
-ratio (46.7%), the whole top's (41.9%) and the strict antenna count at the
-partition crossings. The partition's fast timing view is also 0.036 ns
-optimistic against flat timing at its outputs. The flat clock insertion and skew, missed on the
-earlier recipe, had not been measured on this one when these figures were
-written. The
-figures come from the sixth `make signoff` run, recipe of commit 249295d
-(`runs/make_signoff.rst`): the partition's layout, ECO and views kept from
-the fifth run with their inputs unchanged, the top routed again on the
-fitted wire RC, and its final ECO pass run again with the fanout split into
-the variants base-eco5 and base-eco6, on which the top's sign-off and the
-own checks ran. No run of this recipe has started from an empty build
-folder.
+**The block is not signed off.** Both levels give SIGNOFF PASS on the
+databases of one `make signoff` run from an empty build folder, in that run
+and again with `--release`, but the project's own checks still miss five targets on that build: the
+quarter-load power ratio (partition 46.7%, whole top 41.9%), the flat clock
+insertion and skew (5.824 and 1.172 ns at slow), the partition's own clock
+skew (0.830 ns at slow), the strict antenna count at
+the partition crossings (560), and the partition's fast timing view, which is
+0.036 ns optimistic against flat timing at its outputs. Each stands in
+`signoff/pending` with its figure and cause.
+
+The figures come from the seventh `make signoff` run, on commit 06df724 from
+a clean clone and an empty build folder, started at 21:07 and ended at 01:09
+(`runs/make_signoff.rst`), and from `make views`, `make power-reports` and
+`make integration-figures` on its databases (`runs/release_1.0.rst`). The
+commits after 06df724 change only records and documents.
 
 | target (specification) | measured | run |
 |---|---|---|
-| partition sign-off: SIGNOFF PASS | **SIGNOFF PASS**, 30 passed: setup +0.105 ns at slow, hold +0.031 ns at fast, 48.885 mW | sixth run, partition base-eco |
-| top sign-off: SIGNOFF PASS | **SIGNOFF PASS**, 30 passed: setup +0.129 ns at slow, hold +0.014 ns at fast, 243.88 mW, cell area 600,200 um2 | `signoff run signoff/chamoli_spb.toml --record` on base-eco6 |
-| clk 120.24 MHz at slow, hold at fast, both modes | sign-off above; flat setup +0.105 ns at slow and hold +0.014 ns at fast in both modes; the partition's fast view is 0.036 ns optimistic at its outputs (limit 20 ps) | `make check-flat`, base-eco6 |
-| full scan, shift at 25 MHz | sign-off shift mode passes; chain flush in simulation: see `runs/own_checks.rst` | sign-off, base-eco6 |
-| input delay 3.7 ns, output delay 3.3 ns | met in sign-off (port budgets from the mean clock arrival) | sign-off, base-eco6 |
-| insertion at most 5.1 ns, skew at most 0.7 ns | open: 6.591 ns and 1.496 ns at slow on the earlier recipe's final top; see `runs/own_checks.rst` for base-eco6 | `make check-clock` |
-| hold buffers under 10% of cell area | 3.38% in the partition; top: see `runs/own_checks.rst` | `make check-area` |
-| partition outline 1.5:1 at 52%, channels at most 40 um | partition utilization 55.3% (target 52 +- 5); channels 36.32 um | `make check-area` |
+| partition sign-off: SIGNOFF PASS | **SIGNOFF PASS**, 30 passed (also with `--release`): setup +0.105 ns at slow, hold +0.031 ns at fast, 48.885 mW, cell area 900,986 um2 | seventh run, partition base-eco |
+| top sign-off: SIGNOFF PASS | **SIGNOFF PASS**, 31 passed (also with `--release`): setup +0.129 ns at slow, hold +0.014 ns at fast, 243.88 mW, cell area 600,200 um2 | seventh run, top base-eco4 |
+| clk 120.24 MHz at slow, hold at fast, both modes | sign-off above; flat setup +0.105 ns at slow and hold +0.014 ns at fast in both modes; the partition's fast view is **0.036 ns optimistic** at its outputs (limit 20 ps) | `make check-flat`, seventh run |
+| full scan, shift at 25 MHz | sign-off shift mode passes; flat shift setup +25.774 ns; chain flush in simulation passes at both levels (8 top chains of 3,242 to 3,248, 2 partition chains of 2,668) | seventh run |
+| input delay 3.7 ns, output delay 3.3 ns | met in sign-off (port budgets from the mean clock arrival) | sign-off, seventh run |
+| insertion at most 5.1 ns, skew at most 0.7 ns | **5.824 ns and 1.172 ns at slow**, skew 0.803 ns at typical; fast 2.586 and 0.597 ns (earlier recipe 6.591 and 1.496 ns); partition alone 3.898 ns and **0.830 ns** at slow | `make check-clock`, `make check-clock-partition`, seventh run |
+| hold buffers under 10% of cell area | 3.38% in the partition, 1.17% at the top | `make check-area`, seventh run |
+| partition outline 1.5:1 at 52%, channels at most 40 um | partition utilization 55.3% (target 52 +- 5); channels 36.32 um | `make check-area`, seventh run |
 | latency at most 24 cycles | 22 cycles | sign-off bench, both levels |
-| static IR at most 2% per rail at 1.25 x full load | flat, partition grids inside the top's: VDD 1.39%, VSS 1.32%; sign-off IR passes at both levels | `make ir-flat`, base-eco6 |
-| idle at most 15%, quarter load at most 40% | partition alone: idle 0.1%, **quarter 46.7%**; whole top flat: idle 5.8%, **quarter 41.9%** | `make power-ratio`, base-eco6 |
-| kit antenna rules on the top's GDS (no waiver) | sign-off antenna check passes; **560 items** by the stricter deck at the partition crossings | `make check-antenna-strict`, base-eco6 |
-| global route against extraction within about 0.15 ns | 0.430 ns (was 1.451 ns) | `runs/rc_calibration.rst` |
+| static IR at most 2% per rail at 1.25 x full load | flat, partition grids inside the top's: VDD 1.39%, VSS 1.32%; sign-off IR passes at both levels | `make ir-flat`, seventh run |
+| idle at most 15%, quarter load at most 40% | partition alone: idle 0.1%, **quarter 46.7%**; whole top flat: idle 5.8%, **quarter 41.9%** | `make power-ratio`, seventh run |
+| kit antenna rules on the top's GDS (no waiver) | sign-off antenna check passes; **560 items** by the stricter deck at the partition crossings | `make check-antenna-strict`, seventh run |
+| global route against extraction within about 0.15 ns | 0.430 ns in the recipe (was 1.451 ns); 0.134 ns in a trial with a slew margin at global route, not yet in the recipe | `runs/rc_calibration.rst` |
 
 ## Status
 
-Closed in this recipe: the top ECO's DRT-0206 stop (the clock trunk's nets
-are routed again in every pass), the flat setup miss into the partition
-clock gates (now +0.105 ns), the top's clock fanout over 8 (split in the
-final ECO pass), and the power check's VCD read (the SRAM models' real
-variables broke OpenSTA's `read_vcd`, see `runs/own_checks.rst`). The global
-route's wire RC is fitted to extraction (`runs/rc_calibration.rst`).
+Release 1.0 is the recipe of commit 06df724, built by the seventh
+`make signoff` run, with its hand-off views, power and IR reports and
+integration figures (`runs/release_1.0.rst`, `doc/integration.rst`,
+`runs/handoff.rst`, `runs/power_ir.rst`). It is a release of a block that is
+not signed off.
 
-Open, each in `signoff/pending` with its figure: the quarter-load power
-ratios (the partition alone 46.7%, the whole top 41.9%; its clock tree is buf_16 throughout, and a
-buf_4 tree cut the tree's power to 24.0 of 62.6 mW at the clock tree stage
-but made the latest sink 0.59 ns later, `runs/partition_clock_power_trials.rst`),
-the flat clock insertion and skew, the strict antenna check at the partition
-pins, the remaining gap between global route and extraction, and one
-`make signoff` of the final recipe from an empty build folder. No release
-has been made. CI (`make ci`) passes, 10 of 10 steps.
+Closed: one `make signoff` of the final recipe from an empty build folder
+gives SIGNOFF PASS at both levels, repeating every layout figure of the
+earlier run; the top ECO's DRT-0206 stop; the flat setup miss into the
+partition clock gates (now +0.105 ns); the top's clock fanout over 8; the
+power check's VCD read.
+
+Open, each in `signoff/pending` with its figure and cause:
+
+- Quarter-load power. The partition's clock tree is buf_16 throughout and
+  costs 5.79 mW ahead of the gates at every load. A buf_4 tree reads 39.6%
+  against 46.3% at the clock tree stage with the workload's activity, but its
+  route repair stopped inside the tool (`runs/partition_clock_power_trials.rst`).
+- Flat clock insertion and skew, and at the fast corner three SRAM clocks in
+  each partition 7 to 66 ps behind their capture registers.
+- Strict antennas at the partition crossings (560 items).
+- The partition's fast view at its outputs (0.036 ns optimistic).
+- The gap between global route and extraction (0.430 ns; a 40% slew margin
+  at global route reached 0.134 ns in a trial, `runs/rc_calibration.rst`).
+- The partition's own clock skew, 0.830 ns at slow (`make check-clock-partition`, seventh run).
+
+CI (`make ci`) passes, 10 of 10 steps.
 
 ## RTL freeze
 
