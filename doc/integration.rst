@@ -10,12 +10,13 @@ given in the specification and in the interface note. These notes add what
 the chip needs to place, clock, power and test the block.
 
 Every figure below comes from the final top database, ``base-eco4``, built
-by ``make signoff`` on commit 94e74ff, with the partition ``base-eco``
-(route-6-eco2's figures) inside it. Both levels end SIGNOFF PASS on it
-(``runs/chamoli_spb_signoff.rst``). The block is still short of some
-targets that sign-off does not judge: insertion delay and skew, flat setup
-into the partitions, antennas at the partitions' pins and the partition's
-quarter-load power. Each of these is listed in ``signoff/pending``.
+by the seventh ``make signoff`` run from an empty build folder on commit
+06df724, with the partition ``base-eco`` inside it. Both levels end SIGNOFF
+PASS on it (``runs/make_signoff.rst``, seventh run). The block is still
+short of some targets that sign-off does not judge: insertion delay and
+skew, the partition's fast timing view against flat timing, antennas at the
+partitions' pins and quarter-load power. Each of these is listed in
+``signoff/pending``.
 
 Figures marked *measured* were read for these notes by ``make
 integration-figures`` (``flow/handoff/integration/``). It reads the final
@@ -52,6 +53,12 @@ SDC                  func (clk) and shift (test_clk)      both modes, see Port t
 
 The SRAM kit has no -40 C view, so its -55 C view is used at the fast corner
 with the cells' -40 C view.
+
+The top's Liberty views keep the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of ``clk`` as ``write_timing_model`` wrote them,
+and on this build they are wrong: at slow the minimum reads 4.44 ns and the
+maximum 1.69 ns. Take the clock insertion from the table under Clocks, not
+from these arcs. This stands in ``signoff/pending`` (``top_view_insertion``).
 
 Pins
 ----
@@ -121,28 +128,35 @@ by ``make check-clock`` in the same ``make signoff`` run
 ==========================================  ==============  ==============  ==============
 arrival from the ``clk`` pin (ns)           slow            typical         fast
 ==========================================  ==============  ==============  ==============
-top registers, min / mean / max             5.094 / 5.564   3.280 / 3.549   2.264 / 2.453
-                                            / 6.141         / 3.937         / 2.731
-partition ``clk`` pins                      2.754 to 3.096  1.725 to 1.943  1.143 to 1.296
-partition tree in its view (min to max)     2.258 to 3.277  1.422 to 2.051  0.971 to 1.371
-all sinks flat, min to max                  5.094 to 6.591  3.260 to 4.103  2.170 to 2.731
-skew over all sinks, flat                   1.496           0.843           0.561
+top registers, min / mean / max             4.652 / 5.056   2.924 / 3.197   1.989 / 2.174
+                                            / 5.495         / 3.471         / 2.356
+partition ``clk`` pins                      1.884 to 1.898  1.196 to 1.202  0.804 to 0.809
+partition tree in its view (min to max)     3.064 to 3.913  1.960 to 2.518  1.337 to 1.770
+all sinks flat, min to max                  4.652 to 5.824  2.924 to 3.727  1.989 to 2.586
+skew over all sinks, flat                   1.172           0.803           0.597
 ==========================================  ==============  ==============  ==============
 
 The specification allows 5.1 ns of insertion delay and 0.7 ns of skew. At
-slow the block reads 6.59 ns and 1.50 ns, and the skew at typical is
-0.84 ns. Fast passes both. These misses stand in ``signoff/pending``
+slow the block reads 5.82 ns and 1.17 ns, and the skew at typical is
+0.80 ns. Fast passes both. These misses stand in ``signoff/pending``
 (``top_insertion_delay``). At slow the latest sink is a register of
-``u_part0`` behind the partition's own tree, and the earliest a top filter
-register. The partition pins' arrival plus the view's tree gives 5.01 to
-6.37 ns at slow, about 0.22 ns below the flat figures, so a chip that times
-the block through the views sees a little less insertion than the netlists
-have. In shift mode every arrival from ``test_clk`` is about 0.35 ns later
-than from ``clk`` at slow (top registers 5.440 to 6.486 ns).
+``u_part1`` behind the partition's own tree, and the earliest the second
+stage of the top's reset synchronizer. The partition pins' arrival plus the
+view's tree gives 4.95 to 5.81 ns at slow, 0.01 to 0.03 ns below the flat
+figures, so a chip that times the block through the views sees a little
+less insertion than the netlists have. In shift mode every arrival from
+``test_clk`` is about 0.05 ns later than from ``clk`` at slow (top registers
+4.704 to 5.547 ns).
+
+At fast the SRAM clocks of ``u_sram_h01``, ``u_sram_h23`` and ``u_sram_u``
+in every partition arrive 0.007 to 0.066 ns after their capture registers,
+outside the window of 0 to 0.5 ns ahead that the partition keeps for them.
+At slow and typical all sixteen SRAM clocks are inside it. This stands in
+the same pending row.
 
 The chip's registers that talk to the block must be clocked at about the
 block's mean arrival, because the port budgets below count from it. At
-slow that is 5.56 ns after the edge at our ``clk`` pin.
+slow that is 5.06 ns after the edge at our ``clk`` pin.
 
 Port timing
 -----------
@@ -174,12 +188,12 @@ The reference, *measured* per corner:
 =======  =========  ===========================================================
 corner   mean (ns)  reference pin
 =======  =========  ===========================================================
-slow     5.564      ``u_filter1.filter_plane[6].word[27]$_DFF_PN0_/CLK``
-typical  3.549      ``u_filter1.filter_plane[6].word[7]$_DFF_PN0_/CLK``
-fast     2.453      ``u_dedupe.history_zone[3].history_entry[0].word[0]$_DFF_PN0_/CLK``
+slow     5.056      ``u_input.accepted_valid[0]$_DFF_PN0_/CLK``
+typical  3.197      ``u_dedupe.group_entry[11].word[34]$_DFF_PN0_/CLK``
+fast     2.174      ``u_dedupe.group_entry[9].word[14]$_DFF_PN0_/CLK``
 =======  =========  ===========================================================
 
-In shift mode the mean arrival of ``test_clk`` is 5.910, 3.753 and 2.581 ns.
+In shift mode the mean arrival of ``test_clk`` is 5.108, 3.254 and 2.219 ns.
 
 The block meets every budget with margin. The table gives the worst slack
 of each group and, as seen from our clock pin, the window in which an input
@@ -190,21 +204,21 @@ uncertainty and the derates (*measured*, ``timing.tcl``).
 =============  =======  ==========  =========  ==========================
 ports          corner   setup (ns)  hold (ns)  window after the edge (ns)
 =============  =======  ==========  =========  ==========================
-``plane_*``    slow     1.622       0.376      stable 2.849 to 4.910
-``plane_*``    typical  2.692       0.173      stable 1.802 to 3.198
-``plane_*``    fast     3.307       0.063      stable 1.267 to 2.267
-``point_*``    slow     3.460       0.396      changes 5.732 to 7.151
-``point_*``    typical  3.948       0.230      changes 3.651 to 4.546
-``point_*``    fast     4.231       0.129      changes 2.509 to 3.113
-``scan_in*``   slow     26.700      1.206      stable 2.908 to 4.408
-``scan_in*``   fast     28.276      0.527      stable 0.987 to 1.924
-``scan_out*``  slow     27.326      1.037      changes 6.701 to 8.631
-``scan_out*``  fast     28.771      0.294      changes 2.796 to 3.690
+``plane_*``    slow     1.302       0.407      stable 1.997 to 4.394
+``plane_*``    typical  2.532       0.199      stable 1.274 to 2.836
+``plane_*``    fast     3.179       0.079      stable 0.847 to 1.985
+``point_*``    slow     3.359       0.491      changes 5.342 to 6.720
+``point_*``    typical  3.901       0.290      changes 3.375 to 4.224
+``point_*``    fast     4.217       0.176      changes 2.290 to 2.834
+``scan_in*``   slow     25.972      1.072      stable 1.338 to 3.778
+``scan_in*``   fast     27.985      0.327      stable 0.316 to 1.779
+``scan_out*``  slow     27.853      0.819      changes 5.720 to 7.263
+``scan_out*``  fast     29.009      0.294      changes 2.450 to 3.072
 =============  =======  ==========  =========  ==========================
 
-The sign-off run of base-eco4 reads the same figures (for example 3.4597 ns
-output setup at slow, 0.12888 ns output hold at fast and 26.700 ns on
-``scan_in[2]``).
+The sign-off run of base-eco4 reads the same figures (for example 3.3586 ns
+output setup at slow, 0.17604 ns output hold at fast and 25.972 ns on
+``scan_in[6]``).
 
 Reset
 -----
@@ -219,7 +233,7 @@ Crossing timer). ``clk`` must run for the block to leave reset.
 * The path from ``rst_n`` to the synchronizer is bounded by one period
   (8.3167 ns in func, 40 ns in shift) and has no hold check.
 * Sign-off's recovery and removal checks on the synchronized reset pass,
-  with 3.284 ns of recovery slack at slow and 0.499 ns of removal slack at
+  with 4.391 ns of recovery slack at slow and 0.423 ns of removal slack at
   fast.
 * While ``rst_n`` is low, ``point_valid`` and ``point_word`` are 0 from the
   moment it falls, without waiting for an edge. ``scan_out`` holds the reset
@@ -307,41 +321,44 @@ alone, and no spacing to chip content outside it has been checked.
 
 IR drop is judged from the ten taps as ideal sources, so the chip grid's own
 drop up to the taps adds to ours. Sign-off's ir check times the top with the
-partitions as their views at the workload's 216.0 mW (typical), against the
+partitions as their views at the workload's 243.9 mW (typical), against the
 top's share of the budget. The flat check includes the partition grids at
 1.25 times full load, against the whole 2%.
 
 ==============================  =========  =========  ===========
 analysis (base-eco4)            VDD        VSS        limit
 ==============================  =========  =========  ===========
-sign-off ir                     1.10%      1.07%      1.3%
-flat (``make ir-flat``)         1.44%      1.40%      2%
+sign-off ir                     1.05%      1.00%      1.3%
+flat (``make ir-flat``)         1.39%      1.32%      2%
 ==============================  =========  =========  ===========
 
 The worst points lie at the east and west ends of the spine, farthest from
-the taps. At 216.0 mW the block draws about 180 mA per rail, and at 1.25
-times full load about 225 mA. The split between the taps is not reported.
+the taps. At 243.9 mW the block draws about 203 mA per rail, and at the
+flat check's 330.6 mW (1.25 times full load) about 275 mA. The split
+between the taps is not reported.
 
 Antennas
 --------
 
-Sign-off's antenna check passes on the top with 0 nets over a rule, but it
-cannot see the gates behind the partitions' input pins, because the
-partition's abstract carries no antenna gate area. The kit's strict antenna
-deck, run on the top's GDS with the partitions merged, finds 640 markers
-(Ant.b: Metal2 20, Metal3 20, and 150 on each of Metal4 to TopMetal2;
-``make check-antenna-strict``, ``runs/own_checks.rst``). No diode stands
-beside a partition pin, and this is listed in ``signoff/pending``
-(``top_antennas``). The antenna rounds of the ECO left a diode on 10 of the
-1,264 partition input nets at the top (*measured*).
+Sign-off's antenna check passes on the top with 0 nets over a rule. It sees
+the gates behind the partitions' input pins through the antenna areas on
+the partition's abstract, and each of the 316 inputs of a partition has a
+diode below its pin inside the partition. The kit's strict antenna deck,
+run on the top's GDS with the partitions merged, still finds 560 markers
+(Ant.b: Metal2 14, Metal3 82, and 116 on each of Metal4 to TopMetal2;
+``make check-antenna-strict``, ``runs/own_checks.rst``), and this is listed
+in ``signoff/pending`` (``top_antennas``). The antenna rounds of the ECO
+left a diode on 4 of the 1,264 partition input nets at the top
+(*measured*).
 
 At the block's own pins the state is *measured* from the database:
 
-* 42 of the 277 input ports have a diode on their net inside the block
-  (``scan_mode`` and 41 bits of ``plane_word``);
-* the other 235 drive a gate with no diode on the net: 223 drive a hold
-  delay cell (``sg13g2_dlygate4sd3_1``), the rest a buffer (``sg13g2_buf_1``
-  6, ``buf_2`` 1, ``buf_8`` 4, ``buf_16`` 1);
+* 39 of the 277 input ports have a diode on their net inside the block
+  (``scan_mode`` and 38 bits of ``plane_word``);
+* the other 238 drive a gate with no diode on the net: 220 drive a hold
+  delay cell (``sg13g2_dlygate4sd3_1``), the rest buffers (``sg13g2_buf_1``
+  11, ``buf_2`` 1, ``buf_8`` 4, ``buf_16`` 1, and one port both a ``buf_16``
+  and a ``buf_2``);
 * the outputs are driven by buffers or tie cells, whose drains discharge
   the chip's wire.
 
@@ -352,12 +369,14 @@ breaks a rule, it needs a diode on its own side of the pin.
 Open items
 ----------
 
-* Insertion delay (6.59 ns) and skew (1.50 ns) at slow against 5.1 and
-  0.7 ns, and the skew at typical (0.84 ns).
-* Flat setup into ``u_part2``: -0.038 ns at slow on two paths from
-  ``u_timer.flush``, which sign-off, through the partition's view, times at
-  +0.211 ns. A chip that times the block through the views will not see it.
-* Antennas at the partitions' pins (640 strict-deck markers).
+* Insertion delay (5.82 ns) and skew (1.17 ns) at slow against 5.1 and
+  0.7 ns, the skew at typical (0.80 ns), and twelve SRAM clocks behind
+  their capture registers at fast.
+* The partition's fast timing view is up to 0.036 ns optimistic against
+  flat timing at its output pins (``u_part2/busy``), against 20 ps. The slow
+  view passes, and flat timing itself passes (setup +0.105 ns at slow, hold
+  +0.014 ns at fast).
+* Antennas at the partitions' pins (560 strict-deck markers).
 * Feeding the inner supply taps, as noted under Power.
-* The partition alone draws 41.9% of full-load power at quarter load
-  against 40%, while the whole block reads 39.98%.
+* At quarter load the partition alone draws 46.7% of its full-load
+  standard-cell power and the whole block 41.9%, against 40%.

@@ -2,15 +2,15 @@ Hand-off views
 ==============
 
 ``make views`` builds the hand-off views of both levels from their final
-databases and checks each against its source. We ran it on the recipe of
-commit ad56575 with the top at ``base-eco4`` and the partition at
-``base-eco`` (route-6-eco2's figures), the top's timing read with the
-partition views in ``build/spb_partition/views``. The partition is built
+databases and checks each against its source. We ran it after the seventh
+``make signoff`` run, on the recipe of commit 06df724 with the top at
+``base-eco4`` and the partition at ``base-eco``, the top's timing read with
+the partition views in ``build/spb_partition/views``. The partition is built
 first, since its LEF gives the antenna areas of its pins to the top's. Each
 level lands in ``build/handoff/<design>/`` with a ``manifest.csv`` that lists
 every file with its size, the commit and the database it came from. The run
-took 18 minutes at two threads per session. The scripts were not yet
-committed, so the manifests name the commit as ``ad56575-dirty``.
+took about 15 minutes at two threads per session, and the manifests name the
+commit as ``06df724``.
 
 .. list-table::
    :header-rows: 1
@@ -20,9 +20,9 @@ committed, so the manifests name the commit as ``ad56575-dirty``.
      - Files
      - How it is made
    * - GDS
-     - ``chamoli_spb.gds`` (150.8 MB), ``spb_partition.gds`` (82.4 MB)
+     - ``chamoli_spb.gds`` (149.5 MB), ``spb_partition.gds`` (82.0 MB)
      - the flow's ``6_final.gds``; the top's already holds ``spb_partition``
-       with its 460,130 shapes, so it is copied and not merged
+       with its 470,318 shapes, so it is copied and not merged
    * - LEF
      - ``chamoli_spb.lef``, ``spb_partition.lef``
      - ``write_abstract_lef -bloat_occupied_layers``, with
@@ -37,7 +37,7 @@ committed, so the manifests name the commit as ``ad56575-dirty``.
    * - netlist
      - ``<design>.pg.v``, ``<design>.v``
      - written from the database, with supply pins and fill, decap and
-       antenna cells (382,899 physical cells at the top), and without them
+       antenna cells (392,913 physical cells at the top), and without them
    * - SPEF
      - ``<design>.{slow,typ,fast}.spef``
      - the flow's ``6_final.<corner>.spef``, capacitance scaled to the corner
@@ -51,8 +51,8 @@ Standalone SDC
 --------------
 
 The flow's SDCs take their port budgets from the clock's mean arrival
-through a reference pin, so they need the sign-off helper and a timed
-database. ``sdc_record.tcl`` reads each SDC as sign-off does at slow and at
+through a reference pin, so they need the sign-off command's
+``at_mean_arrival`` and a timed database. ``sdc_record.tcl`` reads each SDC as sign-off does at slow and at
 fast and records every constraint with its queries and the late and early
 clock arrival at the reference pin. ``sdc_write.tcl`` then writes each delay
 against the ideal clock edge, the late arrival at slow for ``-max`` and the
@@ -61,7 +61,7 @@ arrival and the register. For example, at the top:
 
 .. code-block:: text
 
-   set_input_delay -clock clk -max 9.5444 [get_ports {plane_valid[*] plane_word[*]}] ;# 3.7 + 5.8444, the late clock arrival at u_filter1.filter_plane[6].word[27]$_DFF_PN0_/CLK at slow
+   set_input_delay -clock clk -max 9.0115 [get_ports {plane_valid[*] plane_word[*]}] ;# 3.7 + 5.3115, the late clock arrival at u_input.accepted_valid[0]$_DFF_PN0_/CLK at slow
 
 OpenSTA gives no reconvergence credit against a reference pin, so the numbers
 reproduce the flow's slack exactly at the corner they were taken from. At
@@ -74,9 +74,10 @@ Timing views
 constraints and its clock-to-output therefore leave out the 5% on-chip
 variation that sign-off applies inside the block, and it writes only the
 latest clock-to-output, which the chip's hold check would then read. Checked
-against the top's own timing at slow, the plain model is optimistic by up to
-0.346 ns (hold at ``plane_word[187]``) and 0.327 ns (setup at
-``point_word[125]``). ``liberty.tcl`` therefore measures every port with the
+against the top's own timing at slow on the database of commit 94e74ff, the
+plain model was optimistic by up to 0.346 ns (hold at ``plane_word[187]``)
+and 0.327 ns (setup at ``point_word[125]``). The plain model was not
+measured on this run. ``liberty.tcl`` therefore measures every port with the
 derates, from zero port delays at the ideal clock edge, and writes those
 figures into the model: the setup and hold constraints are replaced, each
 clock-to-output table is moved to the latest derated path, and a copy moved
@@ -98,23 +99,25 @@ Checks
    CHECK PASS lef/chamoli_spb/layers: Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2; not in the kit: none
    CHECK PASS lef/chamoli_spb/ports: 481 netlist ports, 483 LEF pins, missing none
    CHECK PASS lef/chamoli_spb/pins: 481 pin rectangles with their label, 0 with a pin shape only, 0 without either []
-   CHECK PASS sdc/chamoli_spb/func/slow: flow / standalone setup 0.111 / 0.111, input_setup 1.6218 / 1.6218, output_setup 3.4597 / 3.4597 ns, largest difference 0.0000 ns (limit 0.001)
-   CHECK PASS sdc/chamoli_spb/func/fast: flow / standalone hold 0.0323 / 0.0323, input_hold 0.063 / 0.0631, output_hold 0.1289 / 0.1289 ns, largest difference 0.0001 ns (limit 0.001)
-   CHECK PASS sdc/chamoli_spb/shift/slow: flow / standalone setup 26.7005 / 26.7004, input_setup 26.7005 / 26.7004, output_setup 27.3264 / 27.3264 ns, largest difference 0.0001 ns (limit 0.001)
-   CHECK PASS sdc/chamoli_spb/shift/fast: flow / standalone hold 0.0323 / 0.0323, input_hold 0.5275 / 0.5275, output_hold 0.2943 / 0.2942 ns, largest difference 0.0001 ns (limit 0.001)
-   CHECK PASS liberty/slow: chamoli_spb_slow.lib at slow: worst optimism 0.0074 ns (setup at point_word[69]) against 0.020, 4 port groups, 0 ports timed on one side only
-   CHECK PASS liberty/typ: chamoli_spb_typ.lib at typ: worst optimism 0.0056 ns (setup at point_word[69]) against 0.020, 4 port groups, 0 ports timed on one side only
-   CHECK PASS liberty/fast: chamoli_spb_fast.lib at fast: worst optimism 0.0045 ns (setup at point_word[69]) against 0.020, 4 port groups, 0 ports timed on one side only
+   CHECK PASS sdc/chamoli_spb/func/slow: flow / standalone setup 0.129 / 0.129, input_setup 1.3021 / 1.3021, output_setup 3.3586 / 3.3586 ns, largest difference 0.0000 ns (limit 0.001)
+   CHECK PASS sdc/chamoli_spb/func/fast: flow / standalone hold 0.0145 / 0.0145, input_hold 0.079 / 0.079, output_hold 0.176 / 0.176 ns, largest difference 0.0000 ns (limit 0.001)
+   CHECK PASS sdc/chamoli_spb/shift/slow: flow / standalone setup 25.9722 / 25.9722, input_setup 25.9722 / 25.9722, output_setup 27.8533 / 27.8533 ns, largest difference 0.0000 ns (limit 0.001)
+   CHECK PASS sdc/chamoli_spb/shift/fast: flow / standalone hold 0.0144 / 0.0144, input_hold 0.3273 / 0.3273, output_hold 0.2936 / 0.2936 ns, largest difference 0.0000 ns (limit 0.001)
+   CHECK PASS liberty/slow: chamoli_spb_slow.lib at slow: worst optimism 0.0074 ns (setup at point_word[22]) against 0.020, 4 port groups, 0 ports timed on one side only
+   CHECK PASS liberty/typ: chamoli_spb_typ.lib at typ: worst optimism 0.0058 ns (setup at point_word[186]) against 0.020, 4 port groups, 0 ports timed on one side only
+   CHECK PASS liberty/fast: chamoli_spb_fast.lib at fast: worst optimism 0.0046 ns (setup at point_word[22]) against 0.020, 4 port groups, 0 ports timed on one side only
 
-The partition's LEF and SDC checks pass the same way (setup +0.1153 ns and
-hold +0.0376 ns under both SDCs). The Liberty check compares, for each port
+The partition's LEF and SDC checks pass the same way (setup +0.1045 ns and
+hold +0.0306 ns under both SDCs). The Liberty check compares, for each port
 and transition, the slack of the view as one instance in a module with the
 block's ports against the block's own slack on the routed database with its
 SPEF, both under the standalone func SDC without its driving cell. The
 inputs agree to 0.1 ps. The outputs show up to 7 ps, which we have not traced
 further.
 
-Each check was seen to fail on a bad input:
+Each check was seen to fail on a bad input when the checks were written, on
+the databases of commit 94e74ff. These faults were not repeated on this
+run, so the figures below are that build's:
 
 * LEF: ``hit_word[0]`` moved by 5 um in a copy of the partition's LEF gave
   ``CHECK FAIL lef/spb_partition/pins: ... 1 without either ['hit_word[0] on Metal2']``.
@@ -128,9 +131,12 @@ Not checked
 
 * The partition's timing views in the hand-off folder are built the same way
   but not compared with its own timing. Only the top's are checked.
-* The clock-tree path arcs of the views (2.46 to 2.81 ns at slow at the top)
-  are written by ``write_timing_model`` unchanged. Their presence is checked,
-  but not their values, which lie well below the registers' flat insertion.
+* The clock-tree path arcs of the views are written by
+  ``write_timing_model`` unchanged. Their presence is checked, but not their
+  values. At slow at the top the view reads 4.44 ns for the minimum arc and
+  1.69 ns for the maximum (typical 2.81 and 1.09 ns, fast 1.92 and
+  0.75 ns), so the minimum lies above the maximum on this run. Both lie
+  below the registers' flat insertion. We have not traced this further.
 * Paths from an input straight to an output and the reset's recovery and
   removal are left as modelled.
 * The GDS holds filler cells and no metal density fill.
