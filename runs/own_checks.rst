@@ -8,6 +8,40 @@ had not reached GDS. Each check was first seen to fail on a bad input; those
 runs are listed in ``flow/checks/README.rst`` and
 ``flow/checks/sim/README.rst``.
 
+Seventh make signoff run: from an empty build folder
+----------------------------------------------------
+
+The seventh run (commit 06df724, ``runs/make_signoff.rst``) rebuilt both
+levels from an empty build folder, and its own-check steps ran on its top
+``base-eco4``, which equals the sixth run's ``base-eco6``. Power ratio,
+flat IR, strict antennas and flat timing repeat the figures below. The flat
+clock, area and simulation checks, not finished on ``base-eco6``, ran to the
+end:
+
+.. code-block:: text
+
+   check-clock           FAIL  insertion 5.824 ns, skew 1.172 ns at slow (earliest u_clock_root.u_reset_sync.stage2
+                               at 4.652 ns, latest u_part1/u_reader.release_delay[3] at 5.824 ns); typical 3.727 and
+                               0.803 ns (skew fails); fast 2.586 and 0.597 ns; SRAM windows pass at slow and typical,
+                               and at fast u_sram_h01, u_sram_h23 and u_sram_u of every partition are 0.007 to
+                               0.066 ns behind their capture registers (window 0 to 0.5 ns ahead)
+   check-area            PASS  hold buffers 3.38% (partition) and 1.17% (top); utilization 55.3%; channels 36.32 um
+   sim-checks            PASS  reset X at both levels (216 cycles); scan flush through 2 partition chains of 2,668
+                               and 8 top chains of 3,242 to 3,248
+
+``make check-clock-partition`` on the run's partition (``base-eco``), run
+after the target:
+
+.. code-block:: text
+
+   insertion/slow  3.898 ns   skew/slow  0.830 ns (FAIL, from u_sram_h23.u_macro/A_CLK at 3.068 ns)
+   insertion/typ   2.509 ns   skew/typ   0.542 ns
+   insertion/fast  1.771 ns   skew/fast  0.425 ns
+   sram/fast       u_sram_h01, u_sram_h23, u_sram_u 0.007 to 0.066 ns behind their capture registers (FAIL)
+
+The SRAM misses at fast are the partition's own, so they appear in each of
+the four copies at the top.
+
 Sixth make signoff run: partition base-eco, top base-eco6
 ---------------------------------------------------------
 
