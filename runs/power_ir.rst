@@ -4,9 +4,10 @@ Power and IR drop per workload
 These are the power and static IR reports of the final databases for the
 testbench's three workloads: full load (the saturated ``workload`` run),
 quarter load and idle. The top is ``base-eco4`` and the partition
-``base-eco``, both from the final recipe of commit ad56575. ``make
-power-reports`` writes them to ``build/power_reports/`` (``power.txt``,
-``ir.txt`` and the two maps).
+``base-eco``, both from the seventh ``make signoff`` run, on commit
+06df724's recipe from an empty build folder. ``make power-reports`` wrote
+them to ``build/power_reports/`` (``power.txt``, ``ir.txt`` and the two
+maps) from 00:35 to 01:38, beside the run's last own checks.
 
 How they were run
 -----------------
@@ -16,8 +17,8 @@ How they were run
   top's final netlist with the partition's in all four places, dumped in
   full. The partition alone takes ``u_part0`` from the run with the
   partition's netlist in all four places and the top as RTL. The dumps were
-  taken as they stood, made at 01:18 to 01:39 by the ``make signoff`` run of
-  commit 94e74ff. Before use, the target checks that they were made from the
+  taken as they stood, made by the same ``make signoff`` run's power
+  check (00:26). Before use, the target checks that they were made from the
   same partition database (hash) and the same netlists of both levels.
 * Netlists are written from the two databases, because the finish stage's
   netlists lack the antenna diodes that the SPEFs name. Every SPEF net is
@@ -63,54 +64,59 @@ session. The top column holds the top's own cells.
 .. code-block:: text
 
    full load                      block       top   u_part0   u_part1   u_part2   u_part3     alone
-   clock tree ahead of gates    25.7690   13.9591    2.9523    2.9526    2.9522    2.9527    2.9543
-   clock behind gates           50.1253   12.1853    9.4928    9.4765    9.4964    9.4742    9.4928
-   registers                    73.2772   19.3590   13.5040   13.4037   13.5473   13.4633   13.5043
-   combinational logic          49.8949   12.0082    9.6123    9.3015    9.6799    9.2931    9.3145
+   clock tree ahead of gates    33.0368    9.1065    5.9825    5.9827    5.9823    5.9828    5.9860
+   clock behind gates           72.4643   11.5166   15.2418   15.2319   15.2485   15.2254   15.2418
+   registers                    73.5909   19.6526   13.5105   13.4079   13.5536   13.4663   13.5108
+   combinational logic          49.6330   11.2099    9.6706    9.5011    9.8016    9.4497    9.4810
    SRAM                         37.7040    0.0000    9.4226    9.4227    9.4315    9.4273    9.4226
-   leakage                       0.0635    0.0100    0.0134    0.0134    0.0134    0.0134    0.0134
-   total                       236.8339   57.5216   44.9973   44.5704   45.1206   44.6240   44.7019
-   standard cells (no SRAM)    199.1248   57.5216   35.5735   35.1465   35.6879   35.1954   35.2780
+   leakage                       0.0728    0.0090    0.0159    0.0160    0.0159    0.0160    0.0159
+   total                       266.5018   51.4946   53.8439   53.5623   54.0335   53.5676   53.6582
+   standard cells (no SRAM)    228.7927   51.4946   44.4200   44.1383   44.6007   44.1390   44.2343
 
    quarter load                   block       top   u_part0   u_part1   u_part2   u_part3     alone
-   clock tree ahead of gates    25.4742   13.8120    2.9206    2.9208    2.9103    2.9105    2.9224
-   clock behind gates           16.4311    3.2084    3.9862    3.9889    2.6325    2.6150    3.9862
-   registers                    23.6901    8.0831    4.7678    4.7780    3.0684    2.9929    4.7678
-   combinational logic          13.9542    3.7996    3.1928    3.1090    1.9760    1.8767    3.0778
+   clock tree ahead of gates    32.7473    8.9591    5.9520    5.9521    5.9420    5.9421    5.9554
+   clock behind gates           25.5578    3.0728    6.7994    6.8035    4.4694    4.4128    6.7994
+   registers                    23.8281    8.2055    4.7721    4.7826    3.0721    2.9958    4.7721
+   combinational logic          13.6968    3.5215    3.1747    3.1479    1.9683    1.8843    3.1009
    SRAM                          2.9340    0.0000    1.1378    1.1374    0.3291    0.3297    1.1378
-   leakage                       0.0637    0.0101    0.0134    0.0134    0.0134    0.0134    0.0134
-   total                        82.5471   28.9131   16.0186   15.9475   10.9297   10.7382   15.9054
-   standard cells (no SRAM)     79.6080   28.9131   14.8795   14.8089   10.5993   10.4072   14.7663
+   leakage                       0.0731    0.0090    0.0160    0.0160    0.0160    0.0160    0.0160
+   total                        98.8371   23.7680   21.8521   21.8395   15.7968   15.5808   21.7817
+   standard cells (no SRAM)     95.8980   23.7680   20.7130   20.7009   15.4664   15.2497   20.6427
 
    idle                           block       top   u_part0   u_part1   u_part2   u_part3     alone
-   clock tree ahead of gates    13.7419   13.7283    0.0034    0.0034    0.0034    0.0034    0.0030
+   clock tree ahead of gates     8.8870    8.8750    0.0030    0.0030    0.0030    0.0030    0.0032
    clock behind gates            0.0000    0.0000    0.0000    0.0000    0.0000    0.0000    0.0000
-   registers                     3.8223    3.7962    0.0065    0.0065    0.0065    0.0065    0.0057
-   combinational logic           0.4775    0.4220    0.0139    0.0139    0.0139    0.0139    0.0139
+   registers                     3.8325    3.8065    0.0065    0.0065    0.0065    0.0065    0.0057
+   combinational logic           0.4755    0.4227    0.0132    0.0132    0.0132    0.0132    0.0132
    SRAM                          0.0000    0.0000    0.0000    0.0000    0.0000    0.0000    0.0000
-   leakage                       0.0631    0.0100    0.0133    0.0133    0.0133    0.0133    0.0133
-   total                        18.1048   17.9565    0.0371    0.0371    0.0371    0.0371    0.0359
-   standard cells (no SRAM)     18.0997   17.9565    0.0358    0.0358    0.0358    0.0358    0.0347
+   leakage                       0.0727    0.0089    0.0159    0.0159    0.0159    0.0159    0.0159
+   total                        13.2677   13.1132    0.0386    0.0386    0.0386    0.0386    0.0381
+   standard cells (no SRAM)     13.2626   13.1132    0.0373    0.0373    0.0374    0.0373    0.0368
 
    full load, slow corner         block       top   u_part0   u_part1   u_part2   u_part3     alone
-   clock tree ahead of gates    20.6356   11.1581    2.3693    2.3695    2.3692    2.3696    2.3711
-   clock behind gates           40.1430    9.7590    7.6027    7.5888    7.6055    7.5870    7.6027
-   registers                    63.9879   16.7490   11.8349   11.7356   11.8752   11.7932   11.8352
-   combinational logic          41.5792   10.3009    7.9458    7.6692    8.0043    7.6589    7.6714
+   clock tree ahead of gates    26.3598    7.3147    4.7612    4.7614    4.7611    4.7614    4.7639
+   clock behind gates           57.4311    9.2032   12.0615   12.0524   12.0668   12.0473   12.0615
+   registers                    64.3151   17.0140   11.8518   11.7504   11.8920   11.8070   11.8521
+   combinational logic          41.2802    9.6123    7.9748    7.8258    8.0909    7.7763    7.7983
    SRAM                         30.9025    0.0000    7.7229    7.7229    7.7300    7.7266    7.7229
-   leakage                       0.2988    0.0462    0.0631    0.0632    0.0631    0.0632    0.0631
-   total                       197.5470   48.0133   37.5386   37.1492   37.6474   37.1985   37.2663
-   standard cells (no SRAM)    166.6140   48.0133   29.8081   29.4187   29.9098   29.4643   29.5358
+   leakage                       0.3470    0.0414    0.0764    0.0764    0.0764    0.0765    0.0764
+   total                       220.6357   43.1856   44.4485   44.1893   44.6171   44.1952   44.2751
+   standard cells (no SRAM)    189.7027   43.1856   36.7180   36.4587   36.8795   36.4609   36.5446
 
-At full load the block has 1,772 cells in the tree ahead of the gates
-(clock gates whose clock is ungated included), 17,687 behind, 25,978
+At full load the block has 1,754 cells in the tree ahead of the gates
+(clock gates whose clock is ungated included), 17,245 behind, 25,978
 registers and 16 SRAMs. The slow corner is the lower one, since its supply
-is 1.08 V against 1.20 V.
+is 1.08 V against 1.20 V. The groups add up to the tool's totals within
+0.016%.
 
-At quarter load ``u_part2`` and ``u_part3`` draw a third less than
-``u_part0`` and ``u_part1``. The partition alone is ``u_part0``. At idle the
-top's root gates hold every partition branch, and what is left is the top's
-own tree ahead of them (13.7 mW) and its registers (3.8 mW).
+The partition's tree ahead of its leaf gates draws 5.95 mW at quarter load
+as at full load, and the top's own tree ahead of its root gates 8.96 mW, so
+32.7 mW of the block's 95.9 mW at quarter load is spent at every load. The
+earlier recipe's partition tree drew 2.92 mW there. At quarter load
+``u_part2`` and ``u_part3`` draw about a quarter less than ``u_part0`` and
+``u_part1``. The partition alone is ``u_part0``. At idle the top's root
+gates hold every partition branch, and what is left is the top's own tree
+ahead of them (8.9 mW) and its registers (3.8 mW).
 
 Ratios against the limits
 -------------------------
@@ -120,21 +126,45 @@ The limits count standard-cell power, so the SRAMs are left out.
 ====================  ========  ========================  ==========  =====  =======
 level                 workload  standard cells, mW        of full     limit  result
 ====================  ========  ========================  ==========  =====  =======
-block, flat           quarter   79.6080 of 199.1248       39.98%      40%    meets
-block, flat           idle      18.0997 of 199.1248       9.09%       15%    meets
-partition alone       quarter   14.7663 of 35.2780        41.86%      40%    misses
-partition alone       idle      0.0347 of 35.2780         0.10%       15%    meets
+block, flat           quarter   95.8980 of 228.7927       41.91%      40%    misses
+block, flat           idle      13.2626 of 228.7927       5.80%       15%    meets
+partition alone       quarter   20.6427 of 44.2343        46.67%      40%    misses
+partition alone       idle      0.0368 of 44.2343         0.08%       15%    meets
 ====================  ========  ========================  ==========  =====  =======
 
-These agree with ``make power-ratio`` on the same databases (block 79.58 of
-199.05 mW, partition 14.77 of 35.28 mW). The block's full-load figure is
-0.07 mW higher here, because the netlists written from the databases let the
-antenna diodes' nets keep their extracted wires.
+These agree with ``make power-ratio`` in the same run (block 95.86 of
+228.70 mW, partition 20.64 of 44.23 mW). The block's full-load figure is
+0.09 mW higher here, because the netlists written from the databases let the
+antenna diodes' nets keep their extracted wires. Both quarter-load ratios
+miss; the cause and the attempts are in ``signoff/pending``
+(``quarter_power_ratio``) and ``runs/partition_clock_power_trials.rst``.
 
 Static IR drop
 --------------
 
-IR_TABLE
+One network holds the top's grid with the four partitions' grids and cells
+inside it, fed only at the chip's five taps per rail. "worst" is the largest
+drop over the supply pins of every cell (1,970,670 pin nodes), "grid" the
+solver's own worst node.
+
+.. code-block:: text
+
+   rail  case       load, mW  worst, mV       %   grid, mV  worst place (x, y um, layer, instance)
+   VDD   workload     266.50     13.423   1.119     13.400  (3696.93, 1667.15) Metal1, output343
+   VDD   quarter       98.84      5.911   0.493      5.910  (3756.72, 1629.69) Metal1, clkbuf_0_u_merge.output_lane[0].gated_clk
+   VDD   idle          13.27      3.136   0.261      3.140  (1284.00, 1606.50) Metal1, FILLER_64_2674
+   VDD   limit        333.13     16.778   1.398     16.800  (3696.93, 1667.15) Metal1, output343
+   VSS   workload     266.50     12.763   1.064     12.800  (539.52, 1496.88) Metal1, FILLER_35_1123
+   VSS   quarter       98.84      5.787   0.482      5.790  (1284.48, 1602.72) Metal1, FILLER_63_2675
+   VSS   idle          13.27      3.303   0.275      3.300  (1284.48, 1602.72) Metal1, FILLER_63_2675
+   VSS   limit        333.13     15.954   1.330     16.000  (539.52, 1496.88) Metal1, FILLER_35_1123
+
+The limit case, at 1.25 times full load, meets 2% on both rails (VDD 1.40%,
+VSS 1.33%); ``make ir-flat`` in the same run read 1.39% and 1.32% with the
+partition's own full-load power in every partition. The worst drop lies in
+the spine between the partitions, far from the taps on the north and south
+edges: near the east end for VDD (the output lanes) and near the west end
+for VSS.
 
 The maps show the worst drop in each pixel of the limit case, from dark blue
 (no drop) to red (the worst drop of the rail), in 20 bands. The strip below
@@ -148,8 +178,6 @@ white squares are the taps.
 .. figure:: power_ir_vss.png
 
    VSS at 1.25 times full load.
-
-IR_NOTES
 
 Not checked
 -----------
