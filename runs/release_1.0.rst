@@ -27,8 +27,8 @@ Verdicts
    make signoff, own checks                                            01:08   FAIL: power_ratio, antenna_strict,
                                                                                flat_timing (fast view), clock_tree
    make views                                                  00:45   01:00   every view check passes
-   make integration-figures                                    01:18           every session ran
-   make power-reports                                          00:35   (below)
+   make integration-figures                                    01:16   01:18   every session ran
+   make power-reports                                          00:35   01:38   every step ran (runs/power_ir.rst)
 
 Not applicable in every sign-off run: ``frozen`` and ``rebuilt`` (no ECO
 configuration and no rebuilt view), ``faults``, and at the partition
