@@ -61,6 +61,12 @@ foreach side {-early -late} {
 }
 set plain [port_figures]
 
+# CLOCK INSERTION
+# At the top, write_timing_model's clock-tree path arcs do not follow the partitions' trees (the seventh run's slow
+# view read 4.44 ns for the minimum and 1.69 ns for the maximum), so both arcs take the sinks' arrivals measured here.
+source [file dirname [info script]]/insertion.tcl
+set insertion [sink_insertion [get_name $clock] $corner]
+
 # REWRITE
 # Setup and hold take the derated figures. Each clock-to-output table is moved by the derate's share of the latest
 # path, and a copy moved to the earliest path is added for hold analysis. OpenSTA keeps only one of two arcs that
@@ -120,7 +126,7 @@ set text [read $channel]
 close $channel
 set result ""
 set start 0
-set counts {setup 0 hold 0 output 0}
+set counts {setup 0 hold 0 output 0 tree 0}
 set untimed {}
 set pins [regexp -all -inline -indices {pin\("[^"]+"\) \{} $text]
 foreach pin_range $pins {
@@ -146,6 +152,15 @@ foreach pin_range $pins {
     } elseif {[regexp {timing_type : rising_edge;} $group]} {
       set group [output_groups $group $name]
       dict incr counts output
+    } elseif {[regexp {timing_type : (min|max)_clock_tree_path;} $group -> kind]} {
+      foreach edge {rise fall} {
+        set value [format %.5f [dict get $insertion ${kind}_$edge]]
+        set pattern [format {(cell_%s\(scalar\) \{\s*values\(")[^"]*("\))} $edge]
+        if {![regsub $pattern $group "\\1$value\\2" group]} {
+          error "$name: no scalar cell_$edge in its ${kind}_clock_tree_path"
+        }
+      }
+      dict incr counts tree
     }
     append new_body $group
     set body_start [expr {[lindex $group_range 1] + 1}]
@@ -155,6 +170,7 @@ foreach pin_range $pins {
   set start [expr {$index + 1}]
 }
 append result [string range $text $start end]
+if {[dict get $counts tree] != 2} { error "[dict get $counts tree] clock-tree path arcs found, 2 expected" }
 set channel [open $out w]
 puts -nonewline $channel $result
 close $channel
@@ -163,3 +179,6 @@ puts "[file tail $out]: model kept for [llength $bounded] inputs under a path de
 puts "[file tail $out]: derated setup on [dict get $counts setup] pins, hold on [dict get $counts hold],\
   clock-to-output on [expr {[dict get $counts output] - [llength $untimed]}] with an early copy each,\
   [llength $untimed] outputs untimed in this mode kept as modelled"
+puts [format "%s: clock-tree path arcs from %d sinks, rise %.3f to %.3f ns, fall %.3f to %.3f ns" [file tail $out] \
+  [dict get $insertion sinks] [dict get $insertion min_rise] [dict get $insertion max_rise] [dict get $insertion min_fall] \
+  [dict get $insertion max_fall]]

@@ -40,3 +40,15 @@ puts $channel [list bounded $bounded]
 dict for {name figures} $slacks { puts $channel [list port $name $figures] }
 close $channel
 puts "[dict size $slacks] ports timed, [llength $bounded] under a path delay"
+
+# CLOCK INSERTION
+source [file dirname [info script]]/insertion.tcl
+foreach side {-early -late} {
+  foreach kind {-cell_delay -net_delay} { set_timing_derate $side $kind 1.0 }
+}
+set insertion [sink_insertion [get_name [lindex [all_clocks] 0]] [handoff_setting HANDOFF_CORNER]]
+set channel [open [handoff_setting HANDOFF_FIGURES] a]
+puts $channel [list insertion $insertion]
+close $channel
+puts [format "clock insertion at %d sinks: rise %.3f to %.3f ns" [dict get $insertion sinks] \
+  [dict get $insertion min_rise] [dict get $insertion max_rise]]

@@ -13,15 +13,17 @@ foreach file [list $liberty $::env(HANDOFF_WRAPPER) $::env(HANDOFF_FIGURES) $::e
 }
 
 # CLOCK INSERTION
-# The view must carry the insertion from the clock port to the registers.
+# The view must carry the insertion from the clock port to the registers, as the block's own timing gives it.
 set channel [open $liberty]
 set text [read $channel]
 close $channel
 foreach type {min_clock_tree_path max_clock_tree_path} {
-  if {![regexp "timing_type : $type;\\s*cell_rise\\(scalar\\) \{\\s*values\\(\"(\[-0-9.\]+)\"" $text -> insertion]} {
-    fail "[file tail $liberty] has no $type arc on its clock pin"
+  foreach edge {rise fall} {
+    if {![regexp "timing_type : $type;.*?cell_$edge\\(scalar\\) \{\\s*values\\(\"(\[-0-9.\]+)\"" $text -> insertion]} {
+      fail "[file tail $liberty] has no $type cell_$edge arc on its clock pin"
+    }
+    dict set insertions [string range $type 0 2]_$edge $insertion
   }
-  dict set insertions $type $insertion
 }
 
 # VIEW AS ONE INSTANCE
@@ -45,9 +47,22 @@ set own_slacks {}
 foreach line [split [read $channel] \n] {
   if {[lindex $line 0] eq "bounded"} { set bounded [lindex $line 1] }
   if {[lindex $line 0] eq "port"} { dict set own_slacks [lindex $line 1] [lindex $line 2] }
+  if {[lindex $line 0] eq "insertion"} { set own_insertion [lindex $line 1] }
 }
 close $channel
 if {![dict size $own_slacks]} { fail "no own figures in $::env(HANDOFF_FIGURES)" }
+if {![info exists own_insertion]} { fail "no own clock insertion in $::env(HANDOFF_FIGURES)" }
+set insertion_error 0.0
+set insertion_text {}
+foreach key {min_rise max_rise min_fall max_fall} {
+  set difference [expr {abs([dict get $insertions $key] - [dict get $own_insertion $key])}]
+  set insertion_error [expr {max($insertion_error, $difference)}]
+  lappend insertion_text [format "%s %.3f / %.3f" $key [dict get $insertions $key] [dict get $own_insertion $key]]
+}
+puts "clock insertion, view / own: [join $insertion_text {, }] ns"
+if {$insertion_error > $limit} {
+  fail [format "clock-tree path arcs differ from the block's own insertion by %.4f ns (limit %.3f)" $insertion_error $limit]
+}
 
 # COMPARISON BY PORT GROUP
 # Optimism is the view's slack less the block's own on the same port and transition. A port timed on one side only
@@ -85,7 +100,6 @@ dict for {group checks} $groups {
   }
 }
 puts "not compared, under a path delay: [expr {[llength $bounded] ? [join $bounded { }] : "none"}]"
-puts "clock insertion in the view: [dict get $insertions min_clock_tree_path] to [dict get $insertions max_clock_tree_path] ns"
 
 set summary [format "%s at %s: worst optimism %.4f ns (%s) against %.3f, %d port groups, %d ports timed on one side only" \
   [file tail $liberty] $corner $worst $worst_text $limit [dict size $groups] [llength $missing]]
