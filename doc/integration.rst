@@ -54,11 +54,11 @@ SDC                  func (clk) and shift (test_clk)      both modes, see Port t
 The SRAM kit has no -40 C view, so its -55 C view is used at the fast corner
 with the cells' -40 C view.
 
-The top's Liberty views keep the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of ``clk`` as ``write_timing_model`` wrote them,
-and on this build they are wrong: at slow the minimum reads 4.44 ns and the
-maximum 1.69 ns. Take the clock insertion from the table under Clocks, not
-from these arcs. This stands in ``signoff/pending`` (``top_view_insertion``).
+The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` in
+the top's Liberty views give the earliest and latest clock arrival at the
+block's sinks, without the 5% derates: 4.444 to 5.605 ns at slow, 2.807 to
+3.605 ns at typical and 1.925 to 2.518 ns at fast (``runs/handoff.rst``).
+The derated flat figures are in the table under Clocks.
 
 Pins
 ----

@@ -2,15 +2,16 @@ Hand-off views
 ==============
 
 ``make views`` builds the hand-off views of both levels from their final
-databases and checks each against its source. We ran it after the seventh
-``make signoff`` run, on the recipe of commit 06df724 with the top at
+databases and checks each against its source. We ran it twice after the
+seventh ``make signoff`` run, the second time with the clock-tree path arcs
+of commit 4e185c9 (below), on the recipe of commit 06df724 with the top at
 ``base-eco4`` and the partition at ``base-eco``, the top's timing read with
 the partition views in ``build/spb_partition/views``. The partition is built
 first, since its LEF gives the antenna areas of its pins to the top's. Each
 level lands in ``build/handoff/<design>/`` with a ``manifest.csv`` that lists
 every file with its size, the commit and the database it came from. The run
-took about 15 minutes at two threads per session, and the manifests name the
-commit as ``06df724``.
+took about 15 minutes at two threads per session (the second from 01:49 to
+02:04), and the manifests of the second run name the commit as ``4e185c9``.
 
 .. list-table::
    :header-rows: 1
@@ -115,6 +116,37 @@ SPEF, both under the standalone func SDC without its driving cell. The
 inputs agree to 0.1 ps. The outputs show up to 7 ps, which we have not traced
 further.
 
+Clock-tree path arcs
+--------------------
+
+``write_timing_model`` gave the top's views a ``max_clock_tree_path`` far
+below the minimum (at slow 1.692 against 4.444 ns), because it does not
+follow the partitions' own trees. Since commit 4e185c9 ``liberty.tcl``
+writes both arcs of ``clk`` from the sinks' measured arrivals, without the
+derates as the model is timed: every register and macro clock pin, and at a
+partition pin the arrival plus the partition view's own arcs. The Liberty
+check compares the arcs with the same figures taken from the block's own
+session and fails above 20 ps. It failed on the views of the first
+``make views`` of this build and passes on the second:
+
+.. code-block:: text
+
+   clock insertion, view / own: min_rise 4.444 / 4.444, max_rise 1.692 / 5.605, min_fall 4.659 / 4.659, max_fall 1.742 / 5.955 ns
+   CHECK FAIL liberty/slow: clock-tree path arcs differ from the block's own insertion by 4.2127 ns (limit 0.020)
+
+   clock insertion, view / own: min_rise 4.444 / 4.444, max_rise 5.605 / 5.605, min_fall 4.659 / 4.659, max_fall 5.955 / 5.955 ns
+
+The arcs of the second run, rise, min to max:
+
+.. code-block:: text
+
+   view                 slow              typical           fast
+   chamoli_spb          4.444 to 5.605    2.807 to 3.605    1.925 to 2.518
+   spb_partition        2.997 to 3.827    1.925 to 2.467    1.322 to 1.746
+
+These are without the 5% derates; ``make check-clock`` reads the flat
+insertion with them (5.824 ns at slow).
+
 Each check was seen to fail on a bad input when the checks were written, on
 the databases of commit 94e74ff. These faults were not repeated on this
 run, so the figures below are that build's:
@@ -131,12 +163,6 @@ Not checked
 
 * The partition's timing views in the hand-off folder are built the same way
   but not compared with its own timing. Only the top's are checked.
-* The clock-tree path arcs of the views are written by
-  ``write_timing_model`` unchanged. Their presence is checked, but not their
-  values. At slow at the top the view reads 4.44 ns for the minimum arc and
-  1.69 ns for the maximum (typical 2.81 and 1.09 ns, fast 1.92 and
-  0.75 ns), so the minimum lies above the maximum on this run. Both lie
-  below the registers' flat insertion. We have not traced this further.
 * Paths from an input straight to an output and the reset's recovery and
   removal are left as modelled.
 * The GDS holds filler cells and no metal density fill.

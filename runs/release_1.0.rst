@@ -6,12 +6,16 @@ Release 1.0 is the recipe of commit 06df724. It was built once, by
 seventh run of ``runs/make_signoff.rst`` (21:07 to 01:09, ``SIGNOFF_CORES=10``).
 The hand-off views, the power and IR reports and the integration figures were
 then made on that build's databases: the top ``base-eco4`` and the partition
-``base-eco``. The commits after 06df724 change only ``runs/``, ``doc/``, the
-README and ``signoff/pending``; no file that ``make signoff``, ``make views``
-or ``make power-reports`` reads to build a result.
+``base-eco``. The commits after 06df724 change ``runs/``, ``doc/``, the
+README, ``signoff/pending`` and the hand-off view scripts (``flow/handoff/``,
+commit 4e185c9, which writes the top view's clock-tree path arcs from the
+measured insertion); none of them changes what ``make signoff`` builds, and
+the pending rows are the project's own, which sign-off does not judge. ``make
+views`` ran twice, on 06df724's scripts and on 4e185c9's; the views of the
+release are the second run's.
 
 **The block is not signed off.** Both levels pass sign-off, but the
-project's own checks miss six targets, listed below and in
+project's own checks miss five targets, listed below and in
 ``signoff/pending``.
 
 Verdicts
@@ -26,7 +30,9 @@ Verdicts
    signoff run signoff/chamoli_spb.toml --release -j 6         00:35   00:54   SIGNOFF PASS chamoli_spb: 31 passed
    make signoff, own checks                                            01:08   FAIL: power_ratio, antenna_strict,
                                                                                flat_timing (fast view), clock_tree
-   make views                                                  00:45   01:00   every view check passes
+   make views (06df724's scripts)                              00:45   01:00   every check passes; the Liberty check then
+                                                                               read only the presence of the clock-tree arcs
+   make views (4e185c9's scripts, the release's views)         01:49   02:04   every view check passes, clock-tree arcs included
    make integration-figures                                    01:16   01:18   every session ran
    make power-reports                                          00:35   01:38   every step ran (runs/power_ir.rst)
 
@@ -71,9 +77,6 @@ Each stands in ``signoff/pending`` with its cause and the attempts made.
   top's GDS at the partition crossings.
 * The partition's fast timing view: 0.036 ns optimistic against flat timing
   at its outputs (limit 20 ps).
-* The top's hand-off Liberty: its clock-tree path arcs read 4.44 ns (min)
-  and 1.69 ns (max) at slow, so the clock insertion must be taken from
-  ``doc/integration.rst``.
 
 The gap between global route and extraction (0.430 ns against an aim of
 about 0.15 ns) is a flow aim, not a target; it is listed too.

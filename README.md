@@ -35,7 +35,8 @@ The figures come from the seventh `make signoff` run, on commit 06df724 from
 a clean clone and an empty build folder, started at 21:07 and ended at 01:09
 (`runs/make_signoff.rst`), and from `make views`, `make power-reports` and
 `make integration-figures` on its databases (`runs/release_1.0.rst`). The
-commits after 06df724 change only records and documents.
+commits after 06df724 change records, documents and the hand-off view scripts
+(`flow/handoff/`), none of which changes what `make signoff` builds.
 
 | target (specification) | measured | run |
 |---|---|---|
