@@ -30,3 +30,8 @@ source $::env(SPB_ROOT)/flow/lib/corner_rc.tcl
 # rc-calibration), and replaces the platform's values here, at each corner with its capacitance scale.
 source $::env(SPB_ROOT)/flow/lib/rc_table.tcl
 rc_table_apply $::env(SPB_ROOT)/flow/chamoli_spb/rc_table.tcl
+
+
+# DIODES AT THE GATES THAT THE PARTITIONS DRIVE (flow/chamoli_spb/gate_diodes.tcl)
+source $::env(SPB_ROOT)/flow/chamoli_spb/gate_diodes.tcl
+gate_diodes grt

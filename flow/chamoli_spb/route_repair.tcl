@@ -10,9 +10,19 @@ set margin [expr {[info exists ::env(TOP_ANTENNA_RATIO_MARGIN)] ? $::env(TOP_ANT
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# ELECTRICAL LIMITS WITH MARGIN
+# The global route reads the spine's long nets lighter than extraction does: on the sixth make signoff run small
+# drivers read within the 2.51 ns slew limit here and reached 2.6 to 3.1 ns extracted. Slew and capacitance are
+# repaired against a slew limit 40% and a capacitance limit 25% lower, so that these drivers are sized or split before the timing repair.
+repair_design -slew_margin 40 -cap_margin 25
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 detailed_placement
+
+# The repair's new buffers on the nets that partition outputs drive get their diodes (flow/chamoli_spb/gate_diodes.tcl).
+source $::env(SPB_ROOT)/flow/chamoli_spb/gate_diodes.tcl
+gate_diodes repair
 
 # The incremental route may end with a little overflow, as the flow's first global route may (two edges of one track
 # near the root mux at the spine centre in the first run with the trunk), and the detailed router takes it up.
