@@ -2,8 +2,9 @@
 # A partition's output reaches its driver through the partition's own wiring up to the pin, so while the top's lower
 # metals are made, the top gates on that net see no diffusion. The abstract gives the pin its driver's diffusion area,
 # and the top's router and antenna check count the net as protected, where the kit's antenna rules, layer by layer,
-# do not: on the seventh make signoff run 51 of the 58 gates that the strict count flagged on the top's GDS sat on a
-# net driven by a partition output (ratios 200 to 1,098). Every top cell input on such a net gets a diode beside its
+# do not: on the seventh make signoff run, 34 of the 47 cells under the strict count's items on the top's GDS have
+# an input on a net that a partition output drives, the nine worst among them (ratios up to 1,098; make
+# antenna-strict-cells, runs/antenna_strict.rst). Every top cell input on such a net gets a diode beside its
 # cell, unless a diode on the same net already stands within gate_diode_reach of it; only the new diodes move in
 # legalization. Called before the global route (route.tcl) and again after the repair that follows it
 # (route_repair.tcl), whose new buffers on these nets have none.

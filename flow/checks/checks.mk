@@ -132,6 +132,15 @@ ANTENNA_GDS ?= build/$(ANTENNA_LEVEL)/results/ihp-sg13g2/$(ANTENNA_LEVEL)/base/6
 check-antenna-strict:
 	bash flow/checks/antenna/strict.sh $(ANTENNA_GDS) $(ANTENNA_LEVEL) $(CHECKS_BUILD)/antenna
 
+# Where the strict check's items sit: the cell under each marked gate, at the top or inside a partition, with the
+# driver of each of its input nets and the diodes on them (flow/checks/antenna/cells.sh). A report, not a check.
+ANTENNA_TOP_ODB ?= $(dir $(ANTENNA_GDS))6_final.odb
+ANTENNA_PARTITION_ODB ?= build/spb_partition/results/ihp-sg13g2/spb_partition/base-eco/6_final.odb
+.PHONY: antenna-strict-cells
+antenna-strict-cells:
+	bash flow/checks/antenna/cells.sh $(CHECKS_BUILD)/antenna/$(ANTENNA_LEVEL).lyrdb $(ANTENNA_TOP_ODB) \
+	  $(ANTENNA_PARTITION_ODB) $(CHECKS_BUILD)/antenna/cells
+
 # The check must fail on a GDS with a known fault (flow/checks/antenna/bad_case.py).
 .PHONY: check-antenna-strict-fault
 check-antenna-strict-fault:

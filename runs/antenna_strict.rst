@@ -1,0 +1,75 @@
+Strict antenna items by cell
+============================
+
+``make check-antenna-strict`` on the seventh ``make signoff`` run's top GDS
+(``base-eco4``, commit 06df724) reported 560 items: Ant.b on Metal2 14,
+Metal3 82, and 116 on each of Metal4, Metal5, TopMetal1 and TopMetal2. The
+rule is cumulative, so a gate that breaks it on one metal is reported again
+on every metal above. ``make antenna-strict-cells`` (flow/checks/antenna/
+cells.sh) takes each item's gate shape to the cell that holds it, at the top
+or, for a point inside a partition, in the partition's own database, and
+lists the driver of each of the cell's input nets and the diodes on it.
+Table written by that command on the seventh run's databases:
+
+.. code-block:: text
+
+   560 items, 116 gate shapes, 47 cells
+     16 top cells whose input nets are all driven by partition outputs
+     18 top cells with one input on a partition output's net (flop D pins
+        on sp_word, gates on stat_*), the other inputs on top nets
+      5 top cells on top nets only (ratios 200.4 to 546.3)
+      6 partition cells: hold buffers (dlygate4sd3_1) on input ports, each
+        port with its pin diode; flagged from Metal2 (ratios 210 to 550)
+      2 partition fill cells (sg13g2_fill_2) beside an SRAM's tie cells,
+        ratio 200.7, not explained
+
+   worst cells (cumulative ratio, limit 200)
+     place11449   buf_2   1097.9   A = stat_band[12], from u_part3
+     place11435   buf_2    860.5   A = stat_row[12], from u_part3
+     place11443   buf_2    831.7   A = stat_flush[20], from u_part3
+     u_dedupe...word[8] sdfrbpq_1 808.3   D = sp_word[200], from u_part2
+     place11445   buf_2    800.6   A = stat_flush[18], from u_part3
+     place11487   buf_2    784.2   A = sp_word[241], from u_part2
+     place11433   buf_2    768.4   A = stat_row[14], from u_part3
+     place11465   buf_2    651.5   A = sp_word[271], from u_part2
+     place11463   buf_2    585.4   A = sp_word[273], from u_part2
+     u_part0/hold19463 dlygate4sd3_1 549.7   A = rel_half_width[4] (port)
+
+Cause
+-----
+
+The nine worst cells, and 34 of the 47, take an input from a partition
+output. A partition drives its output pin through its own wiring, which
+reaches the pin on the pin's metal, so while the top's lower metals are made
+the top gates on that net see no diffusion. The partition's abstract gives the
+pin its driver's diffusion area (flow/lib/abstract_antenna.tcl), and the
+top's ``check_antennas`` reported none of these nets (0 nets after the
+global-route repair and after the last ECO pass, base-eco4), so the top's
+repair placed no diode on them. The kit's deck, read layer by layer as the
+strict copy reads it, counts no diffusion on them below the pin's metal.
+
+The six partition hold buffers sit on input nets that carry a pin diode, but
+the strict count flags them from Metal2: the hold buffer's Metal2 wire to the
+pin is not joined to the diode on that layer. The partition's own router and
+check count the diode on the whole net.
+
+Change for the eighth run
+-------------------------
+
+flow/chamoli_spb/gate_diodes.tcl places an ``sg13g2_antennanp`` beside every
+top cell input on a net that a partition output drives, unless a diode on the
+same net stands within 30 um, before the top's global route (route.tcl) and
+again after the repair that follows it (route_repair.tcl), whose new buffers
+on these nets have none. Only the new diodes move in legalization.
+
+On the seventh run's top clock-tree database, with the recipe of commit
+c98f29f and the seventh run's partition views (trial folder, 4 threads): 456
+diodes on 452 nets before the global route (average displacement 2.6 um, at
+most 19.7 um), 37 more after the repair; global route setup +0.040 ns, hold
++0.050 ns, TNS 0, and 0 antenna nets left by the router's check. The same
+global route without the diodes, with the 40% slew margin, read +0.062 ns
+(runs/rc_calibration.rst), so the diodes' load costs about 22 ps there.
+
+Not covered by the change: the top cells on top nets (5), the partition hold
+buffers on input ports (6) and the two fill cells. Buffers that the top's ECO
+passes add on a partition output's net get no diode either.
