@@ -355,7 +355,11 @@ Every input, ``clk`` included, is driven by ``sg13g2_buf_4``, the top's port
 buffer of the sums above. The load on every output is a top register's D pin
 (2.3 fF) and 100 um of wire (0.17 fF/um), 20 fF in all.
 The timing views are written without drivers, because the timing model would
-add the driving cell into every arc.
+add the driving cell into every arc, and without the 20 fF output load, which
+the reduced output parasitics would otherwise keep beside the top's own load
+(0.036 ns optimistic at fast on the seventh run). Each clock-to-output table is
+timed again with the load at the pin, since several outputs reach their pins
+through long wires (``runs/partition_view_fast.rst``).
 
 SRAM read path
 ~~~~~~~~~~~~~~
@@ -605,8 +609,14 @@ routing     Metal2 to TopMetal1, Metal2 derated by 0.3 and the rest by 0.15
             iterations and leaves the rest to the detailed router; from global
             routing on, each corner's wire capacitance scaled as sign-off
             extracts it (1.12 slow, 0.88 fast), then setup and hold repaired
-            again with 0.05 ns margins and antennas repaired with a ratio
-            margin of 30 (top-route-3); the flow's antenna loop after the
+            again with 0.05 ns margins after slew and capacitance are
+            repaired against limits 40% and 25% lower (eighth run on), and
+            antennas repaired with a ratio
+            margin of 30 (top-route-3); from the eighth run on, every top
+            cell input on a net that a partition output drives gets a diode
+            beside its cell before the global route and after its repair,
+            because the partition's driver joins that net only on the pin's
+            metal (``runs/antenna_strict.rst``); the flow's antenna loop after the
             detailed route is off, and ``make top-antenna`` repairs what the
             router's check finds, round by round on a copy; top-route-4's
             detailed route was capped at nine iterations on make's command

@@ -229,3 +229,48 @@ global routing (``route_repair.tcl``) met 1,361 hold endpoints there
 No routed figure of the t3 tree exists, so its effect on the extracted
 timing, the views and the top's insertion is not known. The tree stays as
 it is in the recipe.
+
+The t3 tree through global route
+--------------------------------
+
+The two stops were traced on the t3 clock tree database, in a copy of the
+recipe at 3 threads (five trials of ``route_repair.tcl``).
+
+* ``GRT-0304`` comes only inside the hold repair, which meets 1,361
+  endpoints on t3 against 493 on the present tree, and names the same
+  eight nets and nine pins in every run. None of the named cells moved.
+  The guides restored after the resizer undoes a move no longer reach the
+  pin (checked on three of the nets, one of them a clock net). The
+  incomplete route is kept, and the next ``repair_design`` builds its tree
+  from it (``EST-0026 Missing route to pin _49453_/B2 in net net14748``,
+  then ``RSZ-0074``). Only one of the eight nets carries a non-default
+  rule, so the rules are not the cause.
+* The pin-access crash followed a ``repair_design`` on placement estimates
+  (65 buffers, 128 resized) in both runs that hit it, the second time
+  without the long incremental session. Every incremental route after
+  repairs on global-route estimates ended normally.
+
+What passed (trial 5): no incremental session around the repairs; the
+hold repair's messages captured, and each pin that ``GRT-0304`` names taken
+off its net in one incremental route and put back in the next, so that it
+is routed as a new pin (both in one session left the old route, and one of
+the two routes stopped with ``GRT-0116`` until both were given
+``-allow_congestion``); the second ``repair_design`` on global-route
+estimates; then the flow's incremental route around the legalization.
+
+.. code-block:: text
+
+   t3, global route stage (3 threads, 25:44)
+   setup repair          86 endpoints, 27 buffers, 76 resized
+   hold repair           1,361 endpoints, 95 hold buffers, 66 resized, ended at +0.100 ns
+   before antennas       setup +0.085 ns, hold +0.043 ns, TNS 0, no slew or capacitance violator
+   antenna repair        10 nets to 0 (12 diodes, 2 jumpers)
+   end of stage          setup +0.034 ns, hold -0.011 ns (after the diodes; hold is not repaired again)
+   first global route    no overflow; Metal2 46.6%, Metal3 45.7%, Metal4 19.2%, Metal5 15.1%
+
+The cause inside the router was not found; the change avoids both faults.
+A first detailed route was stopped at the trial's time limit in its third
+iteration (16,625, 4,205, 4,020 violations, 1,013 at 80% of the third),
+which follows the present tree's route (17,000, 4,632, 4,124, then 300).
+Extraction, the ECO, sign-off and the routed power ratio of a t3 partition
+are still to be run, and the tree stays as it is in the recipe.

@@ -7,6 +7,11 @@ session="${OPENROAD:-openroad} -threads 2 -no_init -no_splash -exit"
 commit=$(git describe --always --dirty)
 source_note="$(basename "$results") (commit $commit)"
 rm -rf "$out" "$work" && mkdir -p "$out" "$work"
+# Corner SPEFs are written by the checks that read them first; a build without those checks writes its own.
+for corner in slow typ fast; do
+  [ -s "$results/6_final.$corner.spef" ] || [ ! -s "$results/6_final.spef" ] \
+    || echo "source $here/../lib/session.tcl; session_corner_spef $results/6_final.spef $corner $results/6_final" | tclsh
+done
 for file in 6_final.odb 6_final.gds 6_final.def 6_final.slow.spef 6_final.typ.spef 6_final.fast.spef; do
   [ -s "$results/$file" ] || { echo "$results/$file: missing"; exit 1; }
 done
