@@ -416,7 +416,7 @@ the last column come from the make signoff run named in runs/make_signoff.rst.
      - moderate
      - Trunk nets take part in the antenna repair like every other net, and
        the kit's antenna rules are run on the top's GDS.
-     - sign-off antenna check 1 of 1 on base-eco6; the strict deck on its GDS finds 560 items at the partition crossings (signoff/pending)
+     - sign-off antenna check passes on the eighth run's top; the strict deck on its GDS finds 110 items on 11 cells, none on the partition crossings' output nets (signoff/pending)
    * - C16
      - Port budgets meet registers clocked late.
      - moderate

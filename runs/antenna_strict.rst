@@ -73,3 +73,30 @@ global route without the diodes, with the 40% slew margin, read +0.062 ns
 Not covered by the change: the top cells on top nets (5), the partition hold
 buffers on input ports (6) and the two fill cells. Buffers that the top's ECO
 passes add on a partition output's net get no diode either.
+
+Result on the eighth run
+------------------------
+
+``make check-antenna-strict`` on the eighth ``make signoff`` run's top
+(``base-eco4``): 110 items (Ant.b: Metal2 14, Metal3 16, 20 on each of
+Metal4 to TopMetal2), against 560. ``make antenna-strict-cells``:
+
+.. code-block:: text
+
+   110 items, 20 gate shapes, 11 cells
+     0 cells on a net that a partition output drives (34 before)
+     6 partition hold buffers on input ports, each port with its pin diode:
+       u_part2 hold19485 402.9, hold20470 301.2, hold19612 290.6, hold20963 242.1;
+       u_part0 hold19612 248.5, hold21316 212.8 (flagged from Metal2)
+     3 top cells on top nets: place13531 (buf_1, release_tolerance[5]) 234.2,
+       u_filter1 and u_filter3 filter_plane[2].word[30] flops 200.3
+     2 partition fill cells beside u_sram_u's tie cells, 200.7
+
+The diodes removed every item on the partitions' output nets. What is left
+is not reached by this change. A fix of the hold buffers has to be made in
+the partition (a diode beside each gate on an input port's net after the
+hold repair), so that the diode joins the buffer's own Metal2 wire; it would
+change the partition's layout, so it waits for the next partition build.
+The three top cells sit on nets that the top's ``check_antennas`` passes
+after the ECO's antenna rounds; two of them exceed the limit by 0.15%, the
+third by 17%. The fill cells' item is not understood.

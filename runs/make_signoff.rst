@@ -401,3 +401,82 @@ its own tree. At the fast corner the SRAM clocks of ``u_sram_h01``,
 ``u_sram_h23`` and ``u_sram_u`` in each partition arrive after their capture
 registers, outside the window of 0 to 0.5 ns ahead (design review R10); at
 slow and typical all sixteen are inside it.
+
+Eighth run: views, repair margins and gate diodes
+-------------------------------------------------
+
+Started at 02:44 on commit c98f29f with ``SIGNOFF_CORES=10``, from a clean
+clone and an empty build folder. The recipe differs from the seventh run's in
+three places: the partition's timing views are written without the SDC's
+output load and with clock-to-output tables timed at the pin
+(``runs/partition_view_fast.rst``); the top's repair after global routing
+works against slew and capacitance limits 40% and 25% lower
+(``runs/rc_calibration.rst``); and a diode is placed beside every top cell
+input on a net that a partition output drives (``runs/antenna_strict.rst``).
+Commit b0e8594, which changes only a comment in
+``flow/chamoli_spb/gate_diodes.tcl`` and adds the antenna locator, was
+pulled into the clone at 02:52, during the partition's placement and before
+the top started. The partition's inputs are the same in both commits, so the
+run is that of b0e8594's recipe. The target ended at 06:56.
+
+.. code-block:: text
+
+   step                 verdict   end    figures
+   partition_layout     PASS      03:45  GRT setup -0.003 ns, hold +0.081 ns; route 0 violations, 3,047,621 um
+   partition_eco        PASS      04:09  as the seventh run
+   partition_views      PASS      04:15  456 clock-to-output tables timed again at the pin in each corner
+   partition_signoff    PASS      04:36  SIGNOFF PASS spb_partition, 30 passed: setup +0.105 ns, hold +0.031 ns,
+                                         48.885 mW, cell area 900,986 um2
+   top_layout           PASS      04:53  456 diodes before the global route, 35 after its repair;
+                                         GRT setup -0.020 ns, TNS -0.020 ns, hold +0.050 ns;
+                                         route 0 violations, 4,021,286 um
+   top_final            PASS      04:56
+   top_eco              PASS      05:24  extracted before: setup -0.138 ns, TNS -0.180 ns, hold +0.036 ns;
+                                         8 cells resized; antenna rounds 135, 14, 3, 2, 1 nets; 0 left
+   top_eco2             PASS      05:33  extracted before: setup +0.101 ns, hold +0.036 ns; 22 cells added
+   top_eco3             PASS      05:43  final pass: extracted before setup +0.100 ns; 29 cells changed
+   top_eco4             PASS      05:49  final pass: extracted before setup +0.100 ns, hold -0.018 ns;
+                                         33 cells added; estimate setup +0.100 ns, hold +0.030 ns
+   top_signoff          FAIL      06:07  SIGNOFF FAIL chamoli_spb, 30 passed, failed: record (cell area 614,144
+                                         against 600,200 um2, wire 4,034,010 against 3,868,180 um, 2% allowed)
+   power_ratio          FAIL      06:11  partition alone: quarter 46.7% (20.64 of 44.23 mW), idle 0.1%;
+                                         whole top flat: quarter 41.9% (96.38 of 230.11 mW), idle 5.9%
+   ir_flat              PASS      06:19  VDD 1.39%, VSS 1.36% at 1.25 times full load (at most 2%)
+   antenna_strict       FAIL      06:22  110 items (Ant.b: Metal2 14, Metal3 16, 20 on each of Metal4 to TopMetal2)
+   flat_timing          PASS      06:46  setup +0.099 ns (func) and +25.460 ns (shift) at slow, hold +0.021 ns
+                                         (func) and +0.020 ns (shift) at fast; views against flat: at most
+                                         0.016 ns optimistic at slow (u_part3/busy), 0.006 ns at fast
+   clock_tree           FAIL      06:51  insertion 5.801 ns, skew 1.181 ns at slow; skew 0.816 ns at typical;
+                                         fast 2.579 and 0.614 ns pass; 12 SRAM clocks 0.007 to 0.066 ns behind
+                                         their capture registers at fast
+   area                 PASS      06:51  hold buffers 3.38% and 1.35%; utilization 55.3%; channels 36.32 um
+   simulation           PASS      06:56  reset X and scan flush at both levels
+
+The partition repeats the seventh run to the digit, up to and including its
+sign-off. The top changed as intended in three figures:
+
+* The global route reads -0.020 ns and the extraction of the routed top
+  -0.138 ns, a gap of 0.118 ns against 0.430 ns in the seventh run, so the
+  first ECO pass only resized eight cells and the later passes started
+  positive.
+* The strict antenna count fell from 560 items on 47 cells to 110 on 11
+  cells, none of them on a partition output's net (``make
+  antenna-strict-cells``): 6 hold buffers on partition input ports inside
+  ``u_part0`` and ``u_part2`` (ratios 213 to 403, from Metal2), 3 top cells
+  on top nets (200.3, 200.3 and 234.2) and 2 fill cells beside an SRAM's
+  tie cells (200.7).
+* The partition's views pass the view check at every corner and mode
+  (0.016 ns at slow, 0.006 ns at fast, limit 0.020 ns), where the fast view
+  was 0.036 ns optimistic.
+
+The top's sign-off failed only on its record check. The new views changed
+the top's timing-driven placement (legalized HPWL 3,560,859 against
+3,443,215 um, 32,236 cells against 31,491 at the clock tree stage, before
+any diode), and the diodes and the larger placement moved cell area by 2.3%
+and wire length by 4.3%. ``signoff run --record`` on the same databases
+(06:08 to 06:30, 4 jobs) gave SIGNOFF PASS, 30 passed, and wrote
+``runs/signoff.csv``: setup +0.099 ns at slow, hold +0.020 ns at fast,
+245.16 mW, cell area 614,144 um2, wire 4,034,010 um.
+
+Flat clock insertion and skew, the SRAM clocks at fast and the quarter-load
+power ratio are as in the seventh run, since neither tree changed.

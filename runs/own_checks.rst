@@ -8,6 +8,38 @@ had not reached GDS. Each check was first seen to fail on a bad input; those
 runs are listed in ``flow/checks/README.rst`` and
 ``flow/checks/sim/README.rst``.
 
+Eighth make signoff run: views, repair margins and gate diodes
+--------------------------------------------------------------
+
+The eighth run (commit b0e8594's recipe, ``runs/make_signoff.rst``) rebuilt
+both levels from an empty build folder. The partition repeats the seventh
+run's; the top is new. The own-check steps of ``make signoff``, on the top
+``base-eco4``:
+
+.. code-block:: text
+
+   check-flat            PASS  setup/func/slow +0.099 ns, hold/func/fast +0.021 ns, setup/shift/slow +25.460 ns,
+                               hold/shift/fast +0.020 ns; views against flat, 21 pin groups of 4 instances: largest
+                               optimism 0.016 ns at slow (u_part3/busy) and 0.006 ns (func) / 0.005 ns (shift) at
+                               fast, limit 0.020 ns
+   check-clock           FAIL  insertion 5.801 ns, skew 1.181 ns at slow (earliest u_clock_root.u_reset_sync.stage2
+                               at 4.621 ns, latest u_part1/u_reader.release_delay[3]); typical 3.717 and 0.816 ns
+                               (skew fails); fast 2.579 and 0.614 ns; SRAM windows pass at slow and typical, and
+                               at fast u_sram_h01, u_sram_h23 and u_sram_u of every partition are 0.007 to 0.066 ns
+                               behind their capture registers
+   check-area            PASS  hold buffers 3.38% (partition) and 1.35% (top); utilization 55.3%; channels 36.32 um
+   sim-checks            PASS  reset X at both levels (216 cycles); scan flush through 2 partition chains of 2,668
+                               and 8 top chains of 3,242 to 3,248
+   power-ratio           FAIL  partition alone: quarter 46.7% (20.64 of 44.23 mW), idle 0.1%;
+                               whole top flat: quarter 41.9% (96.38 of 230.11 mW), idle 5.9% (13.49 mW)
+   ir-flat               PASS  VDD 1.39% (16.7 mV), VSS 1.36% (16.3 mV) at 1.25 times full load, limit 2%
+   check-antenna-strict  FAIL  110 items: Ant.b Metal2 14, Metal3 16, 20 on each of Metal4 to TopMetal2;
+                               11 cells (make antenna-strict-cells, runs/antenna_strict.rst)
+
+The view check passes for the first time at every corner and mode. The
+flat clock and the power ratios did not move, since neither clock tree
+changed.
+
 Seventh make signoff run: from an empty build folder
 ----------------------------------------------------
 

@@ -85,3 +85,16 @@ partition sign-off and the top's sign-off on the new views. The typical view
 was not written or checked, and the hand-off Liberty of the top
 (``flow/handoff/liberty.tcl``, which sets its loads after
 ``write_timing_model``) was not tested for the same fault.
+
+Result on the eighth run
+------------------------
+
+The fix went into ``flow/spb_partition/views.tcl``. On the eighth ``make
+signoff`` run each corner's view timed 456 clock-to-output tables again at
+the pin, and ``make check-flat`` found the views at most 0.016 ns
+optimistic at slow (``u_part3/busy``) and 0.006 ns at fast (0.005 ns in
+shift), against 0.020 ns, in both modes. Flat hold is +0.021 ns (func) and
++0.020 ns (shift). The slow figure rose from -0.007 to 0.016 ns, as the
+clock-slew probe had foreseen (0.015 ns on the seventh run's databases); the
+clock slews at the partitions' clk pins are not yet taken from the routed
+top.

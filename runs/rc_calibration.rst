@@ -134,3 +134,18 @@ differences may be routing noise. Neither trial went through the ECO,
 sign-off or the own checks, and the recipe keeps no margin: the 40% setting
 meets the 0.15 ns aim (0.134 ns) and goes into the next top build, together
 with a fit of the long spine nets apart from the rest.
+
+In the recipe: the eighth run
+-----------------------------
+
+The 40% slew and 25% capacitance margin went into the recipe
+(``flow/chamoli_spb/route_repair.tcl``) with the top's gate diodes. On the
+eighth ``make signoff`` run the global route read setup -0.020 ns (TNS
+-0.020 ns) and the extraction of the routed top -0.138 ns (TNS -0.180 ns),
+a gap of 0.118 ns, against 0.430 ns on the seventh run. In the trial on
+the seventh run's clock tree database with the diodes and the seventh run's
+views (no ECO), the same margins read +0.040 ns at global route and
+-0.144 ns extracted (0.184 ns), where the margin trial without diodes read
+0.134 ns, so the diodes' load costs part of what the margin gained. The
+first ECO pass of the eighth run resized eight cells, and every later pass
+started at +0.100 ns or better.

@@ -70,3 +70,8 @@ spb_partition-make7,spb_partition,,seventh make signoff from an empty build fold
 top-route-7-grt,chamoli_spb,26572,global route and repair (seventh make signoff from an empty build folder),0.007,0.000,0.051,0,,,,,make_signoff.rst
 top-route-7,chamoli_spb,26572,detailed route (0 violations; 3856897 um) on extracted parasitics before the ECO,-0.423,-1.431,-0.001,,0,,,,make_signoff.rst
 top-route-7-eco-4,chamoli_spb,26572,ECO passes 1 to 4 of make signoff (base-eco4) with the fanout split at sign-off: SIGNOFF PASS,0.129,0.000,0.014,,0,600200,,,make_signoff.rst
+route-8-grt,spb_partition,49461,global route and repair (eighth make signoff from an empty build folder; as the seventh run),-0.003,,0.081,0,,,,,make_signoff.rst
+route-8-eco,spb_partition,49461,partition ECO of make signoff (base-eco): SIGNOFF PASS,0.105,0.000,0.031,,0,900986,,,make_signoff.rst
+top-route-8-grt,chamoli_spb,26572,global route and repair with gate diodes and 40%/25% slew and capacitance margins (eighth make signoff),-0.020,-0.020,0.050,0,,,,,make_signoff.rst
+top-route-8,chamoli_spb,26572,detailed route (0 violations; 4021286 um) on extracted parasitics before the ECO,-0.138,-0.180,0.036,,0,,,,make_signoff.rst
+top-route-8-eco-4,chamoli_spb,26572,ECO passes 1 to 4 of make signoff (base-eco4): SIGNOFF PASS with --record (record check failed on area and wire before it),0.099,0.000,0.020,,0,614144,,,make_signoff.rst
