@@ -18,6 +18,11 @@ skew, the partition's fast timing view against flat timing, antennas at the
 partitions' pins and quarter-load power. Each of these is listed in
 ``signoff/pending``.
 
+The eighth ``make signoff`` run (recipe of commit b0e8594) builds a newer
+top with the same partition. Its views agree with flat timing, and the
+strict antenna count on its GDS is 110 items instead of 560
+(``runs/make_signoff.rst``). These notes have not yet been redone on it.
+
 Figures marked *measured* were read for these notes by ``make
 integration-figures`` (``flow/handoff/integration/``). It reads the final
 database in OpenROAD, with two threads, for the pins, taps and port antenna

@@ -167,3 +167,28 @@ Not checked
   removal are left as modelled.
 * The GDS holds filler cells and no metal density fill.
 * The views are in func mode only. The shift mode is handed over as its SDC.
+
+Eighth make signoff run
+-----------------------
+
+``make views`` on the eighth run's databases (recipe of commit b0e8594, top
+``base-eco4``, partition ``base-eco``), from 06:51 to 07:05 with the scripts
+of commit 9bad468, whose ``build.sh`` writes a missing corner SPEF itself
+(the first start of this ``make views`` stopped on ``6_final.fast.spef``,
+which only the own checks had written so far). All 19 checks pass:
+
+.. code-block:: text
+
+   lef       both levels: size, layers, ports (481 and 435), pins with labels
+   sdc       func and shift at slow and fast, flow against standalone within 0.0001 ns
+             (top setup +0.0985 ns, hold +0.0205 ns; partition setup +0.1045 ns, hold +0.0306 ns)
+   liberty   top views against the block's own timing: worst optimism 0.0076 ns (slow),
+             0.0056 ns (typical), 0.0045 ns (fast), limit 0.020 ns; clock-tree path arcs equal
+             the block's own insertion at every corner
+
+   view                 slow              typical           fast
+   chamoli_spb          4.414 to 5.586    2.786 to 3.599    1.903 to 2.513
+   spb_partition        2.997 to 3.827    1.925 to 2.467    1.322 to 1.746
+
+The top's GDS is 149.8 MB. The partition's Liberty and LEF are byte for
+byte those of the release, since its databases are the same.
