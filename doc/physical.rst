@@ -93,6 +93,31 @@ now, so the partition's 3.4 to 3.9 ns is 0.65 to 1.1 ns over its budget, and the
 insertion is expected near 5.5 ns at slow. The measured figures of the
 routed design are in ``runs/clock.rst``.
 
+Size
+----
+
+The requirements estimate about 78,000 placed instances: 17,000 in each
+partition and 10,000 at the top. The measured size is the planned size from
+here on. With the window depth W at 6, its smallest value, the counts are:
+
+==============================  ===========  ==========================
+level                           estimate     measured (eighth run)
+==============================  ===========  ==========================
+partition, synthesized          17,000       49,461 (38,583 without ABC
+                                             buffers, first synthesis)
+partition, placed and routed    17,000       53,009 standard cells
+top, synthesized                10,000       26,572
+top, placed and routed          10,000       32,870 standard cells
+block, placed and routed        78,000       244,906 standard cells
+==============================  ===========  ==========================
+
+Fill and decap cells are not counted, and each partition counts four times.
+The cause is the hit-count table, about 12,600 cells of the partition in a
+hierarchical synthesis at W = 8 (``runs/spb_partition_first_synthesis.rst``),
+which does not depend on W: no allowed W reaches 17,000. Scan, the clock
+trees, hold buffers and the top's gate diodes add the rest after synthesis.
+No function is cut to meet the estimate.
+
 Partition
 ---------
 

@@ -474,9 +474,11 @@ the top's timing-driven placement (legalized HPWL 3,560,859 against
 3,443,215 um, 32,236 cells against 31,491 at the clock tree stage, before
 any diode), and the diodes and the larger placement moved cell area by 2.3%
 and wire length by 4.3%. ``signoff run --record`` on the same databases
-(06:08 to 06:30, 4 jobs) gave SIGNOFF PASS, 30 passed, and wrote
+(06:07 to 06:30, 4 jobs) gave SIGNOFF PASS, 30 passed, and wrote
 ``runs/signoff.csv``: setup +0.099 ns at slow, hold +0.020 ns at fast,
-245.16 mW, cell area 614,144 um2, wire 4,034,010 um.
+245.16 mW, cell area 614,144 um2, wire 4,034,010 um. A plain ``signoff run``
+with that file committed (06:34 to 06:59, 4 jobs) gave SIGNOFF PASS
+chamoli_spb, 31 passed, the record check 21 of 21.
 
 Flat clock insertion and skew, the SRAM clocks at fast and the quarter-load
 power ratio are as in the seventh run, since neither tree changed.

@@ -34,14 +34,15 @@ b0e8594 from a clean clone and an empty build folder, started at 02:44 and
 ended at 06:56 (`runs/make_signoff.rst`). That run's own top sign-off failed
 only its record check, because the recipe moved the top's cell area and wire
 length by more than 2%; `signoff run --record` on the same databases gave
-SIGNOFF PASS and wrote `runs/signoff.csv`. The commits after b0e8594 change
+SIGNOFF PASS and wrote `runs/signoff.csv`, and a plain `signoff run` after it
+gave SIGNOFF PASS with all 31 checks, the record check included. The commits after b0e8594 change
 records, documents, `runs/signoff.csv` and the hand-off view scripts
 (`flow/handoff/`), none of which changes what `make signoff` builds.
 
 | target (specification) | measured | run |
 |---|---|---|
 | partition sign-off: SIGNOFF PASS | **SIGNOFF PASS**, 30 passed: setup +0.105 ns at slow, hold +0.031 ns at fast, 48.885 mW, cell area 900,986 um2 | eighth run, partition base-eco |
-| top sign-off: SIGNOFF PASS | **SIGNOFF PASS**, 30 passed (`--record`; the run's own top sign-off failed only the record check): setup +0.099 ns at slow, hold +0.020 ns at fast, 245.16 mW, cell area 614,144 um2, wire 4,034,010 um | eighth run, top base-eco4 |
+| top sign-off: SIGNOFF PASS | **SIGNOFF PASS**, 31 passed (after `--record`; the run's own top sign-off failed only the record check): setup +0.099 ns at slow, hold +0.020 ns at fast, 245.16 mW, cell area 614,144 um2, wire 4,034,010 um | eighth run, top base-eco4 |
 | clk 120.24 MHz at slow, hold at fast, both modes | sign-off above; flat setup +0.099 ns at slow and hold +0.021 ns (func) and +0.020 ns (shift) at fast; partition views against flat at most 0.016 ns optimistic at slow and 0.006 ns at fast (limit 20 ps) | `make check-flat`, eighth run |
 | full scan, shift at 25 MHz | sign-off shift mode passes; flat shift setup +25.460 ns; chain flush in simulation passes at both levels (8 top chains of 3,242 to 3,248, 2 partition chains of 2,668) | eighth run |
 | input delay 3.7 ns, output delay 3.3 ns | met in sign-off (port budgets from the mean clock arrival) | sign-off, eighth run |
@@ -49,6 +50,7 @@ records, documents, `runs/signoff.csv` and the hand-off view scripts
 | hold buffers under 10% of cell area | 3.38% in the partition, 1.35% at the top | `make check-area`, eighth run |
 | partition outline 1.5:1 at 52%, channels at most 40 um | partition utilization 55.3% (target 52 +- 5); channels 36.32 um | `make check-area`, eighth run |
 | latency at most 24 cycles | 22 cycles | sign-off bench, both levels |
+| size: about 78,000 placed instances (estimate) | 244,906 standard cells placed (4 x 53,009 in the partitions, 32,870 at the top), fill left out; the estimate is not reached at the smallest window depth, see `doc/physical.rst` | eighth run |
 | static IR at most 2% per rail at 1.25 x full load | flat, partition grids inside the top's: VDD 1.39%, VSS 1.36%; sign-off IR passes at both levels | `make ir-flat`, eighth run |
 | idle at most 15%, quarter load at most 40% | partition alone: idle 0.1%, **quarter 46.7%**; whole top flat: idle 5.9%, **quarter 41.9%** | `make power-ratio`, eighth run |
 | kit antenna rules on the top's GDS (no waiver) | sign-off antenna check passes; **110 items** on 11 cells by the stricter deck (560 on the seventh run) | `make check-antenna-strict`, eighth run |
