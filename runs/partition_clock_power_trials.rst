@@ -272,5 +272,46 @@ The cause inside the router was not found; the change avoids both faults.
 A first detailed route was stopped at the trial's time limit in its third
 iteration (16,625, 4,205, 4,020 violations, 1,013 at 80% of the third),
 which follows the present tree's route (17,000, 4,632, 4,124, then 300).
-Extraction, the ECO, sign-off and the routed power ratio of a t3 partition
-are still to be run, and the tree stays as it is in the recipe.
+
+The routed t3 partition
+-----------------------
+
+The detailed route, run again from the saved global route at 4 threads
+(06:07 to 07:15), ended with 0 violations and 2,993,788 um of wire
+(the present tree: 3,047,621 um); its antenna round left 2 nets. The flow's
+fill and final report followed, and then ``make power-ratio`` on its
+``6_final`` (no ECO), with the testbench's activity, at the typical corner:
+
+.. code-block:: text
+
+   kind, mW                       cells  workload   quarter      idle quarter %
+   clock tree, ahead of gates       203    1.6575    1.6575    0.0004     100.0
+   clock tree, behind gates        3339    5.5040    2.2969    0.0012      41.7
+   clock gates                      649    0.8199    0.4346    0.0025      53.0
+   flops, ungated                    25    0.2205    0.1902    0.0025      86.3
+   flops, gated                    5311   13.2197    4.5566    0.0068      34.5
+   logic                                  9.3726    3.0926    0.0191      33.0
+   sram                               4    9.4239    1.1390    0.0013      12.1
+   standard cells                         30.7940   12.2284    0.0325
+
+   CHECK PASS power_ratio spb_partition 6_final quarter: 12.2284 of 30.7940 mW, 39.7% (at most 40%)
+   CHECK PASS power_ratio spb_partition 6_final idle: 0.0325 of 30.7940 mW, 0.1% (at most 15%)
+
+Routed, the t3 tree takes the partition's quarter-load ratio from 46.7% to
+39.7%, inside 40% by 0.3 points, and the full-load cell power from 44.23 to
+30.79 mW. Its extracted timing before any ECO, read in one session a corner
+with the scaled SPEF and the func SDC, against the present tree's
+``6_final`` read the same way:
+
+.. code-block:: text
+
+                       setup (TNS) at slow      hold (TNS) at fast
+   present tree        -0.558 (-10.117) ns      -0.171 (-2.383) ns
+   t3 tree             -0.738 (-19.933) ns      -0.162 (-3.067) ns
+
+The present tree's figures equal those its ECO reports before repair, so
+the two readings compare. The t3 partition starts its ECO 0.18 ns further
+from setup closure, and its clock insertion is about 0.6 ns later (3.884 to
+4.458 ns at the clock tree stage), which the top's tree and the flat clock
+check must absorb. The ECO, the views, sign-off and the top on a t3
+partition are still to be run, and the tree stays as it is in the recipe.

@@ -76,10 +76,10 @@ partition outputs drive (34 of 47 cells on the seventh run, none now).
 Open, each in `signoff/pending` with its figure and cause:
 
 - Quarter-load power. The partition's clock tree is buf_16 throughout and
-  costs 5.79 mW ahead of the gates at every load. A buf_4 tree reads 39.6%
-  against 46.3% at the clock tree stage with the workload's activity; its
-  route repair now passes global route with a workaround for two faults
-  inside the tool, but it has not been routed to the end
+  costs 5.79 mW ahead of the gates at every load. A buf_4 tree (t3), routed
+  with a workaround for two faults inside the tool, reads 39.7% at quarter
+  load before its ECO, with extracted setup 0.18 ns worse than the present
+  tree's; its ECO, sign-off and the top on it are still to be run
   (`runs/partition_clock_power_trials.rst`).
 - Flat clock insertion and skew, and at the fast corner three SRAM clocks in
   each partition 7 to 66 ps behind their capture registers.
