@@ -250,7 +250,8 @@ recipe at 3 threads (five trials of ``route_repair.tcl``).
   without the long incremental session. Every incremental route after
   repairs on global-route estimates ended normally.
 
-What passed (trial 5): no incremental session around the repairs; the
+What passed (trial 5, with the t3 tree setting: ``runs/partition_t3_route_repair.patch``
+against commit b0e8594): no incremental session around the repairs; the
 hold repair's messages captured, and each pin that ``GRT-0304`` names taken
 off its net in one incremental route and put back in the next, so that it
 is routed as a new pin (both in one session left the old route, and one of
