@@ -315,7 +315,7 @@ the two readings compare. The t3 partition starts its ECO 0.18 ns further
 from setup closure, and its clock insertion is about 0.6 ns later (3.884 to
 4.458 ns at the clock tree stage), which the top's tree and the flat clock
 check must absorb. The partition's ECO (``make spb_partition-eco``, 8
-threads, 07:27 to about 07:45) then ran to its end on the t3 partition:
+threads, 07:27 to 07:54) then ran to its end on the t3 partition:
 307 cells changed (27 resized, 280 added), estimate after its hold repair
 setup +0.011 ns and hold +0.100 ns, 0 antenna violations after its route.
 Its extracted timing, the views, sign-off and the top on a t3 partition are
