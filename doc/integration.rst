@@ -248,6 +248,7 @@ Crossing timer). ``clk`` must run for the block to leave reset.
 * No plane word presented before k0 is accepted or counted.
 * With ``scan_mode`` at 1 the synchronizer is bypassed and every flop takes
   its reset straight from ``rst_n``.
+* ``rst_n`` must stay low for at least one ``clk`` period.
 
 Scan
 ----

@@ -104,6 +104,7 @@ the block, the four partitions included, enters and leaves reset together.
   no hit presented before the reset gives a point after it.
 * With ``scan_mode`` at 1 the synchronizer is bypassed and every flop follows
   ``rst_n`` directly.
+* ``rst_n`` must stay low for at least one ``clk`` period.
 
 Ports of the partition
 ----------------------
@@ -241,8 +242,8 @@ points. The counter indices are those of the Status section.
        hit presented before it gives a point from a later release.
      - Flush
    * - A flush word during a flush
-     - The flush restarts from the new word's f0, and the first release
-       follows the last flush.
+     - The flush restarts from the new word's f0, and no release is issued
+       inside either flush.
      - Flush
    * - Other words during a flush
      - Configuration words are applied as usual. A status request is served

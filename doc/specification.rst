@@ -90,15 +90,15 @@ bits     field        meaning
 
 Status word (48 bits, kind 10):
 
-=======  ===========  ==============================================
+=======  ===========  ==================================================================
 bits     field        meaning
-=======  ===========  ==============================================
+=======  ===========  ==================================================================
 47:46    kind         10
 45:34    counter      crossing counter when the request was decoded
 33:30    index        status counter index of the request
-29:14    count        that counter's value when the word is sent
+29:14    count        that counter's value in the cycle before the word is sent (Status)
 13:0     zero         0
-=======  ===========  ==============================================
+=======  ===========  ==================================================================
 
 Configuration registers and commands
 ------------------------------------
@@ -182,7 +182,8 @@ Flush
 
 A sync or a release_delay write presented in cycle ts starts a flush of 30
 cycles, f0 = ts+2 to f0+29. A flush word during a flush restarts the 30
-cycles from its own ts+2.
+cycles from its own ts+2. A flush word presented in f0+29 leaves f0+30 an
+ordinary cycle between the two flushes.
 
 * No release is issued in the flush. The first release after it comes at the
   first phase-0 cycle from f0+30 on (exactly f0+30 after a sync) and releases
@@ -190,8 +191,9 @@ cycles from its own ts+2.
 * A hit whose check cycle lies in the flush is dropped (counter 3).
 * Each partition sees the flush one cycle later, in f0+1 to f0+30. Every word
   in its port registers, write queues or write registers in those cycles is
-  discarded and counted (counter 7). All hit counts read zero from f0+1, and
-  the candidate bank is cleared in f0+30. Hits already written to SRAM are
+  discarded and counted (counter 7). Words already in a port register, write
+  queue or write register in f0+1 are all discarded in f0+1. All hit counts
+  read zero from f0+1, and the candidate bank is cleared in f0+30. Hits already written to SRAM are
   forgotten, and are not counted.
 * Crossings released before f0 complete normally. Their latency is at most 22
   cycles, below the flush length.
@@ -396,9 +398,12 @@ the three cycles of a crossing, and every horizontal hit finds its U and V
 hits in its own or the previous crossing's set. Tracks lie at least 64 strips
 from a zone edge and at least 128 strips apart, with ``|x| <= 400``, so no
 band copy, duplicate or false pair arises. Strip rounding moves eU - eV by up
-to 38 strips, so only tracks whose U and V positions lie within a quarter
-strip of a strip centre are used, which keeps ``|eU - eV|`` below 30. Each crossing then has 24 hits and
-12 points.
+to 38 strips, and with the rounding of hc and of the estimates a straight
+track's ``|eU - eV|`` reaches 48 strips, so a TOL below 48 drops some straight
+tracks inside the window (about 0.4% at the reset value). So only tracks
+whose U and V positions lie within a quarter strip of a strip centre are used,
+which keeps ``|eU - eV|`` below 30. Each crossing then has 24 hits and 12
+points.
 
 Partial load is the same spread with one crossing in four carrying tracks,
 and idle is a running clock with no plane word.
