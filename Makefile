@@ -47,7 +47,7 @@ spb_partition-stamps:
 	@$(call restart_stage,grid,,flow/spb_partition/pdn.tcl flow/spb_partition/pdn_pins.tcl,2_4_floorplan_pdn.odb)
 	@$(call restart_stage,place,PLACEMENT$(,),flow/spb_partition/place.tcl flow/spb_partition/place_detail.tcl flow/lib/scan.tcl,3_1_place_gp_skip_io.odb)
 	@$(call restart_stage,cts,CLOCK TREE$(,),flow/spb_partition/clock_entry.tcl flow/spb_partition/cts.tcl flow/spb_partition/useful_skew.tcl flow/lib/skew.tcl flow/lib/reset_tree.tcl,4_1_cts.odb)
-	@$(call restart_stage,grt,ROUTING$(,),flow/spb_partition/route.tcl flow/spb_partition/route_repair.tcl flow/lib/corner_rc.tcl flow/lib/chains.tcl flow/lib/skew.tcl flow/lib/session.tcl flow/lib/fastroute.tcl,5_1_grt.odb)
+	@$(call restart_stage,grt,ROUTING$(,),flow/spb_partition/route.tcl flow/spb_partition/route_repair.tcl flow/lib/corner_rc.tcl flow/lib/chains.tcl flow/lib/skew.tcl flow/lib/session.tcl flow/lib/fastroute.tcl flow/lib/gate_diodes.tcl,5_1_grt.odb)
 
 , := ,
 
@@ -102,7 +102,7 @@ PARTITION_ECO_VARIANT = $(SPB_PARTITION_VARIANT)-eco
 PARTITION_ECO_WORK = $(PARTITION_BUILD)/results/ihp-sg13g2/spb_partition/$(PARTITION_ECO_VARIANT)
 PARTITION_ECO_INPUTS = $(addprefix $(PARTITION_WORK)/,6_final.odb 6_final.sdc 6_final.spef 1_2_yosys.v 1_2_yosys.sdc) \
 	flow/spb_partition/eco.tcl flow/spb_partition/eco_clock.tcl flow/spb_partition/route.tcl flow/lib/session.tcl \
-	flow/lib/skew.tcl flow/lib/fastroute.tcl $(PARTITION_CONFIG)
+	flow/lib/skew.tcl flow/lib/fastroute.tcl flow/lib/gate_diodes.tcl $(PARTITION_CONFIG)
 .PHONY: spb_partition-eco spb_partition-eco-run
 spb_partition-eco:
 	@$(call eco_if_changed,$(PARTITION_ECO_INPUTS),$(PARTITION_ECO_WORK),spb_partition-eco-run)
@@ -228,7 +228,7 @@ include flow/lib/clock_image.mk
 # content is kept. The partition's sign-off runs
 # beside the top's layout, and the top's sign-off beside the own checks; the top's waits for the partition's, whose
 # run folder its level check reads. The own checks run in three lanes beside it: timing, clock, area and simulation;
-# power and IR; strict antennas. Each step leaves PASS or FAIL in build/signoff/<step>.result.
+# power and IR; strict antennas and TM2.bR. Each step leaves PASS or FAIL in build/signoff/<step>.result.
 SIGNOFF_OUT = build/signoff
 PARTITION_FINAL = build/spb_partition/results/ihp-sg13g2/spb_partition/base-eco
 TOP_FINAL = build/chamoli_spb/results/ihp-sg13g2/chamoli_spb/base-eco4
@@ -267,9 +267,10 @@ signoff:
 	run ir_flat $(MAKE) --no-print-directory ir-flat POWER_CHECK_RESULTS=$(PARTITION_FINAL) POWER_CHECK_TOP_RESULTS=$(TOP_FINAL); } \
 	  & power_checks=$$!; \
 	run antenna_strict $(MAKE) --no-print-directory check-antenna-strict ANTENNA_GDS=$(TOP_FINAL)/6_final.gds; \
+	run drc_topmetal2 $(MAKE) --no-print-directory check-drc-topmetal2 DRC_TOPMETAL_GDS=$(TOP_FINAL)/6_final.gds; \
 	wait $$timing_checks; \
 	wait $$power_checks; \
 	wait $$top_signoff; \
 	grep -h "^SIGNOFF\|^CHECK" $(SIGNOFF_OUT)/*.log; \
 	grep -H . $(SIGNOFF_OUT)/*.result; \
-	[ $$(grep -l FAIL $(SIGNOFF_OUT)/*.result | wc -l) -eq 0 ] && [ $$(ls $(SIGNOFF_OUT)/*.result | wc -l) -eq 18 ]
+	[ $$(grep -l FAIL $(SIGNOFF_OUT)/*.result | wc -l) -eq 0 ] && [ $$(ls $(SIGNOFF_OUT)/*.result | wc -l) -eq 19 ]

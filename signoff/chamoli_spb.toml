@@ -81,7 +81,7 @@ load_ff = 20
 
 # POWER
 # The chip's five TopMetal2 taps per rail on the north and south edges, x = (i + 0.5) x width / 5, on the centres of
-# the edge straps (30 and 64 um in from each edge), for the die of 4114.08 x 3209.22 um (the outline at freeze with the 500 um spine)
+# the edge straps (30 and 65 um in from each edge), for the die of 4114.08 x 3209.22 um (the outline at freeze with the 500 um spine)
 [power]
-sources.VDD = [["TopMetal2", 411.41, 3179.22], ["TopMetal2", 2057.04, 3179.22], ["TopMetal2", 3702.67, 3179.22], ["TopMetal2", 1234.22, 64.00], ["TopMetal2", 2879.86, 64.00]]
-sources.VSS = [["TopMetal2", 1234.22, 3145.22], ["TopMetal2", 2879.86, 3145.22], ["TopMetal2", 411.41, 30.00], ["TopMetal2", 2057.04, 30.00], ["TopMetal2", 3702.67, 30.00]]
+sources.VDD = [["TopMetal2", 411.41, 3179.22], ["TopMetal2", 2057.04, 3179.22], ["TopMetal2", 3702.67, 3179.22], ["TopMetal2", 1234.22, 65.00], ["TopMetal2", 2879.86, 65.00]]
+sources.VSS = [["TopMetal2", 1234.22, 3144.22], ["TopMetal2", 2879.86, 3144.22], ["TopMetal2", 411.41, 30.00], ["TopMetal2", 2057.04, 30.00], ["TopMetal2", 3702.67, 30.00]]

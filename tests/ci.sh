@@ -31,6 +31,7 @@ function_lane() {
   step top_function signoff run signoff/chamoli_spb.toml --only lock,design,bench,mutants -j 8 --out "$out/top_function"
   step coverage bash tests/coverage.sh
   step partition_function signoff run signoff/spb_partition.toml --only lock,design,bench -j 8 --out "$out/partition_function"
+  step drc_topmetal2_fault make check-drc-topmetal2-fault
 }
 
 # PARTITION THROUGH PLACEMENT, TOP ON ITS SYNTHESIZED NETLIST
@@ -54,4 +55,4 @@ wait $layout_pid
 passed=$(grep -c "^PASS" "$out/results")
 failed=$(grep -c "^FAIL" "$out/results")
 echo "ci: $passed passed, $failed failed"
-[ "$passed" -eq 10 ] && [ "$failed" -eq 0 ] || { echo "failed:$(grep "^FAIL" "$out/results" | cut -c5- | tr '\n' ' ')"; exit 1; }
+[ "$passed" -eq 11 ] && [ "$failed" -eq 0 ] || { echo "failed:$(grep "^FAIL" "$out/results" | cut -c5- | tr '\n' ' ')"; exit 1; }

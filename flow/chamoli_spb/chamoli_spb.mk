@@ -54,7 +54,7 @@ TOP_ECO_PASS ?=
 TOP_ECO_SOURCES = eco.tcl eco_sizing.tcl eco_diodes.tcl $(if $(filter final,$(TOP_ECO_PASS)),eco_drivers.tcl eco_clock.tcl)
 TOP_ECO_INPUTS = $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef 1_2_yosys.v 1_2_yosys.sdc) \
 	$(addprefix $(TOP_ROOT)/flow/chamoli_spb/,$(TOP_ECO_SOURCES) config.mk flow.sdc layers.tcl route.tcl) \
-	$(TOP_ROOT)/flow/lib/session.tcl $(TOP_ROOT)/flow/lib/skew.tcl \
+	$(TOP_ROOT)/flow/lib/session.tcl $(TOP_ROOT)/flow/lib/skew.tcl $(TOP_ROOT)/flow/lib/gate_diodes.tcl \
 	$(TOP_VIEWS)/spb_partition.lef $(TOP_VIEWS)/spb_partition_slow.lib $(TOP_VIEWS)/spb_partition_typ.lib \
 	$(TOP_VIEWS)/spb_partition_fast.lib $(PARTITION_GDS)
 .PHONY: top-eco top-eco-run

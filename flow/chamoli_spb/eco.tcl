@@ -146,6 +146,10 @@ foreach inst [$block getInsts] {
 }
 set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
 utl::info FLW 994 "[llength $changed] cells changed: [expr {[llength $changed] - $added}] resized, $added added"
+# The new cells on the nets with a partition pin get their diodes (route.tcl, flow/lib/gate_diodes.tcl), which move
+# and are routed with the changed cells.
+source $::env(SPB_ROOT)/flow/lib/gate_diodes.tcl
+lappend changed {*}[gate_diodes eco [gate_diode_partition_nets] 30 0]
 eco_report "after the repair, changed nets estimated"
 
 # LEGALIZATION

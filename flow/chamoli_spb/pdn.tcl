@@ -52,8 +52,12 @@ add_pdn_stripe -grid top -layer TopMetal1 -width $margin_strap -pitch [expr {2 *
 # of each rail along the whole width, VSS outermost in the south and VDD
 # outermost in the north. pdngen wants a pair's offset plus its full width
 # inside the die, so the outer straps stand half a strap in from the edge.
+# The kit's rule TM2.bR wants 5 um between TopMetal2 lines where one is wider
+# than 5 um over a parallel run of more than 50 um: that is the gap between the
+# two edge straps of an edge, and between the inner one and the first
+# horizontal strap.
 set edge_width 30.0
-set edge_gap 4.0
+set edge_gap 5.0
 set edge_inset [expr {$edge_width / 2}]
 set south_outer [expr {$edge_inset + $edge_width / 2}]
 set south_inner [expr {$south_outer + $edge_width + $edge_gap}]

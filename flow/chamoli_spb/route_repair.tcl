@@ -20,9 +20,9 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 detailed_placement
 
-# The repair's new buffers on the nets that partition outputs drive get their diodes (flow/chamoli_spb/gate_diodes.tcl).
-source $::env(SPB_ROOT)/flow/chamoli_spb/gate_diodes.tcl
-gate_diodes repair
+# The repair's new cells on the nets with a partition pin get their diodes (route.tcl, flow/lib/gate_diodes.tcl).
+source $::env(SPB_ROOT)/flow/lib/gate_diodes.tcl
+gate_diodes repair [gate_diode_partition_nets] 30 1
 
 # The incremental route may end with a little overflow, as the flow's first global route may (two edges of one track
 # near the root mux at the spine centre in the first run with the trunk), and the detailed router takes it up.

@@ -132,6 +132,23 @@ ANTENNA_GDS ?= build/$(ANTENNA_LEVEL)/results/ihp-sg13g2/$(ANTENNA_LEVEL)/base/6
 check-antenna-strict:
 	bash flow/checks/antenna/strict.sh $(ANTENNA_GDS) $(ANTENNA_LEVEL) $(CHECKS_BUILD)/antenna
 
+# TM2.bR on the top's GDS (flow/checks/drc/topmetal.sh), a recommended rule that signoff's DRC leaves out, and its
+# fault case: two 30 um TopMetal2 lines 4 um apart, which the check must fail.
+DRC_TOPMETAL_GDS ?= build/chamoli_spb/results/ihp-sg13g2/chamoli_spb/base/6_final.gds
+.PHONY: check-drc-topmetal2 check-drc-topmetal2-fault
+check-drc-topmetal2:
+	bash flow/checks/drc/topmetal.sh $(DRC_TOPMETAL_GDS) chamoli_spb $(CHECKS_BUILD)/drc_topmetal2
+
+check-drc-topmetal2-fault:
+	@mkdir -p $(CHECKS_BUILD)/drc_topmetal2_fault
+	klayout -b -r flow/checks/drc/bad_case.py -rd out=$(CHECKS_BUILD)/drc_topmetal2_fault/topmetal_fault.gds
+	@bash flow/checks/drc/topmetal.sh $(CHECKS_BUILD)/drc_topmetal2_fault/topmetal_fault.gds topmetal_fault \
+	  $(CHECKS_BUILD)/drc_topmetal2_fault > $(CHECKS_BUILD)/drc_topmetal2_fault/result.txt; \
+	  cat $(CHECKS_BUILD)/drc_topmetal2_fault/result.txt
+	@if grep -q "^CHECK FAIL drc_topmetal2 topmetal_fault: 1 markers" $(CHECKS_BUILD)/drc_topmetal2_fault/result.txt; \
+	then echo "CHECK PASS drc_topmetal2_fault: the check failed the faulty GDS on its one TM2.bR marker"; \
+	else echo "CHECK FAIL drc_topmetal2_fault: the check did not mark two 30 um TopMetal2 lines 4 um apart"; exit 1; fi
+
 # Where the strict check's items sit: the cell under each marked gate, at the top or inside a partition, with the
 # driver of each of its input nets and the diodes on them (flow/checks/antenna/cells.sh). A report, not a check.
 ANTENNA_TOP_ODB ?= $(dir $(ANTENNA_GDS))6_final.odb

@@ -23,6 +23,7 @@ set_propagated_clock [all_clocks]
 
 # Global-route layers and derates, and per-corner wire RC for the nets that change (as at the flow's global route).
 source $::env(FASTROUTE_TCL)
+set ::eco_routed 1
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 foreach corner {slow fast} {
   read_spef -corner $corner [session_corner_spef $::env(RESULTS_DIR)/6_0_routed.spef $corner \
@@ -89,6 +90,9 @@ if {[llength [$block getInsts]] - $added != [dict size $masters]} {
   utl::error FLW 993 "the ECO removed instances"
 }
 utl::info FLW 994 "[llength $changed] cells changed: [expr {[llength $changed] - $added}] resized, $added added"
+# The new cells on input port and SRAM nets get their diodes (flow/lib/gate_diodes.tcl), which move and are routed
+# with the changed cells.
+lappend changed {*}[gate_diodes eco [gate_diode_input_nets] 0 0]
 eco_report "after the hold repair, changed nets estimated"
 
 # LEGALIZATION

@@ -37,6 +37,8 @@ repair_timing -hold -hold_margin 0.1 -setup_margin 0.2
 # loads are buffered again after the hold repair.
 repair_design -slew_margin 60 -cap_margin 20
 detailed_placement
+# The repair's new cells on input port and SRAM nets get their diodes (flow/lib/gate_diodes.tcl, route.tcl).
+gate_diodes repair [gate_diode_input_nets] 0 1
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
