@@ -21,7 +21,12 @@ partitions' pins and quarter-load power. Each of these is listed in
 The eighth ``make signoff`` run (recipe of commit b0e8594) builds a newer
 top with the same partition. Its views agree with flat timing, and the
 strict antenna count on its GDS is 110 items instead of 560
-(``runs/make_signoff.rst``). These notes have not yet been redone on it.
+(``runs/make_signoff.rst``). The ninth run (recipe of commit 5070706)
+moves the inner edge strap of each edge 1 um inward, for the kit's TM2.bR
+spacing of 5 um, so that the inner taps stand at y = 65.00 um (VDD, south)
+and 3144.22 um (VSS, north), and places a diode beside every gate on the
+nets that cross a partition's edge or enter an SRAM. These notes have not
+yet been redone on either run.
 
 Figures marked *measured* were read for these notes by ``make
 integration-figures`` (``flow/handoff/integration/``). It reads the final

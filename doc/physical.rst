@@ -101,21 +101,23 @@ partition and 10,000 at the top. The measured size is the planned size from
 here on. With the window depth W at 6, its smallest value, the counts are:
 
 ==============================  ===========  ==========================
-level                           estimate     measured (eighth run)
+level                           estimate     measured (ninth run)
 ==============================  ===========  ==========================
 partition, synthesized          17,000       49,461 (38,583 without ABC
                                              buffers, first synthesis)
-partition, placed and routed    17,000       53,009 standard cells
+partition, placed and routed    17,000       53,736 standard cells
+                                             (1,263 of them diodes)
 top, synthesized                10,000       26,572
-top, placed and routed          10,000       32,870 standard cells
-block, placed and routed        78,000       244,906 standard cells
+top, placed and routed          10,000       35,335 standard cells
+                                             (3,463 of them diodes)
+block, placed and routed        78,000       250,279 standard cells
 ==============================  ===========  ==========================
 
 Fill and decap cells are not counted, and each partition counts four times.
 The cause is the hit-count table, about 12,600 cells of the partition in a
 hierarchical synthesis at W = 8 (``runs/spb_partition_first_synthesis.rst``),
 which does not depend on W: no allowed W reaches 17,000. Scan, the clock
-trees, hold buffers and the top's gate diodes add the rest after synthesis.
+trees, hold buffers and the diodes add the rest after synthesis.
 No function is cut to meet the estimate.
 
 Partition
@@ -418,7 +420,11 @@ routing     Metal2 to Metal5, derates 0.65 (Metal2), 0.5 (Metal3) and 0.15
             repair, rebuffer chains of four or more taken out, SRAM clocks
             outside 0.1 to 0.4 ns of lead moved back to 0.25 ns, and setup
             and hold repaired again with 0.1 ns margins (route-4); one
-            antenna round after the detailed route (route-5)
+            antenna round after the detailed route (route-5); a diode below
+            each input pin, and one beside every gate on an input port's net
+            and every SRAM input other than clocks and tie constants, before
+            the global route and again after its repair
+            (``flow/lib/gate_diodes.tcl``)
 ECO         after the final report, on a copy of the routed database
             (``make spb_partition-eco``, ``flow/spb_partition/eco.tcl``):
             timed on the extracted SPEF scaled per corner, with the SDC read
@@ -427,7 +433,8 @@ ECO         after the final report, on a copy of the routed database
             domains, clock nets over a fanout of 8 split, and the SRAM
             clocks set again 0.25 ns ahead of their capture flops; setup
             repaired by upsizing only with a 0.1 ns margin, then hold with
-            buffers and a 0.1 ns margin; only the new and resized cells move, their nets
+            buffers and a 0.1 ns margin; the new cells on input port and
+            SRAM nets get their diodes; only the new and resized cells move, their nets
             and the moved clock nets are routed again, then the flow's final
             report and GDS steps
 views       one session per corner, the three side by side, the SPEF's
@@ -550,7 +557,10 @@ A macro grid joins the partitions' TopMetal1 supply pins to every TopMetal2
 strap that crosses them. pdngen places a strap centred on its offset and cuts
 it where it passes within about 3 um of a partition, so the channel straps
 keep 4 um of clearance. The edge straps stand 15 um in from the edge, VSS
-outermost in the south and VDD outermost in the north.
+outermost in the south and VDD outermost in the north. The two straps of an
+edge are 5 um apart, and the inner one 5 um from the first horizontal strap:
+the kit's recommended rule TM2.bR wants 5 um beside a TopMetal2 line wider
+than 5 um over a run of more than 50 um (``make check-drc-topmetal2``).
 
 The chip feeds each rail at five taps per edge, at x = (i + 0.5) x width / 5.
 Each tap is a supply pin on its rail's edge strap, and these pins are the
@@ -567,8 +577,8 @@ i     x um      north edge  south edge
 ====  ========  ==========  ==========
 
 The x positions are snapped to the 5 nm grid. The strap centres, and so the
-taps, are y = 3179.22 um (north VDD), 3145.22 um (north VSS), 30.00 um (south
-VSS) and 64.00 um (south VDD). The north row moves with the north edge when
+taps, are y = 3179.22 um (north VDD), 3144.22 um (north VSS), 30.00 um (south
+VSS) and 65.00 um (south VDD). The north row moves with the north edge when
 the die height changes (170.10 um up from top-route-4's die).
 
 Scan
@@ -637,11 +647,13 @@ routing     Metal2 to TopMetal1, Metal2 derated by 0.3 and the rest by 0.15
             again with 0.05 ns margins after slew and capacitance are
             repaired against limits 40% and 25% lower (eighth run on), and
             antennas repaired with a ratio
-            margin of 30 (top-route-3); from the eighth run on, every top
-            cell input on a net that a partition output drives gets a diode
-            beside its cell before the global route and after its repair,
-            because the partition's driver joins that net only on the pin's
-            metal (``runs/antenna_strict.rst``); the flow's antenna loop after the
+            margin of 30 (top-route-3); before the global route and after
+            its repair, on every net with a partition pin, each partition
+            input pin gets a diode of its own just outside the partition and
+            each top cell input a diode beside its cell unless one on the net
+            stands within 30 um, because the partition's wires and gates
+            behind a pin join the top's metal only on the pin's layer
+            (``flow/lib/gate_diodes.tcl``, ``runs/antenna_strict.rst``); the flow's antenna loop after the
             detailed route is off, and ``make top-antenna`` repairs what the
             router's check finds, round by round on a copy; top-route-4's
             detailed route was capped at nine iterations on make's command
@@ -660,7 +672,8 @@ ECO         ``make top-eco`` on the filled and extracted top, four times
             at the far sinks of each clock net over 0.15 ns of slew at slow,
             then hold repair; the second final pass sees the split clock
             nets' wires. In each pass only the changed cells are legalized
-            and their nets routed again, then antennas are repaired round by
+            and their nets routed again (the new cells on nets with a
+            partition pin with their diodes), then antennas are repaired round by
             round and a diode put beside each gate pin that is left
 all         corners slow and fast, 4 threads
 ==========  ==================================================================

@@ -100,3 +100,63 @@ change the partition's layout, so it waits for the next partition build.
 The three top cells sit on nets that the top's ``check_antennas`` passes
 after the ECO's antenna rounds; two of them exceed the limit by 0.15%, the
 third by 17%. The fill cells' item is not understood.
+
+Change for the ninth run
+------------------------
+
+Two faults were found on the eighth run's top GDS by the same strict count:
+six nets over the limit (hold buffers on the input ports of ``u_part0`` and
+``u_part2`` at 243 to 404 from Metal2, and the top buffer ``place13531`` at
+235 on ``release_tolerance[5]``, a net into the partitions), and TM2.bR on
+the edge straps. For the antennas, flow/lib/gate_diodes.tcl now serves both
+levels:
+
+* In the partition, every gate on an input port's net and every SRAM input
+  other than its clocks and the tie cells' constants gets a diode of its own
+  (the net's property ``gate_diode_pins`` names the pins that have one),
+  before the global route, after its repair and in the ECO for the cells it
+  adds. The pin diode below each input pin stays.
+* At the top, on every net with a partition pin (not only those that a
+  partition output drives), each partition input pin gets a diode of its own
+  just outside the partition, and each top cell input a diode beside its
+  cell unless one on the net stands within 30 um; again after the repair
+  that follows the global route, and in each ECO pass for the cells it adds.
+
+Placed on the ninth run (``gate_diodes`` lines of the logs): in the
+partition 529 diodes on 510 nets before the global route (216 at SRAM pins)
+and 227 after its repair (158 at SRAM pins, on the nets that the repair's
+new buffers split off), 3 in the ECO; 1,263 diodes in the routed partition
+with the pin diodes. At the top 2,890 before the global route (1,264 at
+partition input pins) and 55 after its repair.
+
+The diodes are legalized with every other cell fixed, and near the
+partition's input pins the rows are full: in the partition's final database
+each of the 300 gates on input port nets has its own diode, but the nearest
+diode on its net lies at a median of 22.8 um from the gate's origin and at
+most 95.5 um (90% within 66.0 um). The legalization of the new diodes
+moved one by up to 86.9 and 87.5 um in the partition (before the global
+route, after its repair) and 94.7 and 111.0 um at the top. A diode that far
+off is joined by whatever metal the router chooses.
+
+Result on the ninth run
+-----------------------
+
+``make check-antenna-strict`` on the ninth ``make signoff`` run's top
+(``base-eco4``): 8 items (Ant.b, 2 on each of Metal4, Metal5, TopMetal1 and
+TopMetal2), against 110. ``make antenna-strict-cells``:
+
+.. code-block:: text
+
+   8 items, 2 gate shapes, 1 cell
+     0 strict antenna points inside partitions
+     top  u_filter3.filter_plane[7].word[6] (sdfrbpq_1)  ratio 200.4
+          inputs: CLK, RESET_B, D, SCE on top nets without a diode;
+          SCD = hit_word[997], 2 diodes on the net
+
+The six nets of the eighth run are clear: no hold buffer on a partition
+input port and no top cell on a net with a partition pin carries an item,
+and no partition cell does. The one cell left is a top flop on top nets,
+over the limit by 0.2% from Metal4. The pre-ECO database of the same run
+(``base``, before the ECO's antenna rounds) read 1,907 items on 190 cells,
+189 of them top cells on top nets, which the ECO's rounds then repaired on
+the router's own count.

@@ -482,3 +482,88 @@ chamoli_spb, 31 passed, the record check 21 of 21.
 
 Flat clock insertion and skew, the SRAM clocks at fast and the quarter-load
 power ratio are as in the seventh run, since neither tree changed.
+
+Ninth run: diodes at every partition edge and SRAM input, TM2.bR
+----------------------------------------------------------------
+
+Recipe of commit 5070706, with ``SIGNOFF_CORES=10``, on an empty build
+folder (the machine had been replaced). The partition's synthesis,
+floorplan, placement and clock tree were built first, from 14:43 to 14:52,
+by ``make spb_partition-cts NUM_CORES=10`` on the same files; ``make
+signoff`` was started at 14:52 and restarted the partition at its global
+route, whose inputs had changed. The recipe differs from the eighth run's in
+the diodes beside the gates on the nets that cross a partition's edge or
+enter an SRAM (``flow/lib/gate_diodes.tcl``, ``runs/antenna_strict.rst``),
+the 5 um gap between the TopMetal2 edge straps with the IR sources that
+follow it, and the TM2.bR check as step ``drc_topmetal2``.
+
+.. code-block:: text
+
+   step                 verdict   end    figures
+   partition_layout     PASS      15:56  529 gate diodes before the global route, 227 after its repair;
+                                         GRT setup +0.060 ns, hold +0.088 ns; route 0 violations, 3,055,460 um;
+                                         0 antenna nets
+   partition_eco        PASS      16:29  extracted before: setup -0.441 ns, TNS -10.237 ns, hold -0.193 ns;
+                                         4 gates and 4 SRAM clocks moved, 5 clock nets split for fanout,
+                                         245 cells changed (16 resized, 229 added), 3 diodes;
+                                         estimate setup +0.107, hold +0.100 ns; antenna nets 27, then 0
+   partition_views      PASS      16:37
+   partition_signoff    PASS      17:08  SIGNOFF PASS spb_partition, 30 passed: setup +0.061 ns, hold +0.035 ns,
+                                         48.87 mW, cell area 905,080 um2, wire 3,067,500 um
+   top_layout           PASS      17:34  2,890 diodes before the global route (1,264 at partition input pins),
+                                         55 after its repair; GRT setup +0.067 ns, TNS 0, hold +0.050 ns;
+                                         route 0 violations in 5 iterations after the first, 4,020,199 um
+   top_final            PASS      17:38
+   top_eco              PASS      18:18  extracted before: setup -0.011 ns, TNS -0.011 ns, hold +0.011 ns;
+                                         13 cells changed, 14 diodes; antenna rounds 160, 29, 8, 5, 2 nets; 0 left
+   top_eco2             PASS      18:36  extracted before: setup +0.042 ns, hold +0.030 ns; 42 cells changed,
+                                         11 diodes; antenna rounds 2, 2, 1; 0 left
+   top_eco3             PASS      18:46  final pass: extracted before setup -0.207 ns; 18 cells changed, 2 diodes
+   top_eco4             PASS      18:52  final pass: extracted before setup +0.106 ns, hold +0.007 ns;
+                                         7 cells added, 1 diode; estimate setup +0.109 ns, hold +0.033 ns
+   top_signoff          FAIL      19:17  SIGNOFF FAIL chamoli_spb, 30 passed, failed: record (excepted endpoints
+                                         9,850 against 9,778 recorded, 2% allowed)
+   power_ratio          FAIL      19:21  partition alone: quarter 46.6% (20.62 of 44.22 mW), idle 0.1%;
+                                         whole top flat: quarter 42.0% (96.73 of 230.46 mW), idle 6.1%
+   ir_flat              PASS             VDD 1.37%, VSS 1.39% at 1.25 times full load (at most 2%)
+   antenna_strict       FAIL      19:32  8 items (Ant.b, 2 on each of Metal4 to TopMetal2): one top flop at 200.4
+   drc_topmetal2        PASS      19:32  TM2.bR: 0 markers
+   flat_timing          FAIL      19:55  setup +0.108 ns (func) and +25.683 ns (shift) at slow; hold -0.002 ns
+                                         (func, point_word[94]) and +0.032 ns (shift) at fast; views against flat:
+                                         0.07 ns optimistic at slow (u_part1/busy), 0.019 ns at fast
+   clock_tree           FAIL      20:00  insertion 5.891 ns, skew 1.205 ns at slow; skew 0.787 ns at typical;
+                                         fast 2.571 and 0.562 ns pass; 8 SRAM clocks 0.014 to 0.049 ns behind
+                                         their capture registers at fast
+   area                 PASS      20:00  hold buffers 3.34% and 1.00%; utilization 55.5%; channels 36.32 um
+   simulation           PASS      20:04  reset X and scan flush at both levels
+
+The target ended at 20:04 with ``make: *** [signoff] Error 1``: 19 result
+files, 5 of them FAIL (top_signoff, flat_timing, clock_tree, power_ratio,
+antenna_strict).
+
+Changes against the eighth run:
+
+* Strict antennas: 8 items on one top flop (200.4) against 110 items on 11
+  cells; no item inside a partition or on a net with a partition pin
+  (``runs/antenna_strict.rst``).
+* TM2.bR: 0 markers on the top's GDS (``make check-drc-topmetal2``). On the
+  TopMetal2 shapes of this run's floorplan with the south inner edge strap
+  moved back by 1 um, to the old 4 um gap, the same check reports one
+  marker across the whole width at y = 45 to 49 um.
+* The top's global route reads +0.067 ns and its extraction -0.011 ns, a gap
+  of 0.078 ns (0.118 ns on the eighth run); the first ECO pass changed 13
+  cells.
+* New misses of the own checks: flat hold -0.002 ns at fast at an output
+  port whose hold budget the flat check takes from a partition register,
+  and the partition's slow view 0.07 ns optimistic against flat timing at
+  its output pins (0.016 ns on the eighth run). Flat setup passes
+  (+0.108 ns).
+
+``signoff run --record`` on the same databases (19:19 to 19:39, 6 jobs) gave
+SIGNOFF PASS, 30 passed, and wrote the top's rows of ``runs/signoff.csv``:
+setup +0.118 ns at slow, hold +0.032 ns at fast, 245.66 mW, cell area
+626,222 um2, wire 4,038,600 um, excepted endpoints 9,850. A plain
+``signoff run`` with that file (19:40 to 20:00, 6 jobs) gave SIGNOFF PASS
+chamoli_spb, 31 passed, the record check included. The partition's rows of
+``runs/signoff.csv`` are the eighth run's; the ninth run's partition passed
+the record check against them (setup +0.061 ns, cell area 905,080 um2).

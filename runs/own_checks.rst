@@ -8,6 +8,38 @@ had not reached GDS. Each check was first seen to fail on a bad input; those
 runs are listed in ``flow/checks/README.rst`` and
 ``flow/checks/sim/README.rst``.
 
+Ninth make signoff run: diodes at partition edges and SRAM inputs, TM2.bR
+--------------------------------------------------------------------------
+
+The ninth run (commit 5070706's recipe, ``runs/make_signoff.rst``) rebuilt
+both levels from an empty build folder. The own-check steps of ``make
+signoff``, on the partition ``base-eco`` and the top ``base-eco4``:
+
+.. code-block:: text
+
+   check-flat            FAIL  setup/func/slow +0.108 ns, hold/func/fast -0.002 ns (point_word[94]),
+                               setup/shift/slow +25.683 ns, hold/shift/fast +0.032 ns; views against flat:
+                               0.07 ns optimistic at slow (u_part1/busy; also scan_out, sp_valid, stat_*),
+                               0.019 ns at fast, limit 0.020 ns
+   check-clock           FAIL  insertion 5.891 ns, skew 1.205 ns at slow; typical 3.742 and 0.787 ns (skew fails);
+                               fast 2.571 and 0.562 ns; SRAM windows pass at slow and typical, and at fast
+                               u_sram_h01 and u_sram_h23 of every partition are 0.014 to 0.049 ns behind
+   check-area            PASS  hold buffers 3.34% (partition) and 1.00% (top); utilization 55.5%; channels 36.32 um
+   sim-checks            PASS  reset X at both levels (216 cycles); scan flush through 2 partition chains of 2,668
+                               and 8 top chains of 3,242 to 3,248
+   power-ratio           FAIL  partition alone: quarter 46.6% (20.62 of 44.22 mW), idle 0.1%;
+                               whole top flat: quarter 42.0% (96.73 of 230.46 mW), idle 6.1% (14.05 mW)
+   ir-flat               PASS  VDD 1.37% (16.5 mV), VSS 1.39% (16.7 mV) at 1.25 times full load, limit 2%
+   check-antenna-strict  FAIL  8 items: Ant.b, 2 on each of Metal4 to TopMetal2; 1 top flop at 200.4
+                               (runs/antenna_strict.rst)
+   check-drc-topmetal2   PASS  TM2.bR: 0 markers
+
+``make check-clock-partition`` on the same partition, run by hand beside
+the top's ECO: insertion 3.807 ns and skew 0.739 ns at slow (fails), 0.470
+and 0.350 ns at typical and fast; at fast the SRAM clocks of u_sram_h01 and
+u_sram_h23 are 0.042 to 0.049 and 0.014 to 0.018 ns behind their capture
+registers.
+
 Eighth make signoff run: views, repair margins and gate diodes
 --------------------------------------------------------------
 

@@ -75,3 +75,8 @@ route-8-eco,spb_partition,49461,partition ECO of make signoff (base-eco): SIGNOF
 top-route-8-grt,chamoli_spb,26572,global route and repair with gate diodes and 40%/25% slew and capacitance margins (eighth make signoff),-0.020,-0.020,0.050,0,,,,,make_signoff.rst
 top-route-8,chamoli_spb,26572,detailed route (0 violations; 4021286 um) on extracted parasitics before the ECO,-0.138,-0.180,0.036,,0,,,,make_signoff.rst
 top-route-8-eco-4,chamoli_spb,26572,ECO passes 1 to 4 of make signoff (base-eco4): SIGNOFF PASS with --record (record check failed on area and wire before it),0.099,0.000,0.020,,0,614144,,,make_signoff.rst
+route-9-grt,spb_partition,49461,global route and repair with gate diodes at input port and SRAM nets (ninth make signoff),0.060,0.000,0.088,0,,,,,make_signoff.rst
+route-9-eco,spb_partition,49461,partition ECO of make signoff (base-eco): SIGNOFF PASS,0.061,0.000,0.035,,0,905080,53736,55.5,make_signoff.rst
+top-route-9-grt,chamoli_spb,26572,global route and repair with diodes on every net with a partition pin (ninth make signoff),0.067,0.000,0.050,0,,,,,make_signoff.rst
+top-route-9,chamoli_spb,26572,detailed route (0 violations; 4020199 um) on extracted parasitics before the ECO,-0.011,-0.011,0.011,,0,,,,make_signoff.rst
+top-route-9-eco-4,chamoli_spb,26572,ECO passes 1 to 4 of make signoff (base-eco4): SIGNOFF PASS with --record (record check failed on excepted endpoints before it),0.118,0.000,0.032,,0,626222,35335,,make_signoff.rst

@@ -11,50 +11,51 @@ as a top level (`chamoli_spb`) with four copies of one hardened partition
 
 ![routed top](runs/chamoli_spb_routed.png)
 
-The routed top of the eighth `make signoff` run (variant base-eco4, drawn by
+The routed top of the ninth `make signoff` run (variant base-eco4, drawn by
 `make top-routed-image TOP_VARIANT=base-eco4`): the four partitions as their
 abstracts with the TopMetal1 supply pairs over them, and the 500 um spine
 between them filled with the top's routing. Its clock tree, drawn by
-`make clock-image` over the outline, is in `runs/chamoli_spb_clock.png`: the
-trunk on the spine centre line from the clk port to the two branch ends
-between the partition clock pins, and the tap tree of the top's registers.
+`make clock-image` over the outline of an earlier run, is in
+`runs/chamoli_spb_clock.png`: the trunk on the spine centre line from the clk
+port to the two branch ends between the partition clock pins, and the tap
+tree of the top's registers.
 
 ## Targets and results
 
 **The block is not signed off.** Both levels give SIGNOFF PASS on the
-databases of one `make signoff` run from an empty build folder, but the
-project's own checks still miss four targets on that build: the quarter-load
-power ratio (partition 46.7%, whole top 41.9%), the flat clock insertion and
-skew (5.801 and 1.181 ns at slow), the partition's own clock skew (0.830 ns
-at slow) and the strict antenna count on the top's GDS (110 items, from 560).
-Each stands in `signoff/pending` with its figure and cause.
+databases of the ninth `make signoff` run from an empty build folder (the
+top after `signoff run --record`, see below), but the project's own checks
+still miss targets on that build: the quarter-load power ratio (partition
+46.6%, whole top 42.0%), the flat clock insertion and skew, the partition's
+own clock skew (0.739 ns at slow), flat hold at fast (-0.002 ns at one
+output port) and the partition's slow timing view against flat timing
+(0.07 ns optimistic, against 20 ps), each in `signoff/pending` with its figure and cause, and the
+strict antenna count on the top's GDS (8 items on one top flop at 200.4
+against 200), under Known issues.
 
-The figures come from the eighth `make signoff` run, on the recipe of commit
-b0e8594 from a clean clone and an empty build folder, started at 02:44 and
-ended at 06:56 (`runs/make_signoff.rst`). That run's own top sign-off failed
-only its record check, because the recipe moved the top's cell area and wire
-length by more than 2%; `signoff run --record` on the same databases gave
-SIGNOFF PASS and wrote `runs/signoff.csv`, and a plain `signoff run` after it
-gave SIGNOFF PASS with all 31 checks, the record check included. The commits after b0e8594 change
-records, documents, `runs/signoff.csv` and the hand-off view scripts
-(`flow/handoff/`), none of which changes what `make signoff` builds.
+The figures come from the ninth `make signoff` run, on the recipe of commit
+5070706 on an empty build folder, started at 14:52 and ended at 20:04
+(`runs/make_signoff.rst`). The partition's stages up to its clock tree were
+built just before it, by `make spb_partition-cts` on the same files. The
+commits after 5070706 change records and documents only.
 
 | target (specification) | measured | run |
 |---|---|---|
-| partition sign-off: SIGNOFF PASS | **SIGNOFF PASS**, 30 passed: setup +0.105 ns at slow, hold +0.031 ns at fast, 48.885 mW, cell area 900,986 um2 | eighth run, partition base-eco |
-| top sign-off: SIGNOFF PASS | **SIGNOFF PASS**, 31 passed (after `--record`; the run's own top sign-off failed only the record check): setup +0.099 ns at slow, hold +0.020 ns at fast, 245.16 mW, cell area 614,144 um2, wire 4,034,010 um | eighth run, top base-eco4 |
-| clk 120.24 MHz at slow, hold at fast, both modes | sign-off above; flat setup +0.099 ns at slow and hold +0.021 ns (func) and +0.020 ns (shift) at fast; partition views against flat at most 0.016 ns optimistic at slow and 0.006 ns at fast (limit 20 ps) | `make check-flat`, eighth run |
-| full scan, shift at 25 MHz | sign-off shift mode passes; flat shift setup +25.460 ns; chain flush in simulation passes at both levels (8 top chains of 3,242 to 3,248, 2 partition chains of 2,668) | eighth run |
-| input delay 3.7 ns, output delay 3.3 ns | met in sign-off (port budgets from the mean clock arrival) | sign-off, eighth run |
-| insertion at most 5.1 ns, skew at most 0.7 ns | **5.801 ns and 1.181 ns at slow**, skew **0.816 ns** at typical; fast 2.579 and 0.614 ns; partition alone 3.898 ns and **0.830 ns** at slow | `make check-clock`, `make check-clock-partition`, eighth run |
-| hold buffers under 10% of cell area | 3.38% in the partition, 1.35% at the top | `make check-area`, eighth run |
-| partition outline 1.5:1 at 52%, channels at most 40 um | partition utilization 55.3% (target 52 +- 5); channels 36.32 um | `make check-area`, eighth run |
+| partition sign-off: SIGNOFF PASS | **SIGNOFF PASS**, 30 passed: setup +0.061 ns at slow, hold +0.035 ns at fast, 48.87 mW, cell area 905,080 um2 | ninth run, partition base-eco |
+| top sign-off: SIGNOFF PASS | **SIGNOFF PASS**, 30 passed with `--record`, then a plain run with that record committed: **SIGNOFF PASS**, 31 passed, the record check included: setup +0.118 ns at slow, hold +0.032 ns at fast, 245.66 mW, cell area 626,222 um2, wire 4,038,600 um. The run's own top sign-off failed only its record check (excepted endpoints 9,850 against 9,778 recorded; the cause was not looked into) | ninth run, top base-eco4 |
+| clk 120.24 MHz at slow, hold at fast, both modes | sign-off above; flat setup +0.108 ns (func) at slow, **hold -0.002 ns** (func) at fast at `point_word[94]`, an output port timed against its budget's reference register in `u_part0`; shift setup +25.683 ns at slow and hold +0.032 ns at fast; partition views against flat: **0.07 ns optimistic at slow** (`u_part1/busy`, both modes), 0.019 ns at fast (limit 20 ps) | `make check-flat`, ninth run |
+| full scan, shift at 25 MHz | sign-off shift mode passes; flat shift setup +25.683 ns; chain flush in simulation passes at both levels (8 top chains of 3,242 to 3,248, 2 partition chains of 2,668) | ninth run |
+| input delay 3.7 ns, output delay 3.3 ns | met in sign-off (port budgets from the mean clock arrival) | sign-off, ninth run |
+| insertion at most 5.1 ns, skew at most 0.7 ns | **5.891 ns and 1.205 ns at slow**, skew **0.787 ns** at typical; fast 2.571 and 0.562 ns, with the SRAM clocks of `u_sram_h01` and `u_sram_h23` in each partition 14 to 49 ps behind their capture registers; partition alone 3.807 ns and **0.739 ns** at slow | `make check-clock`, `make check-clock-partition`, ninth run |
+| hold buffers under 10% of cell area | 3.34% in the partition, 1.00% at the top | `make check-area`, ninth run |
+| partition outline 1.5:1 at 52%, channels at most 40 um | partition utilization 55.5% (target 52 +- 5); channels 36.32 um | `make check-area`, ninth run |
 | latency at most 24 cycles | 22 cycles | sign-off bench, both levels |
-| size: about 78,000 placed instances (estimate) | 244,906 standard cells placed (4 x 53,009 in the partitions, 32,870 at the top), fill left out; the estimate is not reached at the smallest window depth, see `doc/physical.rst` | eighth run |
-| static IR at most 2% per rail at 1.25 x full load | flat, partition grids inside the top's: VDD 1.39%, VSS 1.36%; sign-off IR passes at both levels | `make ir-flat`, eighth run |
-| idle at most 15%, quarter load at most 40% | partition alone: idle 0.1%, **quarter 46.7%**; whole top flat: idle 5.9%, **quarter 41.9%** | `make power-ratio`, eighth run |
-| kit antenna rules on the top's GDS (no waiver) | sign-off antenna check passes; **110 items** on 11 cells by the stricter deck (560 on the seventh run) | `make check-antenna-strict`, eighth run |
-| global route against extraction within about 0.15 ns | 0.118 ns (GRT -0.020 ns, extracted -0.138 ns; 0.430 ns on the seventh run) | eighth run, `runs/rc_calibration.rst` |
+| size: about 78,000 placed instances (estimate) | 250,279 standard cells placed (4 x 53,736 in the partitions, 35,335 at the top, diodes included), fill left out; the estimate is not reached at the smallest window depth, see `doc/physical.rst` | ninth run |
+| static IR at most 2% per rail at 1.25 x full load | flat, partition grids inside the top's: VDD 1.37%, VSS 1.39%; sign-off IR passes at both levels | `make ir-flat`, ninth run |
+| idle at most 15%, quarter load at most 40% | partition alone: idle 0.1%, **quarter 46.6%** (20.62 of 44.22 mW); whole top flat: idle 6.1%, **quarter 42.0%** (96.73 of 230.46 mW) | `make power-ratio`, ninth run |
+| kit antenna rules on the top's GDS (no waiver) | sign-off antenna check passes; **8 items** on 1 top cell by the stricter deck (Ant.b, Metal4 to TopMetal2: one flop at 200.4 against 200), none on a partition cell or on a net with a partition pin (110 on the eighth run) | `make check-antenna-strict`, ninth run |
+| kit DRC on the top's GDS, the recommended TM2.bR included | sign-off DRC passes; TM2.bR: 0 markers (2 on the eighth run's GDS, at the edge straps) | `make check-drc-topmetal2`, ninth run |
+| global route against extraction within about 0.15 ns | 0.078 ns (GRT +0.067 ns, extracted -0.011 ns) | ninth run |
 
 ## Status
 
@@ -62,32 +63,48 @@ Release 1.0 is the recipe of commit 06df724, built by the seventh
 `make signoff` run, with its hand-off views, power and IR reports and
 integration figures (`runs/release_1.0.rst`, `doc/integration.rst`,
 `runs/handoff.rst`, `runs/power_ir.rst`). It is a release of a block that is
-not signed off. The eighth run's recipe (b0e8594) is the current one; its
-hand-off views are recorded in `runs/handoff.rst`, while the power and IR
-maps of `runs/power_ir.rst` are still those of the seventh run.
+not signed off. The ninth run's recipe (5070706) is the current one; the
+hand-off views, power and IR maps and integration notes have not been
+redone on it.
 
-Closed: one `make signoff` of the current recipe from an empty build folder
-gives SIGNOFF PASS at both levels; the partition's timing views agree with
-flat timing within 20 ps at every corner and mode (the fast view was
-0.036 ns optimistic); the gap between the top's global route and extraction
-is 0.118 ns (was 0.430 ns); the strict antenna items on the nets that
-partition outputs drive (34 of 47 cells on the seventh run, none now).
+Closed on the ninth run: no strict antenna item inside a partition or
+on a net with a partition pin (the eighth run's six nets over the limit:
+hold buffers on partition input ports at 243 to 404 and a top buffer at
+235); TM2.bR at the TopMetal2 edge straps (2 markers on the eighth run's
+GDS, 0 now); the gap between the top's global route and extraction is
+0.078 ns.
 
 Open, each in `signoff/pending` with its figure and cause:
 
 - Quarter-load power. The partition's clock tree is buf_16 throughout and
   costs 5.79 mW ahead of the gates at every load. A buf_4 tree (t3), routed
-  with a workaround for two faults inside the tool, reads 39.7% at quarter
-  load before its ECO, with extracted setup 0.18 ns worse than the present
-  tree's; its ECO, sign-off and the top on it are still to be run
-  (`runs/partition_clock_power_trials.rst`).
-- Flat clock insertion and skew, and at the fast corner three SRAM clocks in
-  each partition 7 to 66 ps behind their capture registers.
-- The partition's own clock skew, 0.830 ns at slow (`make check-clock-partition`).
-- Strict antennas: 110 items on 11 cells, 6 of them hold buffers on
-  partition input ports inside the partition (`runs/antenna_strict.rst`).
+  with a workaround for two faults inside the tool, read 39.7% at quarter
+  load before its ECO on the eighth run's recipe, with extracted setup
+  0.18 ns worse than the present tree's; its ECO, sign-off and the top on it
+  are still to be run (`runs/partition_clock_power_trials.rst`).
+- Flat clock insertion and skew, and at the fast corner SRAM clocks in each
+  partition 14 to 49 ps behind their capture registers.
+- The partition's own clock skew, 0.739 ns at slow (`make check-clock-partition`).
+- The partition's slow timing view, 0.07 ns optimistic against flat timing
+  at its output pins (0.016 ns on the eighth run); cause not yet found.
+- Flat hold at fast, -0.002 ns at the output port `point_word[94]`, whose
+  hold budget the flat check takes from a register in `u_part0` as its
+  reference; sign-off, on the partitions' views, times the top's hold at
+  +0.032 ns.
 
-CI (`make ci`) passes, 10 of 10 steps.
+## Known issues
+
+Faults against the kit's rules that sign-off does not show, found by the
+layout checks on the GDS. Each is named as the layout check names it.
+
+- `chamoli_spb:antenna`: 1 gate over the limit by `make
+  check-antenna-strict` on the ninth run's top (base-eco4), the flop
+  `u_filter3.filter_plane[7].word[6]` (sg13g2_sdfrbpq_1), a top cell on top
+  nets: ratio 200.4 against 200, from Metal4 (Ant.b, 2 items on each of
+  Metal4, Metal5, TopMetal1 and TopMetal2; `runs/antenna_strict.rst`). The
+  router's check_antennas and sign-off's antenna check pass its nets.
+
+CI (`make ci`) passes, 11 of 11 steps.
 
 ## RTL freeze
 
@@ -134,6 +151,7 @@ only its SIGNOFF PASS signs the design off.
     make top-antenna             # antenna repair on a copy of the routed top, round by round, then fill, final report and GDS
     make check-flat check-clock check-area sim-checks power-ratio ir-flat
     make check-antenna-strict    # the strict antenna deck on the top's GDS (check-antenna-strict-fault: its fault case)
+    make check-drc-topmetal2     # TM2.bR on the top's GDS (check-drc-topmetal2-fault: its fault case)
     make antenna-strict-cells    # the cell under each strict antenna item and the drivers of its nets
 
 `make ci` runs the model's unit checks, checks that the committed vectors
@@ -141,5 +159,5 @@ equal a fresh generation, runs `signoff --only lock,design,bench,mutants` at
 the top, the coverage script, `lock,design,bench` at the partition, takes the
 partition through placement with its constraint, target and early sign-off
 checks, and runs the early sign-off check of the top on its synthesized
-netlist. `build/` may be a link to a cache folder; every result is rebuilt
+netlist, and the fault case of the TM2.bR check. `build/` may be a link to a cache folder; every result is rebuilt
 from the committed files.
