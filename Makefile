@@ -220,18 +220,20 @@ include flow/lib/clock_image.mk
 # FULL BUILD AND SIGN-OFF
 # Both levels from a clean checkout to GDS, then sign-off and the project's own checks. Every step runs, and the
 # target fails at the end if any did. The partition's final layout is its timing ECO's variant (base-eco). The top
-# is built on the partition ECO's views and GDS; its ECO, which repairs antennas as well, runs three times: two repair
+# is built on the partition ECO's views and GDS; its ECO, which repairs antennas as well, runs five times: two repair
 # passes, the second (base-eco2) on the first's extracted result, whose own routing moves a few paths, loads and
-# antenna nets, and the final pass, which adds no fanout buffers and works on the extracted wires (see
+# antenna nets; the final pass, which adds no fanout buffers and works on the extracted wires (see
 # flow/chamoli_spb/eco.tcl), twice: base-eco3 on the second repair pass, and base-eco4 on base-eco3's extraction, whose
-# hold repair then sees the wires of the clock nets that base-eco3 split. An ECO pass whose inputs are unchanged in
+# hold repair then sees the wires of the clock nets that base-eco3 split; and the clock pin pass (base-eco5,
+# flow/chamoli_spb/eco_clock_pins.tcl), which drives each partition's clock pin at the edge its views were written for
+# and repairs the point_* ports' hold against flat timing's reference. An ECO pass whose inputs are unchanged in
 # content is kept. The partition's sign-off runs
 # beside the top's layout, and the top's sign-off beside the own checks; the top's waits for the partition's, whose
 # run folder its level check reads. The own checks run in three lanes beside it: timing, clock, area and simulation;
 # power and IR; strict antennas and TM2.bR. Each step leaves PASS or FAIL in build/signoff/<step>.result.
 SIGNOFF_OUT = build/signoff
 PARTITION_FINAL = build/spb_partition/results/ihp-sg13g2/spb_partition/base-eco
-TOP_FINAL = build/chamoli_spb/results/ihp-sg13g2/chamoli_spb/base-eco4
+TOP_FINAL = build/chamoli_spb/results/ihp-sg13g2/chamoli_spb/base-eco5
 FINAL_CHECKS = CHECKS_TOP_RESULTS=$(TOP_FINAL) SPB_PARTITION_VARIANT=base-eco
 # Threads of the layout steps; a run repeats exactly only at the same count.
 SIGNOFF_CORES ?= 8
@@ -255,6 +257,8 @@ signoff:
 	  NUM_CORES=$(SIGNOFF_CORES) PARTITION_GDS=$(CURDIR)/$(PARTITION_FINAL)/6_final.gds; \
 	run top_eco4 $(MAKE) --no-print-directory top-eco TOP_VARIANT=base-eco3 TOP_ECO_VARIANT=base-eco4 TOP_ECO_PASS=final \
 	  NUM_CORES=$(SIGNOFF_CORES) PARTITION_GDS=$(CURDIR)/$(PARTITION_FINAL)/6_final.gds; \
+	run top_eco5 $(MAKE) --no-print-directory top-eco TOP_VARIANT=base-eco4 TOP_ECO_VARIANT=base-eco5 TOP_ECO_PASS=clock_pins \
+	  NUM_CORES=$(SIGNOFF_CORES) PARTITION_GDS=$(CURDIR)/$(PARTITION_FINAL)/6_final.gds; \
 	wait $$partition_signoff; \
 	run top_signoff $(SIGNOFF) run signoff/chamoli_spb.toml -j 8 -D top_results=$(TOP_FINAL) \
 	  -D partition_results=$(PARTITION_FINAL) --out $(SIGNOFF_OUT)/chamoli_spb & top_signoff=$$!; \
@@ -273,4 +277,4 @@ signoff:
 	wait $$top_signoff; \
 	grep -h "^SIGNOFF\|^CHECK" $(SIGNOFF_OUT)/*.log; \
 	grep -H . $(SIGNOFF_OUT)/*.result; \
-	[ $$(grep -l FAIL $(SIGNOFF_OUT)/*.result | wc -l) -eq 0 ] && [ $$(ls $(SIGNOFF_OUT)/*.result | wc -l) -eq 19 ]
+	[ $$(grep -l FAIL $(SIGNOFF_OUT)/*.result | wc -l) -eq 0 ] && [ $$(ls $(SIGNOFF_OUT)/*.result | wc -l) -eq 20 ]

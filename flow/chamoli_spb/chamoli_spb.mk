@@ -49,9 +49,12 @@ top-antenna:
 # `<variant>-eco`; then the flow's final report and the GDS there.
 TOP_ECO_VARIANT = $(TOP_VARIANT)-eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/chamoli_spb/$(TOP_ECO_VARIANT)
-# TOP_ECO_PASS=final runs the final pass (see eco.tcl), which reads two more scripts.
+# TOP_ECO_PASS=final runs the final pass (see eco.tcl), which reads two more scripts; TOP_ECO_PASS=clock_pins runs
+# eco_clock_pins.tcl in place of eco.tcl (partition clock pin drivers and the point_* ports' hold).
 TOP_ECO_PASS ?=
-TOP_ECO_SOURCES = eco.tcl eco_sizing.tcl eco_diodes.tcl $(if $(filter final,$(TOP_ECO_PASS)),eco_drivers.tcl eco_clock.tcl)
+TOP_ECO_SCRIPT = $(if $(filter clock_pins,$(TOP_ECO_PASS)),eco_clock_pins.tcl,eco.tcl)
+TOP_ECO_SOURCES = $(if $(filter clock_pins,$(TOP_ECO_PASS)),eco_clock_pins.tcl eco_diodes.tcl,eco.tcl eco_sizing.tcl \
+	eco_diodes.tcl $(if $(filter final,$(TOP_ECO_PASS)),eco_drivers.tcl eco_clock.tcl))
 TOP_ECO_INPUTS = $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef 1_2_yosys.v 1_2_yosys.sdc) \
 	$(addprefix $(TOP_ROOT)/flow/chamoli_spb/,$(TOP_ECO_SOURCES) config.mk flow.sdc layers.tcl route.tcl) \
 	$(TOP_ROOT)/flow/lib/session.tcl $(TOP_ROOT)/flow/lib/skew.tcl $(TOP_ROOT)/flow/lib/gate_diodes.tcl \
@@ -69,7 +72,7 @@ top-eco-run:
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_ECO_RESULTS)/
-	TOP_ECO_PASS=$(TOP_ECO_PASS) $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(TOP_ROOT)/flow/chamoli_spb/eco.tcl \
+	TOP_ECO_PASS=$(TOP_ECO_PASS) $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(TOP_ROOT)/flow/chamoli_spb/$(TOP_ECO_SCRIPT) \
 	  RUN_LOG_NAME_STEM=6_0_eco
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds
 

@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty, netlists, SPEF and standalone SDC of both levels from their final databases, each level in
 # build/handoff/<design>/ with its manifest, then the checks of each view against its source.
-HANDOFF_TOP_RESULTS ?= build/chamoli_spb/results/ihp-sg13g2/chamoli_spb/base-eco4
+HANDOFF_TOP_RESULTS ?= build/chamoli_spb/results/ihp-sg13g2/chamoli_spb/base-eco5
 HANDOFF_PARTITION_RESULTS ?= build/spb_partition/results/ihp-sg13g2/spb_partition/base-eco
 HANDOFF_PARTITION_VIEWS ?= build/spb_partition/views
 HANDOFF_OUT ?= build/handoff

@@ -2,7 +2,7 @@
 # Power by group and static IR drop of the final databases of both levels, for the testbench's full-load, quarter-load
 # and idle runs. The activity is that of the power checks (power_checks.mk).
 POWER_REPORTS = build/power_reports
-POWER_REPORTS_TOP ?= build/chamoli_spb/results/ihp-sg13g2/chamoli_spb/base-eco4
+POWER_REPORTS_TOP ?= build/chamoli_spb/results/ihp-sg13g2/chamoli_spb/base-eco5
 POWER_REPORTS_PARTITION ?= build/spb_partition/results/ihp-sg13g2/spb_partition/base-eco
 POWER_REPORTS_RUNS = workload quarter idle
 POWER_REPORTS_CASES = $(POWER_REPORTS_RUNS) limit

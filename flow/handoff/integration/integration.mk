@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 
 # DATABASES
-INTEGRATION_RESULTS ?= build/chamoli_spb/results/ihp-sg13g2/chamoli_spb/base-eco4
+INTEGRATION_RESULTS ?= build/chamoli_spb/results/ihp-sg13g2/chamoli_spb/base-eco5
 INTEGRATION_VIEWS ?= build/spb_partition/views
 INTEGRATION_BUILD ?= build/integration
 INTEGRATION_THREADS ?= 2

@@ -1,0 +1,216 @@
+# PARTITION CLOCK PINS AND THE LANES' OUTPUT HOLD, the last pass of the top's ECO
+# Run by `make top-eco TOP_ECO_PASS=clock_pins` on a copy of the final pass's routed top (6_0_routed.odb, with its SDC
+# and extracted SPEF), as eco.tcl's passes run. It changes two things and repairs hold after them.
+#
+# Partition clock pins. Each partition's timing view is written for a clock edge of 0.12 to 0.16 ns at its clk pin at
+# the slow corner (0.07 to 0.10 at typical, 0.04 to 0.06 at fast; flow/spb_partition/views.tcl). The root gate
+# (sg13g2_slgcp_1, the kit's only gate size) drove the pin directly: the partition's entry buffer (sg13g2_buf_16),
+# its wire and the diodes on both sides of the edge put 0.051 pF on it, and its edge reached the entry buffer at
+# 0.335 ns (slow) and 0.126 ns (fast). The entry buffer then took about 0.07 ns longer at slow than the view counts, so
+# every clock-to-output arc of the slow view was that much optimistic against flat timing, and the partitions' flops,
+# and the flat mean clock arrival that the port budgets take, came that much later. Here the root gate drives an
+# sg13g2_buf_2 beside the pin, and the buffer drives the pin alone: at the pin's 0.029 pF the kit's tables give it
+# 0.12 ns at slow, 0.08 at typical and 0.05 at fast, the edges the views were written for. The diodes on the gate's
+# net are taken off. The net is a few micrometres long on each side of the buffer, far below any antenna ratio.
+#
+# Output hold of the space-point lanes. The point_* ports' hold budget is taken against the register nearest the mean
+# clock arrival (constraints/chamoli_spb.func.sdc). The top's sessions, which read the partitions through their views,
+# see only the top's registers and pick one of them; flat timing, where four fifths of the registers lie inside the
+# partitions, picks one there, later by the partitions' own insertion. On base-eco4 at fast the worst point_* port
+# held +0.126 ns in this session and -0.002 ns flat (point_word[94], against u_part0's register at 2.169 ns): a gap of
+# 0.128 ns. Hold on these ports is repaired here with their minimum output delay lowered by 0.16 ns: that gap, about
+# 0.02 ns for the partitions' later clock at fast behind the new drivers, and 0.01 ns to spare, on top of the repair's
+# own 0.03 ns margin. Their setup has over 4 ns to spare.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SPB_ROOT)/flow/lib/session.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+set_propagated_clock [all_clocks]
+
+source $::env(FASTROUTE_TCL)
+foreach corner {slow fast} {
+  read_spef -corner $corner [session_corner_spef $::env(RESULTS_DIR)/6_0_routed.spef $corner \
+    $::env(RESULTS_DIR)/6_0_routed]
+}
+
+proc eco_report {label} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set tns [sta::total_negative_slack -max]
+  utl::info FLW 960 [format "%s: setup %.3f ns, TNS %.3f ns, hold %.3f ns" $label $setup $tns $hold]
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# Worst hold slack over a set of ports.
+proc eco_port_hold {ports} {
+  set worst ""
+  foreach port $ports {
+    set slack [get_property $port slack_min]
+    if {$slack eq "" || $slack eq "INF"} continue
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+eco_report "before the ECO, extracted"
+
+remove_fillers
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# PARTITION CLOCK PINS
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+if {$buffer_master eq "NULL" || $diode_master eq "NULL"} { utl::error FLW 961 "sg13g2_buf_2 or sg13g2_antennanp missing" }
+set clock_nets [dict create]
+set drivers {}
+set removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "spb_partition"} continue
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+  }
+  if {$gate eq "" || [[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+    utl::error FLW 962 "[$inst getName]/clk is not driven by a root gate"
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getMaster] eq $diode_master} {
+      utl::info FLW 963 "[[$iterm getInst] getName]: diode taken off [$net getName]"
+      odb::dbInst_destroy [$iterm getInst]
+      incr removed
+    }
+  }
+  set name [$inst getName]_clock_drive
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  $pin disconnect
+  $pin connect $output
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  # Beside the root gate, which stands 8 um from the pin; legalization finds the nearest free site.
+  $buffer setLocation {*}[$gate getLocation]
+  $buffer setOrient [$gate getOrient]
+  $buffer setPlacementStatus PLACED
+  lappend drivers $buffer
+  dict set clock_nets [$net getName] $net
+  dict set clock_nets [$output getName] $output
+}
+if {[llength $drivers] != 4} { utl::error FLW 964 "[llength $drivers] partition clock pins found, 4 expected" }
+global_connect
+utl::info FLW 965 "partition clock pins: [llength $drivers] sg13g2_buf_2 drivers added, $removed diodes taken off"
+foreach buffer $drivers {
+  set partition [string map {_clock_drive ""} [$buffer getName]]
+  set clk [get_pins $partition/clk]
+  utl::info FLW 966 [format "%s/clk: edge %.3f ns rising, %.3f ns falling (latest corner, net not yet routed)" \
+    $partition [get_property $clk slew_max_rise] [get_property $clk slew_max_fall]]
+}
+
+# OUTPUT HOLD OF THE SPACE-POINT LANES
+set point_ports [get_ports {point_valid[*] point_word[*]}]
+set margin 0.16
+set before [eco_port_hold $point_ports]
+set_output_delay {*}[at_mean_arrival clk] -min -$margin $point_ports
+set after [eco_port_hold $point_ports]
+if {$before eq "" || $after eq "" || abs($before - $after - $margin) > 0.005} {
+  utl::error FLW 967 "point_* hold budget: worst slack $before ns before and $after ns after lowering by $margin ns"
+}
+utl::info FLW 968 [format "point_* ports: worst hold %.3f ns, %.3f ns against the budget lowered by %.2f ns" \
+  $before $after $margin]
+eco_report "after the partition clock drivers, point_* budget lowered"
+
+repair_timing -hold -hold_margin 0.03
+set changed $drivers
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[lsearch -exact $drivers $inst] >= 0} continue
+  if {![dict exists $masters $name]} {
+    lappend changed $inst
+    utl::info FLW 969 "$name: new [[$inst getMaster] getName]"
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    utl::info FLW 969 "$name: [dict get $masters $name] -> [[$inst getMaster] getName]"
+  }
+}
+utl::info FLW 970 "[llength $changed] cells changed or added"
+# New cells on the nets with a partition pin get their diodes, as in eco.tcl; the clock nets into the partitions get
+# none (above).
+source $::env(SPB_ROOT)/flow/lib/gate_diodes.tcl
+set diode_nets {}
+foreach net [gate_diode_partition_nets] {
+  if {[$net getSigType] ne "CLOCK"} { lappend diode_nets $net }
+}
+lappend changed {*}[gate_diodes eco [lsort -unique $diode_nets] 30 0]
+eco_report "after the repair, changed nets estimated"
+
+# LEGALIZATION
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING OF THE CHANGED NETS
+# As in eco.tcl: the nets on the changed cells, the partition clock nets, and the clock trunk's nets, whose wires the
+# detailed router does not take back from a routed ECO database.
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] $net
+  }
+}
+dict for {name net} $clock_nets {
+  dict set nets $name $net
+}
+set trunk_wires 0
+foreach net [$block getNets] {
+  if {[odb::dbBoolProperty_find $net clock_trunk] eq "NULL"} continue
+  dict set nets [$net getName] $net
+  incr trunk_wires
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+utl::info FLW 971 "[dict size $nets] nets on the changed cells, the partition clock pins and the clock trunk ($trunk_wires)\
+  to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# ANTENNAS, as in eco.tcl
+set last_report $::env(REPORTS_DIR)/6_eco_antennas_0.log
+set antennas [check_antennas -report_file $last_report]
+for {set round 1} {$round <= 6 && $antennas > 0} {incr round} {
+  utl::info FLW 972 "antenna round $round: $antennas nets"
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_antenna_drc_$round.rpt -droute_end_iter 64 -verbose 1
+  set last_report $::env(REPORTS_DIR)/6_eco_antennas_$round.log
+  set antennas [check_antennas -report_file $last_report]
+}
+source $::env(SPB_ROOT)/flow/chamoli_spb/eco_diodes.tcl
+utl::info FLW 973 "$antennas antenna violations after the ECO's route"
+if {![design_is_routed]} {
+  utl::error FLW 974 "the ECO left unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
