@@ -13,6 +13,15 @@
 # 0.12 ns at slow, 0.08 at typical and 0.05 at fast, the edges the views were written for. The diodes on the gate's
 # net are taken off. The net is a few micrometres long on each side of the buffer, far below any antenna ratio.
 #
+# The buffer goes just outside the partition's edge at the pin. Rows there are full (on base-eco4 the legalizer took
+# u_part1's buffer 75 um away, which made that partition's flops 0.15 ns later than the others'), so the cells within
+# 25 um of that spot may move to make room, and their nets are routed again.
+#
+# Tree ahead of the top's leaf gates. Every buffer of the top's tree runs at full rate ahead of the leaf gates, so its
+# power is the same at every load and sets the quarter-load ratio. The buf_16 stages there that drive a single clock
+# buffer (120 on base-eco4) are cut to buf_8: at one buffer input plus a short wire a buf_16 is no faster than a buf_8,
+# and each swap saves about 10 uW. The trunk keeps its buf_16.
+#
 # Output hold of the space-point lanes. The point_* ports' hold budget is taken against the register nearest the mean
 # clock arrival (constraints/chamoli_spb.func.sdc). The top's sessions, which read the partitions through their views,
 # see only the top's registers and pick one of them; flat timing, where four fifths of the registers lie inside the
@@ -70,6 +79,9 @@ if {$buffer_master eq "NULL" || $diode_master eq "NULL"} { utl::error FLW 961 "s
 set clock_nets [dict create]
 set drivers {}
 set removed 0
+set neighbours [dict create]
+set gap [ord::microns_to_dbu 1.0]
+set reach [ord::microns_to_dbu 25.0]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "spb_partition"} continue
   set pin [$inst findITerm clk]
@@ -96,10 +108,23 @@ foreach inst [$block getInsts] {
   $pin connect $output
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
-  # Beside the root gate, which stands 8 um from the pin; legalization finds the nearest free site.
-  $buffer setLocation {*}[$gate getLocation]
-  $buffer setOrient [$gate getOrient]
+  lassign [$pin getAvgXY] - pin_x pin_y
+  set edge [$inst getBBox]
+  set x [expr {$pin_x - [$buffer_master getWidth] / 2}]
+  if {abs($pin_y - [$edge yMax]) < abs($pin_y - [$edge yMin])} {
+    set y [expr {[$edge yMax] + $gap}]
+  } else {
+    set y [expr {[$edge yMin] - $gap - [$buffer_master getHeight]}]
+  }
+  $buffer setLocation $x $y
+  $buffer setOrient R0
   $buffer setPlacementStatus PLACED
+  foreach other [$block getInsts] {
+    if {[$other getPlacementStatus] ne "PLACED" || [[$other getMaster] isBlock] || $other eq $buffer} continue
+    lassign [$other getLocation] other_x other_y
+    if {abs($other_x - $x) > $reach || abs($other_y - $y) > $reach} continue
+    dict set neighbours [$other getName] [list $other $other_x $other_y]
+  }
   lappend drivers $buffer
   dict set clock_nets [$net getName] $net
   dict set clock_nets [$output getName] $output
@@ -114,6 +139,45 @@ foreach buffer $drivers {
     $partition [get_property $clk slew_max_rise] [get_property $clk slew_max_fall]]
 }
 
+# TREE AHEAD OF THE TOP'S LEAF GATES
+proc eco_behind_gate {inst} {
+  for {set depth 0} {$depth < 200} {incr depth} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { return 0 }
+    set net [$input getNet]
+    if {$net eq "NULL"} { return 0 }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_*lgcp_* $master]} { return 1 }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} { return 0 }
+    set inst $driver
+  }
+  utl::error FLW 950 "clock path above [$inst getName] longer than 200 buffers"
+}
+set buf8 [[ord::get_db] findMaster sg13g2_buf_8]
+set resized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [odb::dbBoolProperty_find $net clock_trunk] ne "NULL"} continue
+  if {[llength [$net getBTerms]] > 0} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  if {[eco_behind_gate $inst]} continue
+  if {![$inst swapMaster $buf8]} { utl::error FLW 955 "[$inst getName]: sg13g2_buf_8 does not fit" }
+  incr resized
+}
+if {$resized == 0} { utl::error FLW 951 "no buf_16 of the tree ahead of the leaf gates drives a single buffer" }
+utl::info FLW 952 "tree ahead of the leaf gates: $resized single-load buf_16 stages cut to buf_8"
+eco_report "after the tree stages"
+
 # OUTPUT HOLD OF THE SPACE-POINT LANES
 set point_ports [get_ports {point_valid[*] point_word[*]}]
 set margin 0.16
@@ -127,6 +191,7 @@ utl::info FLW 968 [format "point_* ports: worst hold %.3f ns, %.3f ns against th
   $before $after $margin]
 eco_report "after the partition clock drivers, point_* budget lowered"
 
+repair_timing -setup -setup_margin 0.1 -skip_gate_cloning
 repair_timing -hold -hold_margin 0.03
 set changed $drivers
 foreach inst [$block getInsts] {
@@ -152,9 +217,11 @@ lappend changed {*}[gate_diodes eco [lsort -unique $diode_nets] 30 0]
 eco_report "after the repair, changed nets estimated"
 
 # LEGALIZATION
+# Only the new and resized cells move, and the cells around the partition clock pins.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[lsearch -exact $changed $inst] < 0 && ![dict exists $neighbours [$inst getName]] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -164,6 +231,22 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+set moved 0
+dict for {name entry} $neighbours {
+  lassign $entry inst x y
+  if {[$inst getLocation] ne [list $x $y] && [lsearch -exact $changed $inst] < 0} {
+    lappend changed $inst
+    incr moved
+  }
+}
+foreach buffer $drivers {
+  set partition [string map {_clock_drive ""} [$buffer getName]]
+  lassign [[[$block findInst $partition] findITerm clk] getAvgXY] - pin_x pin_y
+  lassign [[$buffer findITerm X] getAvgXY] - x y
+  utl::info FLW 953 [format "%s: %.1f um from %s/clk" [$buffer getName] \
+    [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double([$block getDbUnitsPerMicron])}] $partition]
+}
+utl::info FLW 954 "[dict size $neighbours] cells around the partition clock pins free to move, $moved moved"
 
 # ROUTING OF THE CHANGED NETS
 # As in eco.tcl: the nets on the changed cells, the partition clock nets, and the clock trunk's nets, whose wires the
