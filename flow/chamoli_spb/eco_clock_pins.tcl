@@ -13,9 +13,10 @@
 # 0.12 ns at slow, 0.08 at typical and 0.05 at fast, the edges the views were written for. The diodes on the gate's
 # net are taken off. The net is a few micrometres long on each side of the buffer, far below any antenna ratio.
 #
-# The buffer goes just outside the partition's edge at the pin. Rows there are full (on base-eco4 the legalizer took
-# u_part1's buffer 75 um away, which made that partition's flops 0.15 ns later than the others'), so the cells within
-# 25 um of that spot may move to make room, and their nets are routed again.
+# The buffer goes right beside its root gate, which stands 8 to 23 um from the pin. Rows there are full (placed
+# anywhere near, u_part1's buffer was taken 75 um away by the legalizer, and 31 um from its gate by a try at the pin,
+# and that partition's flops came 0.1 to 0.15 ns later than the others'), so the cells within 25 um of that spot may
+# move to make room, and their nets are routed again.
 #
 # Tree ahead of the top's leaf gates. Every buffer of the top's tree runs at full rate ahead of the leaf gates, so its
 # power is the same at every load and sets the quarter-load ratio. The buf_16 stages there that drive a single clock
@@ -80,7 +81,6 @@ set clock_nets [dict create]
 set drivers {}
 set removed 0
 set neighbours [dict create]
-set gap [ord::microns_to_dbu 1.0]
 set reach [ord::microns_to_dbu 25.0]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "spb_partition"} continue
@@ -108,14 +108,8 @@ foreach inst [$block getInsts] {
   $pin connect $output
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
-  lassign [$pin getAvgXY] - pin_x pin_y
-  set edge [$inst getBBox]
-  set x [expr {$pin_x - [$buffer_master getWidth] / 2}]
-  if {abs($pin_y - [$edge yMax]) < abs($pin_y - [$edge yMin])} {
-    set y [expr {[$edge yMax] + $gap}]
-  } else {
-    set y [expr {[$edge yMin] - $gap - [$buffer_master getHeight]}]
-  }
+  lassign [$gate getLocation] x y
+  set x [expr {$x + [[$gate getMaster] getWidth]}]
   $buffer setLocation $x $y
   $buffer setOrient R0
   $buffer setPlacementStatus PLACED
@@ -243,8 +237,13 @@ foreach buffer $drivers {
   set partition [string map {_clock_drive ""} [$buffer getName]]
   lassign [[[$block findInst $partition] findITerm clk] getAvgXY] - pin_x pin_y
   lassign [[$buffer findITerm X] getAvgXY] - x y
-  utl::info FLW 953 [format "%s: %.1f um from %s/clk" [$buffer getName] \
-    [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double([$block getDbUnitsPerMicron])}] $partition]
+  set gate [[lindex [lmap iterm [[[$buffer findITerm A] getNet] getITerms] \
+    {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+  lassign [$gate getLocation] gate_x gate_y
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  utl::info FLW 953 [format "%s: %.1f um from %s/clk, %.1f um from its root gate" [$buffer getName] \
+    [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $micron}] $partition \
+    [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / $micron}]]
 }
 utl::info FLW 954 "[dict size $neighbours] cells around the partition clock pins free to move, $moved moved"
 
