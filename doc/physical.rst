@@ -101,16 +101,16 @@ partition and 10,000 at the top. The measured size is the planned size from
 here on. With the window depth W at 6, its smallest value, the counts are:
 
 ==============================  ===========  ==========================
-level                           estimate     measured (ninth run)
+level                           estimate     measured (tenth run)
 ==============================  ===========  ==========================
 partition, synthesized          17,000       49,461 (38,583 without ABC
                                              buffers, first synthesis)
 partition, placed and routed    17,000       53,736 standard cells
                                              (1,263 of them diodes)
 top, synthesized                10,000       26,572
-top, placed and routed          10,000       35,335 standard cells
-                                             (3,463 of them diodes)
-block, placed and routed        78,000       250,279 standard cells
+top, placed and routed          10,000       35,431 standard cells
+                                             (3,460 of them diodes)
+block, placed and routed        78,000       250,375 standard cells
 ==============================  ===========  ==========================
 
 Fill and decap cells are not counted, and each partition counts four times.
@@ -711,22 +711,20 @@ Top-route-5, with the spine at 500 um, routed to 0 violations in 12
 iterations (49 minutes at 10 threads); extracted, it read setup -0.870 ns
 and hold -0.206 ns before any ECO, and its ECO's estimate was -0.039 ns and
 +0.030 ns before its route. ``make signoff`` rebuilt it from the committed
-files with the same figures. The ECO then runs four times on the routed top,
-each pass on the last one's extracted result: two repair passes and two
-final passes (``runs/chamoli_spb_signoff.rst``). After the repair passes the
-top still missed setup by 0.217 ns at 4 endpoints, where a nand4_1 or
-nand3_1, which the kit has in no larger size, drove about 100 fF of spine
-wire; 4 fanout buffers that the second pass's repair_design had added were
-over their capacitance limit; and 12 register clock pins broke the clock
-slew limit at typical (198.7 ps against 150), on leaf nets whose drivers sat
-at one end of rows of sinks up to 985 um long. The final passes buffer those
-weak drivers, upsize the overloaded buffers and split those clock nets; the
-second final pass repaired the hold that the first's clock splits moved
-(-0.004 ns before it in ``make signoff``'s run). The final database,
-base-eco4, ends SIGNOFF PASS with 31 checks passed: setup +0.111 ns at slow,
-hold +0.032 ns at fast, clock slew 113.4 ps at typical, capacitance 290 fF
-worst against 300, routing, antennas, DRC and LVS clean, IR VDD 1.10%
-against 1.3%, power 216.0 mW.
+files with the same figures. The ECO then runs five times on the routed top, each pass on the last
+one's extracted result: two repair passes, two final passes and the clock
+pin pass (``runs/chamoli_spb_signoff.rst``, ``runs/make_signoff.rst``). The
+final passes buffer weak drivers of long spine nets (nand4_1 and nand3_1,
+which the kit has in no larger size), upsize overloaded buffers and split
+clock leaf nets whose far sinks break the slew limit. The clock pin pass
+drives each partition's ``clk`` pin from an ``sg13g2_buf_2`` beside its
+root gate, at the edge that the partition's views assume, cuts the
+``buf_16`` stages of the top's tree ahead of its leaf gates that drive a
+single buffer to ``buf_8``, and repairs the ``point_*`` ports' hold against
+flat timing's reference. The final database, base-eco5, ends SIGNOFF PASS
+with 30 checks passed under ``--record``: setup +0.068 ns at slow, hold
++0.031 ns at fast, clock slew 106.0 ps at typical, routing, antennas, DRC
+and LVS clean, IR VDD 1.03% and VSS 1.04% against 1.3%, power 244.5 mW.
 
 Partition results
 -----------------

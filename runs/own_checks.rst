@@ -8,6 +8,40 @@ had not reached GDS. Each check was first seen to fail on a bad input; those
 runs are listed in ``flow/checks/README.rst`` and
 ``flow/checks/sim/README.rst``.
 
+Tenth make signoff run: clock pin pass (top base-eco5)
+------------------------------------------------------
+
+The tenth run (commit 49c805b's recipe, ``runs/make_signoff.rst``) adds one
+ECO pass to the ninth run's top and keeps its partition. The own-check steps
+of ``make signoff``, on the partition ``base-eco`` and the top ``base-eco5``:
+
+.. code-block:: text
+
+   check-flat            FAIL  setup/func/slow +0.054 ns, hold/func/fast +0.031 ns, setup/shift/slow +25.685 ns,
+                               hold/shift/fast +0.031 ns; views against flat: slow 0.027 ns optimistic
+                               (u_part2/cfg_flush; inputs 0.008 to 0.027, outputs 0.013 to 0.025 pessimistic),
+                               fast 0.020 ns (u_part0/stat_band), limit 0.020 ns
+   check-clock           FAIL  insertion 5.792 ns, skew 1.030 ns at slow; typical 3.691 and 0.687 ns; fast 2.547
+                               and 0.518 ns; SRAM windows pass at slow and typical, and at fast u_sram_h01 and
+                               u_sram_h23 of every partition are 0.014 to 0.049 ns behind
+   check-area            PASS  hold buffers 3.34% (partition) and 1.25% (top); utilization 55.5%; channels 36.32 um
+   sim-checks            PASS  reset X at both levels (216 cycles); scan flush through 2 partition chains of 2,668
+                               and 8 top chains of 3,242 to 3,248
+   power-ratio           FAIL  partition alone: quarter 46.6% (20.62 of 44.22 mW), idle 0.1%;
+                               whole top flat: quarter 41.7% (95.57 of 229.36 mW), idle 5.6% (12.84 mW)
+   ir-flat               PASS  VDD 1.36% (16.3 mV), VSS 1.37% (16.5 mV) at 1.25 times full load, limit 2%
+   check-antenna-strict  FAIL  8 items: Ant.b, 2 on each of Metal4 to TopMetal2; 1 top flop at 200.4
+                               (u_filter3.filter_plane[7].word[6], as on the ninth run)
+   check-drc-topmetal2   PASS  TM2.bR: 0 markers
+
+Against the ninth run, flat hold passes (+0.031 against -0.002 ns) and flat
+setup drops from +0.108 to +0.054 ns. The top's registers behind the
+stages cut to ``buf_8`` switch about 0.08 ns later, and the worst path now
+runs from the top's reset synchronizer (``u_clock_root.u_reset_sync``) into
+a clock gate enable of ``u_part1``. The slow view's optimism at the outputs is
+gone; what is left is the inputs' offset (``signoff/pending``,
+``partition_view_accuracy``).
+
 Ninth make signoff run: diodes at partition edges and SRAM inputs, TM2.bR
 --------------------------------------------------------------------------
 

@@ -5,19 +5,19 @@ chamoli_spb,bench_points_per_crossing,12
 chamoli_spb,bench_release_latency_cycles,22
 chamoli_spb,bench_window_end_ns,10425
 chamoli_spb,bench_window_start_ns,652.9
-chamoli_spb,cell_area_um2,626222
+chamoli_spb,cell_area_um2,625186
 chamoli_spb,core_area_um2,1.3203e+07
 chamoli_spb,die_area_um2,1.3203e+07
-chamoli_spb,excepted_endpoints,9850
+chamoli_spb,excepted_endpoints,9852
 chamoli_spb,exceptions,12
-chamoli_spb,hold_slack_ns,0.032423
+chamoli_spb,hold_slack_ns,0.030716
 chamoli_spb,max_delays_ns,48.3167
 chamoli_spb,period_ns,8.3167
-chamoli_spb,power_mw,245.655
-chamoli_spb,setup_slack_ns,0.117883
+chamoli_spb,power_mw,244.538
+chamoli_spb,setup_slack_ns,0.067544
 chamoli_spb,synth_cells,26572
-chamoli_spb,timed_endpoints,30271
-chamoli_spb,wire_length_um,4.0386e+06
+chamoli_spb,timed_endpoints,30272
+chamoli_spb,wire_length_um,4.03951e+06
 spb_partition,bench_cycles,1332
 spb_partition,bench_hits_per_crossing,24
 spb_partition,bench_points_per_crossing,12

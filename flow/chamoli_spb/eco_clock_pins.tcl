@@ -1,36 +1,5 @@
-# PARTITION CLOCK PINS AND THE LANES' OUTPUT HOLD, the last pass of the top's ECO
-# Run by `make top-eco TOP_ECO_PASS=clock_pins` on a copy of the final pass's routed top (6_0_routed.odb, with its SDC
-# and extracted SPEF), as eco.tcl's passes run. It changes two things and repairs hold after them.
-#
-# Partition clock pins. Each partition's timing view is written for a clock edge of 0.12 to 0.16 ns at its clk pin at
-# the slow corner (0.07 to 0.10 at typical, 0.04 to 0.06 at fast; flow/spb_partition/views.tcl). The root gate
-# (sg13g2_slgcp_1, the kit's only gate size) drove the pin directly: the partition's entry buffer (sg13g2_buf_16),
-# its wire and the diodes on both sides of the edge put 0.051 pF on it, and its edge reached the entry buffer at
-# 0.335 ns (slow) and 0.126 ns (fast). The entry buffer then took about 0.07 ns longer at slow than the view counts, so
-# every clock-to-output arc of the slow view was that much optimistic against flat timing, and the partitions' flops,
-# and the flat mean clock arrival that the port budgets take, came that much later. Here the root gate drives an
-# sg13g2_buf_2 beside the pin, and the buffer drives the pin alone: at the pin's 0.029 pF the kit's tables give it
-# 0.12 ns at slow, 0.08 at typical and 0.05 at fast, the edges the views were written for. The diodes on the gate's
-# net are taken off. The net is a few micrometres long on each side of the buffer, far below any antenna ratio.
-#
-# The buffer goes right beside its root gate, which stands 8 to 23 um from the pin. Rows there are full (placed
-# anywhere near, u_part1's buffer was taken 75 um away by the legalizer, and 31 um from its gate by a try at the pin,
-# and that partition's flops came 0.1 to 0.15 ns later than the others'), so the cells within 25 um of that spot may
-# move to make room, and their nets are routed again.
-#
-# Tree ahead of the top's leaf gates. Every buffer of the top's tree runs at full rate ahead of the leaf gates, so its
-# power is the same at every load and sets the quarter-load ratio. The buf_16 stages there that drive a single clock
-# buffer (120 on base-eco4) are cut to buf_8: at one buffer input plus a short wire a buf_16 is no faster than a buf_8,
-# and each swap saves about 10 uW. The trunk keeps its buf_16.
-#
-# Output hold of the space-point lanes. The point_* ports' hold budget is taken against the register nearest the mean
-# clock arrival (constraints/chamoli_spb.func.sdc). The top's sessions, which read the partitions through their views,
-# see only the top's registers and pick one of them; flat timing, where four fifths of the registers lie inside the
-# partitions, picks one there, later by the partitions' own insertion. On base-eco4 at fast the worst point_* port
-# held +0.126 ns in this session and -0.002 ns flat (point_word[94], against u_part0's register at 2.169 ns): a gap of
-# 0.128 ns. Hold on these ports is repaired here with their minimum output delay lowered by 0.16 ns: that gap, about
-# 0.02 ns for the partitions' later clock at fast behind the new drivers, and 0.01 ns to spare, on top of the repair's
-# own 0.03 ns margin. Their setup has over 4 ns to spare.
+# CLOCK PIN PASS
+# The last pass of the top's ECO, run by make top-eco TOP_ECO_PASS=clock_pins on the final pass's routed top.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SPB_ROOT)/flow/lib/session.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
@@ -74,6 +43,10 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # PARTITION CLOCK PINS
+# The partition's views are written for a 0.12 to 0.16 ns edge at clk (slow; views.tcl), which the root gate, an
+# slgcp_1, cannot give into the entry buffer and wire behind the pin. An sg13g2_buf_2 beside each root gate drives
+# the pin alone (about 0.12, 0.08 and 0.05 ns at slow, typical and fast), and the diodes come off these nets, which
+# stay a few micrometres long. Rows there are full, so the cells within 25 um may move to make room.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 if {$buffer_master eq "NULL" || $diode_master eq "NULL"} { utl::error FLW 961 "sg13g2_buf_2 or sg13g2_antennanp missing" }
@@ -134,6 +107,8 @@ foreach buffer $drivers {
 }
 
 # TREE AHEAD OF THE TOP'S LEAF GATES
+# These stages run at full rate at every load. A buf_16 that drives one buffer is no faster than a buf_8, which
+# draws about 10 uW less.
 proc eco_behind_gate {inst} {
   for {set depth 0} {$depth < 200} {incr depth} {
     set input [$inst findITerm A]
@@ -173,6 +148,9 @@ utl::info FLW 952 "tree ahead of the leaf gates: $resized single-load buf_16 sta
 eco_report "after the tree stages"
 
 # OUTPUT HOLD OF THE SPACE-POINT LANES
+# Flat timing takes the point_* budgets against a partition register, 0.128 ns after the top register that this
+# session picks (fast, on base-eco4). Hold on these ports is repaired with 0.16 ns more: that gap, 0.02 ns for the
+# new drivers and 0.01 ns to spare. Their setup has over 4 ns to spare.
 set point_ports [get_ports {point_valid[*] point_word[*]}]
 set margin 0.16
 set before [eco_port_hold $point_ports]

@@ -35,10 +35,9 @@ rc_table_apply $::env(SPB_ROOT)/flow/chamoli_spb/rc_table.tcl
 # DIODES ON THE NETS THAT CROSS A PARTITION'S EDGE
 # The partition's abstract shows neither its wires nor its gates behind a pin, and the kit's rules count a diode or a
 # driver only from the metal that joins it, so the top's router and check_antennas pass nets that the rules, layer by
-# layer on the GDS, do not. On the seventh make signoff run, 34 of the 47 cells under the strict count's items had an
-# input on a net that a partition output drives (ratios up to 1,098; runs/antenna_strict.rst); on the eighth, with
-# diodes beside those, a top buffer on a net into the partitions (235) was left. On every net with a partition pin,
-# each partition input pin gets a diode of its own just outside the partition, and each top cell input a diode beside
-# its cell unless a diode on the net stands within 30 um (flow/lib/gate_diodes.tcl). Only the new diodes move.
+# layer on the GDS, do not. On every net with a partition pin, each partition input pin gets a diode of its own just
+# outside the partition, and each top cell input a diode beside its cell unless a diode on the net stands within
+# 30 um (flow/lib/gate_diodes.tcl). Only the new diodes move. The ECO's clock pin pass takes them off the partitions'
+# clock nets, which it rebuilds a few micrometres long (eco_clock_pins.tcl).
 source $::env(SPB_ROOT)/flow/lib/gate_diodes.tcl
 gate_diodes grt [gate_diode_partition_nets] 30 1

@@ -35,12 +35,11 @@ if {[$block findInst pin_diode_0] eq "NULL"} {
 }
 
 # GATE DIODES
-# The pin diode stands in the row below the pin, and the kit's rules count it only from the metal that joins it: on
-# the eighth make signoff run the top's GDS held six hold buffers on input ports, each with its pin diode, over the
-# limit from Metal2 (ratios 213 to 403). Every gate on an input port's net, and every SRAM input other than the
-# clocks and the tie cells' constants, gets a diode of its own beside it (flow/lib/gate_diodes.tcl); route_repair.tcl
-# and the ECO give the cells that they add on these nets theirs. The ECO reads this file on a routed database
-# (::eco_routed), where no diode is placed here.
+# The pin diode stands in the row below the pin, and the kit's rules count it only from the metal that joins it, so a
+# gate on an input port's net can break the limit from Metal2 with the pin diode in place. Every gate on an input
+# port's net, and every SRAM input other than the clocks and the tie cells' constants, gets a diode of its own beside
+# it (flow/lib/gate_diodes.tcl); route_repair.tcl and the ECO give the cells that they add on these nets theirs. The
+# ECO reads this file on a routed database (::eco_routed), where no diode is placed here.
 source $::env(SPB_ROOT)/flow/lib/gate_diodes.tcl
 if {![info exists ::eco_routed]} {
   gate_diodes grt [gate_diode_input_nets] 0 1
