@@ -9,24 +9,13 @@ TopMetal2 taps per rail on the north and south edges. What the ports do is
 given in the specification and in the interface note. These notes add what
 the chip needs to place, clock, power and test the block.
 
-Every figure below comes from the final top database, ``base-eco4``, built
-by the seventh ``make signoff`` run from an empty build folder on commit
-06df724, with the partition ``base-eco`` inside it. Both levels end SIGNOFF
-PASS on it (``runs/make_signoff.rst``, seventh run). The block is still
-short of some targets that sign-off does not judge: insertion delay and
-skew, the partition's fast timing view against flat timing, antennas at the
-partitions' pins and quarter-load power. Each of these is listed in
-``signoff/pending``.
-
-The eighth ``make signoff`` run (recipe of commit b0e8594) builds a newer
-top with the same partition. Its views agree with flat timing, and the
-strict antenna count on its GDS is 110 items instead of 560
-(``runs/make_signoff.rst``). The ninth run (recipe of commit 5070706)
-moves the inner edge strap of each edge 1 um inward, for the kit's TM2.bR
-spacing of 5 um, so that the inner taps stand at y = 65.00 um (VDD, south)
-and 3144.22 um (VSS, north), and places a diode beside every gate on the
-nets that cross a partition's edge or enter an SRAM. These notes have not
-yet been redone on either run.
+Every figure below was read on the final databases of the tenth ``make
+signoff`` run (recipe of commit 49c805b), the top ``base-eco5`` with the
+partition ``base-eco`` inside it. Both levels end SIGNOFF PASS on them,
+the top once the run's figures were recorded in ``runs/signoff.csv``
+(``runs/make_signoff.rst``, tenth run). The block is still short of some
+targets that sign-off does not judge, and these are listed under Open
+items.
 
 Figures marked *measured* were read for these notes by ``make
 integration-figures`` (``flow/handoff/integration/``). It reads the final
@@ -65,10 +54,12 @@ The SRAM kit has no -40 C view, so its -55 C view is used at the fast corner
 with the cells' -40 C view.
 
 The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` in
-the top's Liberty views give the earliest and latest clock arrival at the
-block's sinks, without the 5% derates: 4.444 to 5.605 ns at slow, 2.807 to
-3.605 ns at typical and 1.925 to 2.518 ns at fast (``runs/handoff.rst``).
-The derated flat figures are in the table under Clocks.
+the top's Liberty views give the earliest and latest rising clock arrival at
+the block's sinks. They read 4.539 and 5.587 ns at slow, 2.882 and 3.583 ns
+at typical, and 1.965 and 2.490 ns at fast (``runs/handoff.rst``). The views
+are written without the SDC's driving cell on ``clk``, and at a partition
+pin they add the partition view's own arcs. The flat arrivals under Clocks
+are taken with the driving cell and read 0.21 to 0.22 ns later at slow.
 
 Pins
 ----
@@ -124,49 +115,51 @@ Clocks
 Both enter on the west edge and meet at the root mux
 (``u_clock_root.u_root_mux``), which passes ``test_clk`` while
 ``scan_mode`` is 1. The top's tree feeds its own 4,634 registers and four
-root gates, one per partition, and each partition has its own tree behind
-its ``clk`` pin. The uncertainty is 0.25 ns for setup and 0.05 ns for hold,
-with 5% derates on cells and wires in both directions.
+root gates (``sg13g2_slgcp_1``), one per partition. Each root gate drives an
+``sg13g2_buf_2`` placed beside it, and that buffer alone drives the
+partition's ``clk`` pin, so that the pin sees an edge close to the one that
+the partition's timing views are written for (0.12 to 0.16 ns at slow).
+Each partition has its own tree behind its ``clk`` pin. The uncertainty is
+0.25 ns for setup and 0.05 ns for hold, with 5% derates on cells and wires
+in both directions.
 
 The arrival at a register is the mean of its early and late arrival from
 the ``clk`` pin, which takes out the derates. The top's registers and the
 partitions' ``clk`` pins are *measured* (``timing.tcl``, func mode). The
 partitions' registers are read flat, with both levels' netlists and SPEFs,
-by ``make check-clock`` in the same ``make signoff`` run
-(``runs/own_checks.rst``).
+by ``make check-clock`` in the same ``make signoff`` run.
 
 ==========================================  ==============  ==============  ==============
 arrival from the ``clk`` pin (ns)           slow            typical         fast
 ==========================================  ==============  ==============  ==============
-top registers, min / mean / max             4.652 / 5.056   2.924 / 3.197   1.989 / 2.174
-                                            / 5.495         / 3.471         / 2.356
-partition ``clk`` pins                      1.884 to 1.898  1.196 to 1.202  0.804 to 0.809
-partition tree in its view (min to max)     3.064 to 3.913  1.960 to 2.518  1.337 to 1.770
-all sinks flat, min to max                  4.652 to 5.824  2.924 to 3.727  1.989 to 2.586
-skew over all sinks, flat                   1.172           0.803           0.597
+top registers, min / mean / max             4.763 / 5.117   3.004 / 3.215   2.029 / 2.166
+                                            / 5.784         / 3.669         / 2.497
+partition ``clk`` pins                      1.937 to 1.990  1.229 to 1.259  0.827 to 0.843
+partition tree in its view (min to max)     3.060 to 3.818  1.956 to 2.441  1.348 to 1.707
+partition registers, flat                   4.991 to 5.792  3.185 to 3.691  2.177 to 2.547
+all sinks flat, min to max                  4.763 to 5.792  3.004 to 3.691  2.029 to 2.547
+skew over all sinks, flat                   1.030           0.687           0.518
 ==========================================  ==============  ==============  ==============
 
 The specification allows 5.1 ns of insertion delay and 0.7 ns of skew. At
-slow the block reads 5.82 ns and 1.17 ns, and the skew at typical is
-0.80 ns. Fast passes both. These misses stand in ``signoff/pending``
-(``top_insertion_delay``). At slow the latest sink is a register of
-``u_part1`` behind the partition's own tree, and the earliest the second
-stage of the top's reset synchronizer. The partition pins' arrival plus the
-view's tree gives 4.95 to 5.81 ns at slow, 0.01 to 0.03 ns below the flat
-figures, so a chip that times the block through the views sees a little
-less insertion than the netlists have. In shift mode every arrival from
-``test_clk`` is about 0.05 ns later than from ``clk`` at slow (top registers
-4.704 to 5.547 ns).
+slow the block reads 5.79 ns and 1.03 ns. Typical and fast pass both. At
+slow the latest sink is a register of ``u_part1`` behind the partition's own
+tree (``u_reader.release_delay[3]``), and the earliest a register of the
+top (``u_filter0.filter_plane[0].word[9]``). The partition pins' arrival
+plus the view's tree gives 4.996 to 5.807 ns at slow, 0.005 to 0.015 ns
+above the flat figures, so a chip that times the block through the views
+sees a little more insertion than the netlists have. In shift mode
+every arrival from ``test_clk`` is about 0.18 ns later than from ``clk`` at
+slow (top registers 4.947 to 5.968 ns).
 
-At fast the SRAM clocks of ``u_sram_h01``, ``u_sram_h23`` and ``u_sram_u``
-in every partition arrive 0.007 to 0.066 ns after their capture registers,
-outside the window of 0 to 0.5 ns ahead that the partition keeps for them.
-At slow and typical all sixteen SRAM clocks are inside it. This stands in
-the same pending row.
+At fast the SRAM clocks of ``u_sram_h01`` and ``u_sram_h23`` in every
+partition arrive 0.014 to 0.049 ns after their capture registers, outside
+the window of 0 to 0.5 ns ahead that the partition keeps for them. At slow
+and typical all sixteen SRAM clocks are inside it.
 
 The chip's registers that talk to the block must be clocked at about the
 block's mean arrival, because the port budgets below count from it. At
-slow that is 5.06 ns after the edge at our ``clk`` pin.
+slow that is 5.12 ns after the edge at our ``clk`` pin.
 
 Port timing
 -----------
@@ -198,36 +191,38 @@ The reference, *measured* per corner:
 =======  =========  ===========================================================
 corner   mean (ns)  reference pin
 =======  =========  ===========================================================
-slow     5.056      ``u_input.accepted_valid[0]$_DFF_PN0_/CLK``
-typical  3.197      ``u_dedupe.group_entry[11].word[34]$_DFF_PN0_/CLK``
-fast     2.174      ``u_dedupe.group_entry[9].word[14]$_DFF_PN0_/CLK``
+slow     5.117      ``u_dedupe.group_entry[15].word[46]$_DFF_PN0_/CLK``
+typical  3.215      ``u_dedupe.group_entry[15].word[46]$_DFF_PN0_/CLK``
+fast     2.166      ``u_filter3.filter_plane[5].word[13]$_DFF_PN0_/CLK``
 =======  =========  ===========================================================
 
-In shift mode the mean arrival of ``test_clk`` is 5.108, 3.254 and 2.219 ns.
+In shift mode the mean arrival of ``test_clk`` is 5.301, 3.353 and 2.262 ns.
 
-The block meets every budget with margin. The table gives the worst slack
-of each group and, as seen from our clock pin, the window in which an input
-must be stable around the edge that captures it, or in which an output
-changes after the edge that launches it. The windows include the
-uncertainty and the derates (*measured*, ``timing.tcl``).
+The block meets every budget. The table gives the worst slack of each group
+and, as seen from our clock pin, the window in which an input must be
+stable around the edge that captures it, or in which an output changes
+after the edge that launches it. The windows include the uncertainty and
+the derates (*measured*, ``timing.tcl``).
 
 =============  =======  ==========  =========  ==========================
 ports          corner   setup (ns)  hold (ns)  window after the edge (ns)
 =============  =======  ==========  =========  ==========================
-``plane_*``    slow     1.302       0.407      stable 1.997 to 4.394
-``plane_*``    typical  2.532       0.199      stable 1.274 to 2.836
-``plane_*``    fast     3.179       0.079      stable 0.847 to 1.985
-``point_*``    slow     3.359       0.491      changes 5.342 to 6.720
-``point_*``    typical  3.901       0.290      changes 3.375 to 4.224
-``point_*``    fast     4.217       0.176      changes 2.290 to 2.834
-``scan_in*``   slow     25.972      1.072      stable 1.338 to 3.778
-``scan_in*``   fast     27.985      0.327      stable 0.316 to 1.779
-``scan_out*``  slow     27.853      0.819      changes 5.720 to 7.263
-``scan_out*``  fast     29.009      0.294      changes 2.450 to 3.072
+``plane_*``    slow     1.476       0.311      stable 2.235 to 4.548
+``plane_*``    typical  2.618       0.135      stable 1.380 to 2.916
+``plane_*``    fast     3.257       0.041      stable 0.917 to 2.015
+``point_*``    slow     3.144       0.515      changes 5.424 to 6.998
+``point_*``    typical  3.785       0.290      changes 3.391 to 4.360
+``point_*``    fast     4.146       0.165      changes 2.272 to 2.897
+``scan_in*``   slow     25.891      1.123      stable 1.460 to 3.910
+``scan_in*``   typical  27.200      0.588      stable 0.724 to 2.595
+``scan_in*``   fast     27.970      0.315      stable 0.347 to 1.833
+``scan_out*``  slow     27.661      0.980      changes 6.064 to 7.658
+``scan_out*``  typical  28.487      0.554      changes 3.787 to 4.787
+``scan_out*``  fast     28.955      0.328      changes 2.525 to 3.172
 =============  =======  ==========  =========  ==========================
 
-The sign-off run of base-eco4 reads the same figures (for example 3.3586 ns
-output setup at slow, 0.17604 ns output hold at fast and 25.972 ns on
+The top's sign-off reads the same figures (for example 3.1438 ns output
+setup at slow, 0.16528 ns output hold at fast and 25.891 ns on
 ``scan_in[6]``).
 
 Reset
@@ -243,7 +238,7 @@ Crossing timer). ``clk`` must run for the block to leave reset.
 * The path from ``rst_n`` to the synchronizer is bounded by one period
   (8.3167 ns in func, 40 ns in shift) and has no hold check.
 * Sign-off's recovery and removal checks on the synchronized reset pass,
-  with 4.391 ns of recovery slack at slow and 0.423 ns of removal slack at
+  with 4.440 ns of recovery slack at slow and 0.295 ns of removal slack at
   fast.
 * While ``rst_n`` is low, ``point_valid`` and ``point_word`` are 0 from the
   moment it falls, without waiting for an edge. ``scan_out`` holds the reset
@@ -302,26 +297,27 @@ rail's edge strap, a 30 um TopMetal2 strap along the whole edge
 i     x (um)      north edge               south edge
 ====  ==========  =======================  =======================
 0     411.41      VDD, y = 3179.22         VSS, y = 30.00
-1     1234.225    VSS, y = 3145.22         VDD, y = 64.00
+1     1234.225    VSS, y = 3144.22         VDD, y = 65.00
 2     2057.04     VDD, y = 3179.22         VSS, y = 30.00
-3     2879.855    VSS, y = 3145.22         VDD, y = 64.00
+3     2879.855    VSS, y = 3144.22         VDD, y = 65.00
 4     3702.67     VDD, y = 3179.22         VSS, y = 30.00
 ====  ==========  =======================  =======================
 
 VDD's edge strap is the outer one in the north (y = 3164.22 to
-3194.22 um) and VSS's in the south (y = 15 to 45 um). Each runs unbroken
-across the whole width, so a chip strap on TopMetal2 reaches only the outer
-rail's taps from outside the block. The inner taps (VSS in the north, VDD in
-the south) lie behind the other rail's strap on the same layer, and the
-chip plan must say how they are fed. Until then, note that our IR figures
-assume all ten taps.
+3194.22 um) and VSS's in the south (y = 15 to 45 um). The inner straps lie
+5 um inside them, VSS in the north (y = 3129.22 to 3159.22 um) and VDD in
+the south (y = 50 to 80 um). Each strap runs unbroken across the whole
+width, so a chip strap on TopMetal2 reaches only the outer rail's taps from
+outside the block. The inner taps lie behind the other rail's strap on the
+same layer, and the chip plan must say how they are fed. Until then, note
+that our IR figures assume all ten taps.
 
 The top keeps TopMetal2 for its grid. Besides the edge straps, 10 um straps
 of both rails run east to west over the whole die at 60 um a pair and join
-the partitions' TopMetal1 supply pins. TopMetal2 shapes cover 17.8% (VDD)
-and 17.4% (VSS) of the die, from x = 0 to 4114.08 um (*measured*). Signals
-of the top use Metal2 to TopMetal1 and the partitions use Metal1 to Metal5,
-so the chip can route nothing across the block on any layer.
+the partitions' TopMetal1 supply pins. TopMetal2 shapes cover 17.4% of the
+die for each rail, from x = 0 to 4114.08 um (*measured*). Signals of the top
+use Metal2 to TopMetal1 and the partitions use Metal1 to Metal5, so the chip
+can route nothing across the block on any layer.
 
 Inside the block, standard-cell rows exist only in the spine (y = 1360.80 to
 1848.42 um). The 20 um margins on the west and east edges and the 36.32 um
@@ -332,44 +328,63 @@ alone, and no spacing to chip content outside it has been checked.
 
 IR drop is judged from the ten taps as ideal sources, so the chip grid's own
 drop up to the taps adds to ours. Sign-off's ir check times the top with the
-partitions as their views at the workload's 243.9 mW (typical), against the
-top's share of the budget. The flat check includes the partition grids at
-1.25 times full load, against the whole 2%.
+partitions as their views at the workload's 244.5 mW (typical), against the
+top's share of the budget. The flat check (``make ir-flat``) adds each
+partition's own worst drop, with the partition fed at its TopMetal1 pins, to
+the top's drop at that partition's pins. It runs at 1.25 times full load
+(331.3 mW) against the whole 2%.
 
 ==============================  =========  =========  ===========
-analysis (base-eco4)            VDD        VSS        limit
+analysis                        VDD        VSS        limit
 ==============================  =========  =========  ===========
-sign-off ir                     1.05%      1.00%      1.3%
-flat (``make ir-flat``)         1.39%      1.32%      2%
+sign-off ir                     1.03%      1.04%      1.3%
+flat (``make ir-flat``)         1.36%      1.37%      2%
 ==============================  =========  =========  ===========
 
-The worst points lie at the east and west ends of the spine, farthest from
-the taps. At 243.9 mW the block draws about 203 mA per rail, and at the
-flat check's 330.6 mW (1.25 times full load) about 275 mA. The split
-between the taps is not reported.
+The worst points lie at the ends of the spine, farthest from the taps, near
+the east end for VDD and near the west end for VSS. At 244.5 mW the block
+draws about 204 mA per rail, and at 331.3 mW about 276 mA. The split between
+the taps is not reported.
+
+The power reports (``make power-reports``) give each workload's power at
+the typical corner and its IR drop in one flat network, the top's grid with
+the partitions' grids and cells inside it, fed only at the ten taps. Every
+cell draws its own power from the flat power session of its workload. The
+ratios count standard cells only, against 40% at quarter load and 15% at
+idle. At full load the block draws 221.34 mW at the slow corner.
+
+=======================  =========  ===============  ==========  ========  ========
+workload                 block, mW  standard cells,  of full     VDD drop  VSS drop
+                                    mW               load
+=======================  =========  ===============  ==========  ========  ========
+full load                267.32     229.61           100%        1.09%     1.11%
+quarter load             98.59      95.65            41.66%      0.48%     0.46%
+idle                     12.85      12.85            5.60%       0.24%     0.25%
+1.25 x full load         334.15                                  1.36%     1.38%
+=======================  =========  ===============  ==========  ========  ========
 
 Antennas
 --------
 
 Sign-off's antenna check passes on the top with 0 nets over a rule. It sees
 the gates behind the partitions' input pins through the antenna areas on
-the partition's abstract, and each of the 316 inputs of a partition has a
-diode below its pin inside the partition. The kit's strict antenna deck,
-run on the top's GDS with the partitions merged, still finds 560 markers
-(Ant.b: Metal2 14, Metal3 82, and 116 on each of Metal4 to TopMetal2;
-``make check-antenna-strict``, ``runs/own_checks.rst``), and this is listed
-in ``signoff/pending`` (``top_antennas``). The antenna rounds of the ECO
-left a diode on 4 of the 1,264 partition input nets at the top
-(*measured*).
+the partition's abstract, where each of the 316 input pins of a partition
+carries the diffusion area of a diode on its net inside the partition. At
+the top, 1,260 of the 1,264 partition input nets have a diode as well
+(*measured*). The kit's strict antenna deck, run on the top's GDS with the
+partitions merged (``make check-antenna-strict``), finds 8 items (Ant.b, 2
+on each of Metal4 to TopMetal2). All of them lie on one top flop,
+``u_filter3.filter_plane[7].word[6]`` (``sg13g2_sdfrbpq_1``), at a ratio of
+200.4.
 
 At the block's own pins the state is *measured* from the database:
 
-* 39 of the 277 input ports have a diode on their net inside the block
-  (``scan_mode`` and 38 bits of ``plane_word``);
-* the other 238 drive a gate with no diode on the net: 220 drive a hold
-  delay cell (``sg13g2_dlygate4sd3_1``), the rest buffers (``sg13g2_buf_1``
-  11, ``buf_2`` 1, ``buf_8`` 4, ``buf_16`` 1, and one port both a ``buf_16``
-  and a ``buf_2``);
+* 45 of the 277 input ports have a diode on their net inside the block
+  (``scan_mode``, ``scan_in[5]`` and 43 bits of ``plane_word``);
+* the other 232 drive a gate with no diode on the net, 215 of them a hold
+  delay cell (``sg13g2_dlygate4sd3_1``) and the rest buffers
+  (``sg13g2_buf_1`` 9, ``buf_2`` 2, ``buf_8`` 4, ``buf_16`` 1, and one port
+  both a ``buf_16`` and a ``buf_2``);
 * the outputs are driven by buffers or tie cells, whose drains discharge
   the chip's wire.
 
@@ -380,14 +395,23 @@ breaks a rule, it needs a diode on its own side of the pin.
 Open items
 ----------
 
-* Insertion delay (5.82 ns) and skew (1.17 ns) at slow against 5.1 and
-  0.7 ns, the skew at typical (0.80 ns), and twelve SRAM clocks behind
-  their capture registers at fast.
-* The partition's fast timing view is up to 0.036 ns optimistic against
-  flat timing at its output pins (``u_part2/busy``), against 20 ps. The slow
-  view passes, and flat timing itself passes (setup +0.105 ns at slow, hold
-  +0.014 ns at fast).
-* Antennas at the partitions' pins (560 strict-deck markers).
+These miss a target on the final databases.
+
+* Flat insertion delay (5.79 ns) and skew (1.03 ns) at slow against 5.1 and
+  0.7 ns, and the eight SRAM clocks of ``u_sram_h01`` and ``u_sram_h23``
+  0.014 to 0.049 ns behind their capture registers at fast.
+* The partition's own skew, 0.739 ns at slow against 0.7 ns, from the clock
+  of ``u_sram_h23`` (3.068 ns) to ``u_reader.release_delay[3]`` (3.807 ns).
+  Typical (0.470 ns) and fast (0.350 ns) pass. These figures were read by
+  ``make check-clock-partition`` on the same partition database, which the
+  ninth ``make signoff`` run built and the tenth kept.
+* The partition's timing views against flat timing at its pins. The slow
+  view is 0.027 ns optimistic at ``u_part2/cfg_flush`` and the fast view
+  0.020 ns at ``u_part0/stat_band``, which the check counts as over its
+  0.020 ns limit. Flat timing itself passes (setup +0.054 ns at slow, hold
+  +0.031 ns at fast).
+* Strict antennas, 8 items on one top flop.
 * Feeding the inner supply taps, as noted under Power.
-* At quarter load the partition alone draws 46.7% of its full-load
-  standard-cell power and the whole block 41.9%, against 40%.
+* At quarter load the partition alone draws 46.6% of its full-load
+  standard-cell power and the whole block 41.7% (``make power-ratio``),
+  against 40%.

@@ -1,6 +1,51 @@
 Hand-off views
 ==============
 
+Tenth make signoff run
+----------------------
+
+``make views`` was run on the tenth run's databases (recipe of commit
+49c805b, top ``base-eco5``, partition ``base-eco``). Its log carries no
+timestamps. The outputs are dated 22:26 (the partition's func SDC) to 22:33
+(the top's manifest), and the log was last written at 22:43, when the last
+Liberty check ended. All 19 checks pass:
+
+.. code-block:: text
+
+   lef       both levels: size, layers, ports (481 and 435), pins with labels
+   sdc       func and shift at slow and fast, flow against standalone within 0.0001 ns
+             (top setup +0.0675 ns, hold +0.0307 ns, input setup 1.4764 ns, output setup 3.1438 ns;
+             partition setup +0.061 ns, hold +0.0347 ns)
+   liberty   top views against the block's own timing: worst optimism 0.0069 ns (slow),
+             0.0054 ns (typical), 0.0043 ns (fast), each at point_word[130] (setup), limit 0.020 ns;
+             clock-tree path arcs equal the block's own insertion at every corner
+
+   CHECK PASS liberty/slow: chamoli_spb_slow.lib at slow: worst optimism 0.0069 ns (setup at point_word[130]) against 0.020, 4 port groups, 0 ports timed on one side only
+
+The arcs of ``clk``, rise, min to max (fall at slow: top 4.651 to 5.944 ns,
+partition 3.045 to 4.032 ns):
+
+.. code-block:: text
+
+   view                 slow              typical           fast
+   chamoli_spb          4.539 to 5.587    2.882 to 3.583    1.965 to 2.490
+   spb_partition        2.993 to 3.731    1.921 to 2.390    1.333 to 1.682
+
+The top's Liberty views take derated setup on 265 pins, hold on 264 and
+clock-to-output on 192 with an early copy each. ``rst_n`` keeps the model's
+own check. The top's GDS is 151.0 MB, and its ``spb_partition`` cell holds
+471,948 shapes. The partition's GDS is 82.2 MB. The top's netlist with
+supply pins carries 389,350 physical cells.
+
+The partition's manifest names the commit as ``49c805b`` and the top's as
+``49c805b-dirty``. After the run, the only tracked file that differs from
+the commit is the layout picture ``runs/chamoli_spb_routed.png``, dated
+22:25:22. The partition's views were not compared with its own timing, as
+before.
+
+Seventh make signoff run
+------------------------
+
 ``make views`` builds the hand-off views of both levels from their final
 databases and checks each against its source. We ran it twice after the
 seventh ``make signoff`` run, the second time with the clock-tree path arcs

@@ -1,6 +1,78 @@
 Power and IR drop per workload
 ==============================
 
+Tenth make signoff run
+----------------------
+
+``make power-reports`` was run on the tenth run's final databases (recipe of
+commit 49c805b, top ``base-eco5``, partition ``base-eco``). Its netlists and
+SPEFs in ``build/power_reports/inputs/`` are dated 23:10, ``power.txt``
+23:33 and ``ir.txt`` 00:18. Groups, corners and the flat IR network are as
+described below for the seventh run. The block's activity is the tenth run's
+own ``make power-ratio`` dumps on ``base-eco5`` (22:42 to 22:59). The
+partition's dumps date from 18:57 to 19:00, made by the ninth run on the
+same partition database, which make kept. Every group adds up to the tool's
+total within 0.016%.
+
+Power in mW at the typical corner, from ``power.txt``:
+
+.. code-block:: text
+
+                                      full load   quarter      idle
+   block, total                        267.3213   98.5930   12.8530
+   block, standard cells               229.6121   95.6539   12.8479
+   block, clock tree ahead of gates     32.5018   32.2124    8.4822
+   top's own cells                      52.3530   23.6363   12.6955
+   partition alone, total               53.6434   21.7561    0.0388
+   partition alone, standard cells      44.2195   20.6171    0.0375
+   block at slow corner, full load     221.3442
+
+.. code-block:: text
+
+   block            quarter    95.6539 of  229.6121 mW,  41.66% (limit 40%): misses
+   partition alone  quarter    20.6171 of   44.2195 mW,  46.62% (limit 40%): misses
+   block            idle       12.8479 of  229.6121 mW,   5.60% (limit 15%): meets
+   partition alone  idle        0.0375 of   44.2195 mW,   0.08% (limit 15%): meets
+
+Static IR drop, from ``ir.txt``:
+
+.. code-block:: text
+
+   rail  case       load, mW  worst, mV       %   grid, mV  worst place (x, y um, layer, instance)
+   VDD   workload     267.32     13.056   1.088     13.100  (3808.5600, 1682.1000) Metal1, FILLER_84_7934
+   VDD   quarter       98.59      5.819   0.485      5.820  (3828.7200, 1636.2320) Metal1, clkbuf_0_u_merge.output_lane[0].gated_clk
+   VDD   idle          12.85      2.906   0.242      2.910  (2911.6800, 1606.5000) Metal1, FILLER_64_6065
+   VDD   limit        334.15     16.321   1.360     16.300  (3829.8900, 1681.9320) Metal1, output407
+   VSS   workload     267.32     13.270   1.106     13.300  (460.8000, 1549.8000) Metal1, FILLER_49_959
+   VSS   quarter       98.59      5.525   0.460      5.520  (1381.9200, 1572.4800) Metal1, FILLER_55_2878
+   VSS   idle          12.85      3.048   0.254      3.050  (1381.9200, 1572.4800) Metal1, FILLER_55_2878
+   VSS   limit        334.15     16.588   1.382     16.600  (460.8000, 1549.8000) Metal1, FILLER_49_959
+
+The limit case meets 2% on both rails (VDD 1.36%, VSS 1.38%), and ``make
+ir-flat`` in the same run read 1.36% and 1.37% at 331.30 mW. The worst drop
+again lies in the spine, near its east end for VDD and near its west end
+for VSS.
+
+Against the seventh run's record below:
+
+=====================================  =============  ============
+figure                                 seventh run    tenth run
+=====================================  =============  ============
+block, quarter against full load       41.91%         41.66%
+partition alone, quarter               46.67%         46.62%
+block, idle against full load          5.80%          5.60%
+top's tree ahead of gates, quarter     8.9591 mW      8.5542 mW
+IR at 1.25 x full load, VDD / VSS      1.398 / 1.330  1.360 / 1.382
+=====================================  =============  ============
+
+Both quarter-load ratios still miss 40%. The maps of the limit case,
+``runs/power_ir_vdd.png`` and ``runs/power_ir_vss.png``, are this run's
+(``ir_limit_VDD.png`` and ``ir_limit_VSS.png``). The partition's activity
+was not simulated again for this record.
+
+Seventh make signoff run
+------------------------
+
 These are the power and static IR reports of the final databases for the
 testbench's three workloads: full load (the saturated ``workload`` run),
 quarter load and idle. The top is ``base-eco4`` and the partition
