@@ -408,8 +408,10 @@ These miss a target on the final databases.
 * The partition's timing views against flat timing at its pins. The slow
   view is 0.027 ns optimistic at ``u_part2/cfg_flush`` and the fast view
   0.020 ns at ``u_part0/stat_band``, which the check counts as over its
-  0.020 ns limit. Flat timing itself passes (setup +0.054 ns at slow, hold
-  +0.031 ns at fast).
+  0.020 ns limit. At slow the views' input checks are interpolated over too
+  few input transitions, which reads them up to 0.022 ns low at the 0.2 to
+  0.3 ns edges of the top's drivers. Flat timing itself passes (setup
+  +0.054 ns at slow, hold +0.031 ns at fast).
 * Strict antennas, 8 items on one top flop.
 * Feeding the inner supply taps, as noted under Power.
 * At quarter load the partition alone draws 46.6% of its full-load

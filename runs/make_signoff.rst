@@ -672,10 +672,27 @@ Against the ninth run:
 
 The views' outputs, 0.07 ns optimistic before, now read up to 0.025 ns
 pessimistic at slow, since the pins see 0.113 ns against the views' late
-edge of 0.16 ns. Their inputs read 0.008 to 0.027 ns optimistic, an offset
-that the edge does not explain and whose cause is not found; under the
+edge of 0.16 ns. Their inputs read 0.008 to 0.027 ns optimistic; under the
 ninth run's late partition clock the same inputs read 0.014 to 0.034 ns
-pessimistic. The quarter-load ratio falls by
+pessimistic. The offset comes from the views' input checks, which
+``views.tcl`` tabulates at four input transitions (0.0186, 0.516, 1.263 and
+2.507 ns). The check rises with transition along a concave curve, so the
+straight line between the first two points lies under it at the 0.2 to
+0.3 ns that the top drives. Timed again in the partition's own session with
+the views' settings at 0.2855 ns:
+
+.. code-block:: text
+
+   pin, edge          view (interpolated)   partition session   view optimistic by
+   cfg_flush, fall    3.3821 ns             3.4042 ns           0.022 ns
+   rel_valid, fall    -0.5215 ns            -0.5048 ns          0.017 ns
+
+They account for most of the check's figures at slow (0.027 ns at
+``cfg_flush``, 0.012 to 0.018 ns at the other inputs). The
+kit's own seven transition points would bring the error to a few
+picoseconds. That changes the views, and the top must then be built again
+on them, so it was not done in this run. The fast view's 0.020 ns at
+``stat_band`` was not traced. The quarter-load ratio falls by
 the 120 tree stages cut to ``buf_8`` (about 1.1 mW at every load); the
 partitions' delay strings, the larger share, are untouched.
 

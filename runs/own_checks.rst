@@ -39,8 +39,9 @@ setup drops from +0.108 to +0.054 ns. The top's registers behind the
 stages cut to ``buf_8`` switch about 0.08 ns later, and the worst path now
 runs from the top's reset synchronizer (``u_clock_root.u_reset_sync``) into
 a clock gate enable of ``u_part1``. The slow view's optimism at the outputs is
-gone; what is left is the inputs' offset (``signoff/pending``,
-``partition_view_accuracy``).
+gone; what is left is the inputs' offset, which comes from the coarse
+transition index of the views' input checks (``runs/make_signoff.rst``,
+tenth run; ``signoff/pending``, ``partition_view_accuracy``).
 
 Ninth make signoff run: diodes at partition edges and SRAM inputs, TM2.bR
 --------------------------------------------------------------------------

@@ -83,8 +83,11 @@ Open, each in `signoff/pending` with its figure and cause:
 - The partition's own clock skew, 0.739 ns at slow.
 - The partition's timing views against flat timing: with each pin now
   driven at the views' edge, the inputs read 0.008 to 0.027 ns optimistic
-  at slow and the outputs up to 0.025 ns pessimistic; the inputs' offset is
-  not explained by the edge.
+  at slow and the outputs up to 0.025 ns pessimistic. The views tabulate
+  each input check at only four input transitions, and the straight line
+  between the first two (0.019 and 0.516 ns) lies up to 0.022 ns under the
+  check at the 0.2 to 0.3 ns edges that the top drives. Tabulating at the
+  kit's seven points changes the views, so the top must be built again.
 
 ## Known issues
 
